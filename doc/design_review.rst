@@ -1,0 +1,187 @@
+Itapua-PSC design review
+========================
+
+Before design work started, the plan of Itapua-PSC was reviewed against the
+customer's requirements by reviewers who had no part in it. They worked
+concrete cases through the plan, recomputed its budgets and reported only the
+faults that they could show with a failing case. Every finding has been fixed
+in the specification, and each one is covered by a testbench run or a layout
+run of this repository. The runs named ``test=...`` are plusargs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With one read lane per source, egress 1 cuts through a frame from
+       source 1 while egress 0 turns to a stored frame on the same source.
+       Both egresses get 8 bytes a cycle (57% of line rate) for about 500
+       cycles, and egress 1 leaves gaps within its frame. The throughput
+       figure counted only ingress acceptance and did not see this.
+     - serious
+     - Two read lanes per source on different banks, which makes 2,048
+       read-data wires into the switch core. Frames under way are granted
+       first. The throughput figure also counts egress underrun against a
+       MAC that sends 14 bytes a cycle.
+     - ``test=shared_source``, ``test=workload``
+     - planned
+   * - R2
+     - With one held offer per port, three ports send 64-byte frames to
+       egress 0. Its sequencer fills after 96 cycles, the next descriptor has
+       nowhere to go, and each source leaks a ninth of a cell per cycle
+       until its TREADY stays low for good.
+     - serious
+     - A four-entry descriptor queue per ingress port. TREADY falls at a
+       frame's first beat while the queue is full, so a full sequencer holds
+       back its sources instead of dropping.
+     - ``test=hotspot``: no frame lost, and every free list whole after the
+       drain
+     - planned
+   * - R3
+     - The concentrator's pointer moved every cycle. With credits returning
+       every 6 or 8 cycles it stood at the same places whenever a credit
+       came back, and the reviewers' model gave one port no pass in 200,000
+       cycles while two others took all. The starved port then blocked its
+       traffic to every egress. The read grants had the same rule.
+     - serious
+     - A round robin that moves one place past the last winner, in every
+       concentrator and in the read grants.
+     - ``test=hotspot`` with 64-, 92- and 128-byte frames, with an
+       assertion that a waiting offer passes within seven passes
+     - planned
+   * - R4
+     - Two readers that alternate on one source read each bank in
+       successive cycles. An in-order write buffer then retires one beat
+       every two cycles against 0.875 arriving, and TREADY falls within
+       about 11 cycles.
+     - serious
+     - One hold register per bank, written in any cycle in which its bank
+       is not read. Readers count only the contiguous written prefix of a
+       frame.
+     - ``test=shared_source``: ingress TREADY never falls
+     - planned
+   * - R5
+     - A reader context learned a new frame's head only at its first grant,
+       so each frame start cost one or two idle grant cycles. 65-byte frames
+       then need 7 cycles against 6.07 on the wire, and 49 frame sizes from
+       65 to 161 bytes fall below line rate.
+     - serious
+     - The descriptor is offered once the first cell is written, the switch
+       core grants beats 0 to 3 without a report, and the next frame's head
+       is forwarded to its context. The latency becomes 16 cycles.
+     - ``test=short_frames`` with back-to-back 65-byte frames, and
+       ``test=latency`` at 20 cycles or less
+     - planned
+   * - R6
+     - A descriptor held at its source while its egress is paused for 5,000
+       ticks entered the array unaged. Compared by a wrapped tick it landed
+       out of order, the comparisons along the array were no longer
+       monotonic, and the shift turned [F, K2] into [K1, K2, K1]. One frame
+       was lost with its cells and another sent twice.
+     - serious
+     - Waiting descriptors have their tick clamped at the source to an age
+       of 1,024 ticks, a key of that age is aged, and aged keys of one rank
+       compare equal. TICK_INTERVAL is a register, so a test can wrap the
+       tick quickly.
+     - ``test=paused_egress`` with TICK_INTERVAL at 1 over several tick
+       wraps, and ``test=priority``
+     - planned
+   * - R7
+     - core_rst_n falls mid-frame. TREADY comes from a flop behind a
+       synchronizer and a partition register, so it stays high for two more
+       edges, and the MAC completes transfers that the reset then drops.
+       PREADY had the same fault.
+     - serious
+     - Ingress TREADY, egress TVALID and PREADY are gated with the
+       asynchronously asserted reset, and the stream ports stay closed
+       until the free list is built.
+     - ``test=core_reset`` and ``test=apb_reset``, each with a transfer
+       offered on the edge after assertion and an access in the first cycle
+       after release
+     - planned
+   * - R8
+     - Eight upright banks (133.76 um) and four pin channels of about 12 um
+       (about 400 wires each) do not fit a 152 um slice, and the logic band
+       came to 81% standard-cell density.
+     - serious
+     - The slice is derived from the bank row (about 182 um), utilization is
+       defined, and the die is derived again (about 380 x 253 um) with a
+       middle band for the switch core.
+     - The first floorplan and placement, checked by
+       scripts/check_floorplan.tcl (``make check-floorplan``)
+     - planned
+   * - R9
+     - The ECO's rank map (an inverter and an AND3, about 65 ps at SS) lands
+       at the head of the single-cycle insert loop, where the base revision
+       had only wires. 150 added cells cannot win that time back.
+     - serious
+     - A kept class-to-rank table of tie cells and a multiplexer per rank
+       bit, the same cells in both revisions. The ECO changes only ties.
+     - Placed timing of the slice with the rank table, and the ECO
+       revision's sign-off run
+     - planned
+   * - R10
+     - The descriptor was formed at beat 0, so its length was zero for every
+       legal frame.
+     - minor
+     - The offer follows the first cell, so minimum frames carry their
+       length. Queued descriptors take the length at TLAST, and the egress
+       counts mismatches.
+     - ``test=length``
+     - planned
+   * - R11
+     - The switch core at 54% needs 4,815 um2, not 4,400 um2, and 152 x 114
+       um gives a slice 57.3%, not 56%.
+     - minor
+     - The sizes are derived again and marked as first estimates until the
+       first synthesis.
+     - The first synthesis and floorplan, checked by
+       ``make check-floorplan``
+     - planned
+   * - R12
+     - The insert crossing (about 100 ps) fed the single-cycle insert loop
+       directly, against the plan's own rule that partition inputs are
+       registered.
+     - minor
+     - The insert group is registered at the slice input.
+     - Placed timing of the sequencer
+     - planned
+   * - R13
+     - The RAMs' 50 ps hold at FF needs one or two delay cells on each of
+       about 1,800 RAM inputs per slice, which the cell budget left out.
+     - minor
+     - Budgeted at about 10% of a slice.
+     - Hold at the fast corner in the slice's sign-off run, not yet run
+     - planned
+   * - R14
+     - The link RAM load was given as one cell every four cycles, which
+       65-byte frames break with a cell every 2.5 to 3 cycles.
+     - minor
+     - Restated from the average cell rate, which keeps each port of the RAM
+       under 70% busy.
+     - ``test=short_frames``
+     - planned
+
+The sequencer's restructuring for timing is proved by the lockstep run
+(``make lockstep``). It drives the current RTL and the first accepted RTL
+with the sustained workload and fails at the first cycle in which any egress
+port differs.
+
+The reviewers also checked these parts of the plan and found them sound: the
+line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per
+slice, the uncontended latency, the sequencer credits and descriptor RAM
+slots for depths from 24 to 48, frame order within a source and class under
+stable inserts, the link RAM port load, the pin counts at the die edges and
+at the switch core, the 560 ps port budgets, the SRAM clock-to-output paths
+with the 10% derate, the IR-drop split, the SLVT share and the supply-pin
+layers.
+
+Work that later changes the architecture is reviewed in the same way, and its
+findings are added to this table.

@@ -1,0 +1,505 @@
+Itapua-PSC specification
+========================
+
+Itapua-PSC is the switching stage of an eight-port 100GbE cut-through switch.
+Frames arrive on eight 128-bit AXI4-Stream ingress ports and are written as
+64-byte cells into the payload banks of the port they arrived on. The payload
+never moves until it is read for the egress. Only a 40-bit descriptor crosses
+from the ingress port to the egress port, where a sequencer sorts the
+descriptors by class and arrival tick. The egress then reads each frame out of
+the source port's banks through a read crossbar, and it can start while the
+frame is still arriving.
+
+The core runs on core_clk at 892.86 MHz (1.120 ns). Configuration and
+counters sit on apb_clk at 100 MHz, asynchronous to core_clk. What you see at
+the pins and registers is specified in the Itapua-PSC interface
+specification, and this document describes how the design delivers it. The
+design is built in the ASAP7 PDK.
+
+Levels and instances
+--------------------
+
+=============  ========================  =============  ==========================================================
+Level          Instances                 Planned cells  Contents
+=============  ========================  =============  ==========================================================
+psc_slice      u_slice0 to u_slice3      23,000 each    two ports with cell writers, link RAMs, payload banks,
+                                                        source readers, sequencers and egress outputs
+psc_switch     u_switch                  20,000         eight concentrators with sequencer credits, read grants,
+                                                        read crossbar
+psc_top        top                       10,000 own     APB3 registers and counters, arrival tick, clock-gate
+                                                        control, reset synchronizers, reset gating of the ports
+=============  ========================  =============  ==========================================================
+
+Slice *n* serves the global ports 2\ *n* and 2\ *n*\ +1. The slice and the
+switch core are hardened partitions, and the top is signed off with their
+views. The top's own logic is the instance u_control, and psc_top itself
+holds only the wiring and the gates that close the ports in reset. The cell
+counts are the customer's estimates. The second read lane and the hold
+buffers at the RAM inputs move them, and the first synthesis sets the final
+figures.
+
+Every partition output is driven by a flop and every partition input is
+registered, so a crossing between partitions costs one cycle. The exceptions
+are core_rst_n, the scan and test pins and clock_enable_force, which are
+static or reset signals.
+
+Descriptor
+----------
+
+=======  ====  =========  ===========================================================
+Field    Bits  Position   Meaning
+=======  ====  =========  ===========================================================
+head     8     [39:32]    first cell of the frame in the source port's banks
+source   3     [31:29]    ingress port
+length   14    [28:15]    frame length in bytes if the frame ended before the
+                          descriptor left the ingress queue, else 0
+class    3     [14:12]    from the ingress TUSER, 7 is highest
+tick     12    [11:0]     arrival tick at the first beat, clamped (see `Sequencer`_)
+=======  ====  =========  ===========================================================
+
+The end of a frame is always taken from the link RAM, which holds a last-cell
+flag and the byte count of the last cell. A minimum frame, and every frame
+whose descriptor waited in the ingress queue, carries its length. The egress
+compares a nonzero length with the bytes it sent and reports a mismatch to
+the counters. This checks the link lists while the core runs.
+
+Data flow and latency
+---------------------
+
+The table is the path of the first beat of a frame without contention. Cycle
+1 is the cycle after the ingress edge that accepts the first beat.
+
+=======  ============  ====================================================
+Cycle    Level         Step
+=======  ============  ====================================================
+1 to 4   source slice  beats 0 to 3 registered, each written to its bank
+                       one cycle later
+5        source slice  beat 3 written, descriptor offered
+6        switch core   concentrator passes the offer
+7        egress slice  insert registered at the slice input
+8        egress slice  sorted insert
+9        egress slice  head released, descriptor RAM read
+10       egress slice  read request (source, head) registered
+11       switch core   read grant registered
+12       source slice  bank read
+13       source slice  lane register
+14       switch core   crossbar register
+15       egress slice  delivered beat registered into the output FIFO
+16       egress slice  output register, beat 0 on the egress port
+=======  ============  ====================================================
+
+The latency is therefore 16 cycles against the limit of 20, with four cycles
+to spare. The RAM reads in cycles 9 and 12 fit one cycle only by the SRAM
+timing model, so the figure is an estimate until those paths are timed. The descriptor is offered only once the frame's first cell has been
+written, which is four beats, or the last beat of a shorter frame. The switch
+core can then grant beats 0 to 3 of every frame without waiting for a report
+from the source, and no frame start loses a cycle to that report.
+
+Port slice
+----------
+
+Cell writer
+~~~~~~~~~~~
+
+The cell writer registers the ingress beat, allocates cells from the free
+list and puts beat *k* of a cell into the hold register of bank *k*. Free
+cells are fetched ahead, so an allocation never waits for the link RAM's read
+latency. Each bank writes its held beat in any cycle in which no read uses
+it, so writes can retire out of order. When a cell is finished, the writer
+writes its link entry.
+
+Descriptors wait in an ingress queue of four entries, in order. TREADY falls
+at a frame's first beat while the queue is full, and whenever the free list
+is empty. A descriptor is offered to the switch core from the head of the
+queue and is accepted exactly once. While it waits, its tick is clamped so
+that its age never exceeds 1,024 ticks. If the frame ends while its
+descriptor is still in the queue, the descriptor takes the frame's length.
+
+Link RAM and free list
+~~~~~~~~~~~~~~~~~~~~~~
+
+One 64x64 1R1W RAM per port holds 256 link entries of 16 bits, four to a
+word, written through the bit mask. An entry holds the next cell, a last-cell
+flag and the byte count of the last cell. Free cells are chained through the
+same entries, with head and tail registers. After a core reset the writer
+chains all 256 cells into the free list and then raises the port's built
+flag, which opens TREADY. Writing 64 words takes about 70 cycles.
+
+The writer and the readers share the RAM's one read and one write port. The
+load is derived under `Sizes and margins`_.
+
+Payload banks
+~~~~~~~~~~~~~
+
+Each port has four single-port 256x128 RAMs, which hold 16 KB or 256 cells.
+Beat *k* of every cell is in bank *k* mod 4. In each cycle a bank is either
+read or written, and reads go first.
+
+Source reader
+~~~~~~~~~~~~~
+
+The source keeps a reader context for each egress, with its current cell,
+beat and frame state. Up to two grants per cycle arrive from the switch core,
+on different banks. A context reads the beat, follows the link list at the
+cell boundary and frees each cell after its last beat. It reports how many
+beats it may read, counting only the contiguous written prefix of the frame,
+so a reader never passes the writer. The next frame's source and head are
+forwarded to its context ahead of the first grant. Each port drives two
+lanes, each with the beat, its byte count and the last flag.
+
+Sequencer
+~~~~~~~~~
+
+Each egress port has a sequencer, a sorted array of SEQUENCER_DEPTH entries
+(32 planned, allowed from 24 to 48). An entry holds a key {rank, aged, tick,
+slot}. Up to two descriptors per cycle arrive as insert A and insert B, and
+each is written into its own 32x46 1R1W descriptor RAM at a free slot. The six
+RAM bits beyond the descriptor are written as 0 and never read.
+
+Both new keys are inserted in the same cycle as one release from the head, so
+each entry selects its next value among itself, its neighbours and the two
+new keys. A key inserted in cycle *t* can be released in cycle *t*\ +1. This
+is the design's critical loop, and it cannot be pipelined. Each new key is
+compared with all 32 entries, which is 128 comparators per slice, and the
+result of every comparison must stay monotonic along the array in every case.
+A break in that order loses one descriptor and duplicates another.
+Work that does not depend on the array, such as the slot, the aged bit and
+the rank, can be done in the cycle before, while the insert sits in the
+slice input register.
+
+The ordering is the one given in the interface specification, section Order
+of frames at an egress port. Higher rank goes first, then aged keys, then the
+older tick, and new keys go behind equal keys, with A ahead of B. The tick
+compare is modulo 4,096 and is valid within 2,048 ticks. Because strict
+priority or a paused egress can hold a descriptor far longer, the ingress
+queue clamps each waiting tick to an age of 1,024 ticks. A key whose age
+reaches 1,024 ticks is marked aged, at insert or later in the array, and the
+mark is kept. Two unaged keys therefore never differ by more than 1,024
+ticks, which keeps every compare valid. Aged keys of one rank compare equal.
+
+Frames of one source and class stay in order because the source offers them
+in order and inserts are stable.
+
+Class-to-rank table
+~~~~~~~~~~~~~~~~~~~
+
+The rank comes from the class through a class-to-rank table at the head of
+each insert path, ahead of the key fan-out. The table is a kept structure of
+24 tie cells (eight classes of three rank bits) and a multiplexer per rank
+bit, selected by the class. In the base revision it is the identity. The
+functional ECO changes only its ties, so both revisions have the same cells
+and the same delay in the loop. The table must be kept through synthesis and
+layout, because an optimized identity would leave the ECO nothing to change.
+
+Egress output
+~~~~~~~~~~~~~
+
+An output FIFO takes the delivered beats and drives the egress port through
+an output register, with TKEEP from the byte count, TLAST, and TUSER {class,
+source}. Every FIFO entry freed is returned to the switch core as a credit.
+The FIFO has eight entries, derived under `Sizes and margins`_. The egress
+holds the frame it is reading and one next frame, and it takes a new
+descriptor from the sequencer only when it has no next frame.
+
+Switch core
+-----------
+
+Concentrators
+~~~~~~~~~~~~~
+
+There is one knockout concentrator per egress. In each cycle it sees the
+eight held offers, selects those addressed to its egress and passes up to
+two, as insert A and insert B, limited by its sequencer credits. Priority is
+a round robin that moves to the port after the last offer passed, so at
+most seven other offers pass ahead of an offer that waits. Offers that lose are offered
+again in the next cycle. The switch core fills in the descriptor's source
+field from the offer it passed, so a slice does not need to know its index.
+
+Credits start at SEQUENCER_DEPTH, fall by one for every offer passed and rise
+by one for every release. The sequencer can never overflow, because a credit
+returns only after its entry has left. Up to a depth of 32 every entry fits
+into either descriptor RAM. Above 32 the credits are kept per descriptor RAM
+(32 each), and winners are steered to the insert whose RAM has room.
+
+Read grants
+~~~~~~~~~~~
+
+Each egress requests beats from the source of its current frame and, once
+the last beat of that frame is granted, from the source of its next frame. In
+each cycle the grant logic matches egresses to source lanes. A source gets at
+most two grants, on different banks, and an egress at most one. Frames
+already under way are served ahead of frame starts, with a round robin among
+equals that moves past the last winner. Beat *k* of a frame is in bank *k*
+mod 4. Grants are limited by the readers' reports and by the egress FIFO
+credits. No bank of a source is granted in four successive cycles, which
+leaves the cell writer a cycle to retire its held beat.
+
+Read crossbar
+~~~~~~~~~~~~~
+
+Sixteen lanes of 128 bits (two per source) come in with their side bits, and
+eight delivered beats go out. Each output is selected by the grant, delayed
+to the fixed latency of the lane. These are the 2,048 read-data wires into
+the switch core. With one lane per source, two egresses that read one source
+would each get 8 bytes a cycle, which is 57% of line rate.
+
+Top
+---
+
+An APB3 slave on apb_clk holds ID, STATUS and CLOCK_CONTROL. TICK_INTERVAL,
+SNAPSHOT and the 48 counters with their snapshot registers are on core_clk,
+and they are reached through a request and acknowledge toggle handshake with
+two-stage synchronizers each way. While the core domain is in reset, an
+access to them completes at once with PSLVERR. The counters take their
+events from the pins after the port gating, registered once.
+
+The arrival tick counter advances once every TICK_INTERVAL core cycles and
+goes to every slice, which registers it at its input. CLOCK_CONTROL.FORCE_ON
+is synchronized into core_clk and goes to every partition as
+clock_enable_force.
+
+Each domain has one reset synchronizer with asynchronous assertion and a
+two-stage synchronous release, bypassed by test_mode. The synchronized core
+reset goes to every partition, which registers it once more and uses it as
+a synchronous reset. Each ingress TREADY and egress TVALID is gated with the
+synchronized core reset and the slice's built flag, and apb_pready with the
+synchronized APB reset. Because the synchronizers assert asynchronously, a
+port closes from the edge at which its reset is asserted.
+
+Memories
+--------
+
+==============  ============================  ========  =========  =====
+Wrapper         Macro                         Per port  Per slice  Total
+==============  ============================  ========  =========  =====
+ram_payload     fakeram_256x128, single port  4         8          32
+ram_link        fakeregfile_64x64, 1R1W       1         2          8
+ram_descriptor  fakeregfile_32x46, 1R1W       2         4          16
+==============  ============================  ========  =========  =====
+
+There are 56 macros. Their Liberty has a typical corner only, so they carry a
+10% derate at every corner. Their timing (218 ps clock to output, 50 ps setup
+and hold) is an estimate, and every figure here that depends on it is marked
+as one.
+Each macro is instantiated by name inside its wrapper, and the testbench has
+a behavioral model with the LEF's pins. A single-port read returns the old
+contents. A 1R1W read of the address written on the same edge returns the
+old data, and the design never relies on a bypass.
+
+Clocks, resets and modes
+------------------------
+
+======  ========  ========  =======  =========
+Mode    core_clk  apb_clk   scan_en  test_mode
+======  ========  ========  =======  =========
+func    1.120 ns  10 ns     0        0
+shift   10 ns     10 ns     1        1
+======  ========  ========  =======  =========
+
+Both resets (core_rst_n and apb_rst_n) are asserted asynchronously at the pins
+and released through a synchronizer in their own domain. Every other flop
+has a synchronous reset, because the kit's scan flops have no asynchronous
+reset. Every flop except the synchronizer stages is a scan flop, and a chain
+stays within one clock domain and one partition. There are twelve chains, two
+in each slice, two in the switch core, one for the top's core_clk flops and
+one for its apb_clk flops.
+
+Clock gates are ICG wrappers on wide registers that load only on an event
+(bank hold registers, lane registers, output FIFO entries, snapshot
+registers). They open on their local enable or on clock_enable_force, and
+test_mode holds them open in shift.
+
+Setup uses an uncertainty of 35 ps and hold 8 ps, with 5% OCV. Setup closes
+at SS (0.63 V, 100 C), and hold closes at SS and FF.
+
+Floorplan
+---------
+
+A payload bank is 16.72 x 84 um. All of its 267 signal pins lie on one
+vertical edge in M4, and it blocks M1 to M4, so every bank wire leaves
+through a vertical channel beside the pin edge. The banks stand upright in
+mirrored pairs whose pin edges face a common channel of about 12 um, which
+also holds the pair's hold and read registers. The eight banks of a slice
+form one row of four pairs, about 182 um wide. The row lies along the slice
+edge at the die boundary, and the logic band with the link and descriptor
+RAMs lies along the opposite edge.
+
+The die is a rectangle with an aspect ratio of 1.5:1, wider than tall.
+
+=========  ===========  ============  ======================
+Instance   Orientation  Place         Stream pins
+=========  ===========  ============  ======================
+u_slice0   R0           north-west    west (ports 0 and 1)
+u_slice2   MY           north-east    east (ports 4 and 5)
+u_slice1   MX           south-west    west (ports 2 and 3)
+u_slice3   R180         south-east    east (ports 6 and 7)
+=========  ===========  ============  ======================
+
+Each slice has its bank row against the north or south die edge. A middle
+band between the two rows holds u_switch, which faces the logic bands of all
+four slices across channels of at most 10 um, and the top's own logic at the
+ends of the band. The APB pins enter on the south edge through the channel
+between u_slice1 and u_slice3.
+
+Power grid and layers
+---------------------
+
+===========  ===========  ==================  ==============
+Level        Layers       Supply pins         IR-drop share
+===========  ===========  ==================  ==============
+psc_slice    M1 to M5     M5                  1.2%
+psc_switch   M1 to M6     M6                  1.2%
+psc_top      M1 to M7     M7                  0.8%
+===========  ===========  ==================  ==============
+
+The top routes over the slices on M6 and M7 and over the switch core on M7.
+The static IR-drop limit of 2% per rail is split between the levels,
+because a partition's drop adds to the drop of the top grid that feeds it.
+The analysis takes 5 mW for every 256x128 macro and 2 mW for every 1R1W
+macro. SLVT cells are held to 28% of all cells, and LVT is not limited.
+
+Sizes and margins
+-----------------
+
+The figures here are first estimates. The first synthesis and floorplan
+replace them (see `Measured sizes`_).
+
+Line rate
+  100 Gb/s is 12.5 GB/s, and at 892.86 MHz that is 12.5e9 / 892.86e6 =
+  14.0 bytes per cycle. A minimum frame takes 64 + 8 + 12 = 84 bytes on the
+  wire with preamble and gap, which is 84 / 14 = 6 cycles. A 16-byte beat per
+  cycle is 16 / 14 = 1.14 times line rate, so every port has 14% of headroom.
+  A 9,216-byte frame is 576 beats and (9,216 + 20) / 14 = 660 cycles on the
+  wire.
+
+Latency
+  The data flow table gives 16 cycles against the limit of 20. The path
+  crosses between partitions six times (offer, insert, read request, read
+  grant, lane and delivered beat), and each crossing costs one cycle.
+
+Bank conflicts
+  A port writes beat *k* of each cell into bank *k* mod 4, so a bank receives
+  a new beat at most every fourth cycle and its held beat has four cycles to
+  retire. Within a frame a reader reads the banks in sequence, so each of the
+  two readers of a source uses one bank in at most one cycle of any four. A
+  reader that ends a frame in bank 0 and starts the next one reads bank 0 in
+  two successive cycles, because every frame starts in bank 0. The read grants
+  therefore never grant one bank of a source in four successive cycles, so a
+  held beat always retires in time and the writer never waits for a bank.
+
+Link RAM load
+  The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
+  cycles, or 0.33 cells per cycle. Each cell costs one read and one write for
+  its link (written by the writer, read by the reader) and one read and one
+  write for the free list (allocation and free). Each port of the RAM is then
+  busy in 2 x 0.33 = 66% of cycles, which is under 70%.
+
+Output FIFO and credit loop
+  A grant registered in cycle 11 brings its beat into the FIFO in cycle 15.
+  The FIFO entry is freed at the earliest in cycle 16, the credit leaves the
+  slice in cycle 17, is registered by the switch core in cycle 18 and can be
+  used by a grant in cycle 19. The loop is 8 cycles, so 8 credits sustain one
+  beat per cycle and the FIFO has 8 entries. The MAC needs only 14 of every
+  16 bytes, so one more cycle in the loop would still leave line rate.
+  Together with the output register, at most 9 beats are granted ahead of
+  the port, which is within the 16 beats that the interface specification
+  allows.
+
+Sequencer credits
+  A release reaches the concentrator's credit counter three cycles later, and
+  a passed offer reaches the array two cycles later. The credits are always
+  conservative, and their delay only matters when the egress is oversubscribed
+  and its sequencer full. Two descriptor RAMs of 32 slots hold every depth up
+  to 64, and per-RAM credits cover depths above 32.
+
+Insert loop
+  Of the 1,120 ps, the setup uncertainty takes 35 ps, an LVT flop's clock to
+  output and setup at SS about 100 ps (from the kit's SS Liberty), the 5% OCV about 55 ps and clock skew
+  about 50 ps. Of the remaining 880 ps about 180 ps are kept for the wires
+  and buffers of the key fan-out, which leaves about 700 ps of logic for
+  compare, rank and shift select.
+
+Hold buffering
+  A slice has about 1,800 RAM inputs (8 x 138 on the payload banks, 2 x 142
+  on the link RAMs and 4 x 104 on the descriptor RAMs). The macros' 50 ps hold
+  at FF needs about one delay cell on each, which is about 8% of a slice and
+  budgeted as 10%. The hold time comes from the typical-only SRAM model, so
+  the count is an estimate.
+
+Slice
+  23,000 cells of about 0.13 um2, plus 10% for hold buffering, give about
+  3,300 um2 of cells. Utilization is the standard-cell area over the core
+  area less the macros, on the synthesized netlist with scan, before
+  placement. At 56% the cells need 3,300 / 0.56 = 5,900 um2, and the
+  macros take 12,113 um2 (8 x 16.72 x 84, 2 x 8.36 x 28 and 4 x 6.08 x 16.8).
+  The bank row sets the width at 4 x (2 x 16.72 + 12) = 182 um, and
+  (5,900 + 12,113) / 182 gives a height of about 100 um. Note that the logic
+  band is then only about 16 um deep, which is less than the height of a link
+  RAM (28 um) or a descriptor RAM (16.8 um), and that most of the cell area
+  lies in the four bank channels (4 x 12 x 84 = 4,032 um2). The first
+  floorplan must find room for these six RAMs, for example in a column at one
+  end of the bank row, which makes the slice about 18 um wider and
+  correspondingly shorter.
+
+Switch core
+  20,000 cells give 2,600 um2, which at 54% need 4,815 um2. The second read
+  lane doubles the lane inputs and registers of the crossbar, which brings the
+  switch core to about 6,000 um2.
+
+Die
+  Two slices side by side with a 10 um channel and the core margin make the
+  width about 2 x 182 + 10 + 6 = 380 um, and the 1.5:1 ratio makes the height
+  about 253 um. Two slice rows of 100 um, two channels of 10 um and the core
+  margin leave a middle band of about 30 um. The switch core takes about 200
+  um of its length in the middle, and the top's own logic takes both ends.
+
+Pins
+  Each port has 153 stream pins in and 153 out, so a slice has 612 stream
+  pins on a 100 um edge. At the 48 nm pitch of M4 that edge has about 2,080
+  tracks, and the pins use about 30% of them.
+
+IR drop
+  The macros draw 8 x 5 + 6 x 2 = 52 mW per slice and 208 mW in all. The top
+  grid keeps its drop within 0.8% and each partition grid within 1.2%, so
+  the sum at any macro or cell stays within 2%.
+
+Partition interfaces
+--------------------
+
+The signals between the slices and the switch core (the offer, insert,
+release, read request, read grant, reader ready, lane, deliver and deliver
+credit groups, with the status outputs of the slices) are specified in the
+document "Partition interfaces". It gives every group's width, timing and
+protocol, and the budgets that split each path across a crossing.
+
+Measured sizes
+--------------
+
+The first synthesis sets SEQUENCER_DEPTH, choosing the depth that brings the
+placed total nearest 122,000 cells, and the floorplan is then redone from
+its areas.
+
+Functional ECO
+--------------
+
+After netlist freeze, one change goes into the routed slice. Classes 0 to 5
+share rank 0 and are served by arrival tick, class 6 takes rank 1 and class 7
+rank 2. Only the ties of the class-to-rank tables change. The macros, pins,
+clock tree and other levels stay frozen. The ECO may add up to 150 cells and
+move 400, and new flops join existing clock leaves and scan chains. It is a
+script on the routed slice, proved equivalent to the changed RTL, and it has
+its own sign-off configuration with the same limits. Both revisions are
+delivered.
+
+Verification
+------------
+
+The top-level testbench is written from the interface specification, with a
+frame-level reference model. The sustained workload drives all eight ingress
+ports at line rate with frames of 64 to 9,216 bytes and destinations in a
+rotation that offers every egress exactly line rate. It reports
+``FIGURE line_rate_pct``, the lowest over all sixteen ports of carried over
+offered line-rate time, which is 100 only when no port falls short. A
+separate uncontended run reports ``FIGURE latency_cycles``. Any change to the
+sequencer's structure must pass the lockstep run, which compares every egress
+port in every cycle with the first accepted RTL on the sustained workload.
