@@ -24,6 +24,15 @@ package psc_pkg;
   localparam int CLASS_BITS = 3;
   localparam int DESCRIPTOR_BITS = 40;
 
+  // read path between the slices and the switch core
+  localparam int LANES = 2;
+  localparam int FRAME_TAG_BITS = 2;
+  localparam int REPORT_BITS = 5;
+  localparam int OUTPUT_FIFO_DEPTH = 8;
+  localparam int OUTPUT_CREDITS = OUTPUT_FIFO_DEPTH + 1;
+  localparam int LINK_ENTRY_BITS = 16;
+  localparam int HOLD_SLOTS = 8;
+
   typedef struct packed {
     logic [CELL_BITS-1:0] head;
     logic [PORT_BITS-1:0] source;

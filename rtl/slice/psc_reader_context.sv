@@ -1,0 +1,293 @@
+// Reader context of one egress
+
+module psc_reader_context
+  import psc_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           start,
+  input  logic [CELL_BITS-1:0]           start_head,
+  input  logic [FRAME_TAG_BITS-1:0]      start_tag,
+
+  input  logic                           grant,
+  input  logic                           grant_cell_end,
+  input  logic                           grant_frame_end,
+  output logic [CELL_BITS-1:0]           current_cell,
+  output logic                           current_known,
+  output logic [6:0]                     current_end,
+
+  input  logic                           capture_head,
+  input  logic                           capture_walk,
+  input  logic [2:0]                     capture_target,
+  input  logic [FRAME_TAG_BITS-1:0]      capture_tag,
+  input  logic [LINK_ENTRY_BITS-1:0]     capture_entry,
+
+  input  logic                           open_valid,
+  input  logic [CELL_BITS-1:0]           open_cell,
+  input  logic [HOLD_SLOTS-1:0]          hold_valid,
+  input  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell,
+  output logic                           walk_request,
+  output logic [CELL_BITS-1:0]           walk_cell,
+  output logic [2:0]                     walk_target,
+  output logic [FRAME_TAG_BITS-1:0]      walk_tag,
+  input  logic                           walk_granted,
+
+  output logic [REPORT_BITS-1:0]         report_count,
+  output logic                           report_end,
+  output logic [FRAME_TAG_BITS-1:0]      report_tag
+);
+
+  localparam logic [2:0] NEXT_SECOND = 3'd4;
+
+  // A cell whose link entry has been read: last flag and bytes less one
+  typedef struct packed {
+    logic [CELL_BITS-1:0] id;
+    logic                 last;
+    logic [5:0]           bytes;
+  } cell_t;
+
+  // The newest cell of a frame is the only one whose entry can still be missing
+  typedef struct packed {
+    logic                 known;
+    logic                 pending;
+    logic [CELL_BITS-1:0] next;
+  } tail_t;
+
+  typedef struct packed {
+    logic                      active;
+    logic [FRAME_TAG_BITS-1:0] tag;
+    logic [REPORT_BITS-1:0]    readable;
+    logic                      ended;
+  } frame_t;
+
+  function automatic logic [2:0] cell_beats(input logic last, input logic [5:0] bytes);
+    return last ? 3'(bytes[5:4]) + 3'd1 : 3'd4;
+  endfunction
+
+  function automatic logic ready(input logic [CELL_BITS-1:0] id,
+                                 input logic open_valid_in,
+                                 input logic [CELL_BITS-1:0] open_cell_in,
+                                 input logic [HOLD_SLOTS-1:0] hold_valid_in,
+                                 input logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell_in);
+    logic result;
+    result = !(open_valid_in & (open_cell_in == id));
+    for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+      if (hold_valid_in[slot] & (hold_cell_in[slot] == id)) begin
+        result = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  // Current frame: up to four cells in a ring, read from the oldest
+  frame_t     current;
+  cell_t      ring [4];
+  tail_t      tail;
+  logic [2:0] ring_read;
+  logic [2:0] ring_write;
+  logic [2:0] ring_tail;
+
+  assign ring_tail = ring_write - 3'd1;
+
+  // Next frame: its head and second cell
+  frame_t     upcoming;
+  cell_t      upcoming_head;
+  tail_t      upcoming_head_tail;
+  cell_t      upcoming_second;
+  tail_t      upcoming_second_tail;
+  logic       upcoming_second_valid;
+
+  // Ask for the entry of the newest cell once the writer is done with it
+  logic current_walk;
+  logic upcoming_walk;
+
+  assign current_walk = current.active & (ring_write != ring_read) & !tail.known & !tail.pending;
+  assign upcoming_walk = upcoming.active & upcoming_second_valid & !upcoming_second_tail.known
+                       & !upcoming_second_tail.pending;
+
+  always_comb begin
+    walk_tag = current.tag;
+    walk_target = {1'b0, ring_tail[1:0]};
+    walk_cell = ring[ring_tail[1:0]].id;
+    walk_request = 1'b0;
+    if (current_walk) begin
+      walk_request = ready(walk_cell, open_valid, open_cell, hold_valid, hold_cell);
+    end
+    else if (upcoming_walk) begin
+      walk_tag = upcoming.tag;
+      walk_target = NEXT_SECOND;
+      walk_cell = upcoming_second.id;
+      walk_request = ready(walk_cell, open_valid, open_cell, hold_valid, hold_cell);
+    end
+  end
+
+  // Cell under the read position
+  assign current_cell = ring[ring_read[1:0]].id;
+  assign current_known = (ring_read != ring_tail) | tail.known;
+  assign current_end = {ring[ring_read[1:0]].last, ring[ring_read[1:0]].bytes};
+
+  // Next state
+  frame_t     current_next;
+  cell_t      ring_next [4];
+  tail_t      tail_next;
+  logic [2:0] ring_read_next;
+  logic [2:0] ring_write_next;
+  frame_t     upcoming_next;
+  cell_t      upcoming_head_next;
+  tail_t      upcoming_head_tail_next;
+  cell_t      upcoming_second_next;
+  tail_t      upcoming_second_tail_next;
+  logic       upcoming_second_valid_next;
+  logic       released;
+
+  assign released = grant & grant_frame_end;
+
+  always_comb begin
+    logic                 to_upcoming;
+    logic                 to_current;
+    logic                 taken;
+    logic [2:0]           beats;
+
+    current_next = current;
+    ring_next = ring;
+    tail_next = tail;
+    ring_read_next = ring_read;
+    ring_write_next = ring_write;
+    upcoming_next = upcoming;
+    upcoming_head_next = upcoming_head;
+    upcoming_head_tail_next = upcoming_head_tail;
+    upcoming_second_next = upcoming_second;
+    upcoming_second_tail_next = upcoming_second_tail;
+    upcoming_second_valid_next = upcoming_second_valid;
+
+    // Mark the walk that was sent
+    if (walk_granted) begin
+      if (walk_target == NEXT_SECOND) begin
+        upcoming_second_tail_next.pending = 1'b1;
+      end
+      else begin
+        tail_next.pending = 1'b1;
+      end
+    end
+
+    // Take a link entry, following the frame if it has moved up since the read
+    taken = capture_head | capture_walk;
+    to_upcoming = upcoming.active & (upcoming.tag == capture_tag);
+    to_current = current.active & (current.tag == capture_tag);
+    beats = cell_beats(capture_entry[7], capture_entry[6:1]);
+    if (taken & to_upcoming & (capture_head | (capture_target == NEXT_SECOND))) begin
+      if (capture_head) begin
+        upcoming_head_next.last = capture_entry[7];
+        upcoming_head_next.bytes = capture_entry[6:1];
+        upcoming_head_tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
+      end
+      else begin
+        upcoming_second_next.last = capture_entry[7];
+        upcoming_second_next.bytes = capture_entry[6:1];
+        upcoming_second_tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
+      end
+      upcoming_next.readable = upcoming.readable + REPORT_BITS'(beats);
+      upcoming_next.ended = upcoming.ended | capture_entry[7];
+    end
+    else if (taken & to_current) begin
+      ring_next[ring_tail[1:0]].last = capture_entry[7];
+      ring_next[ring_tail[1:0]].bytes = capture_entry[6:1];
+      tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
+      current_next.readable = current.readable + REPORT_BITS'(beats);
+      current_next.ended = current.ended | capture_entry[7];
+    end
+
+    // Read a beat
+    if (grant & grant_cell_end) begin
+      ring_read_next = ring_read + 3'd1;
+    end
+    if (released) begin
+      current_next.active = 1'b0;
+    end
+
+    // Move the next frame up, or start a frame
+    if (!current.active | released) begin
+      if (upcoming.active) begin
+        current_next = upcoming_next;
+        ring_next[0] = upcoming_head_next;
+        ring_next[1] = upcoming_second_next;
+        tail_next = upcoming_second_valid ? upcoming_second_tail_next : upcoming_head_tail_next;
+        ring_read_next = '0;
+        ring_write_next = upcoming_second_valid ? 3'd2 : 3'd1;
+        upcoming_next.active = 1'b0;
+      end
+      else if (start) begin
+        current_next = '{active: 1'b1, tag: start_tag, readable: '0, ended: 1'b0};
+        ring_next[0].id = start_head;
+        tail_next = '{known: 1'b0, pending: 1'b1, next: '0};
+        ring_read_next = '0;
+        ring_write_next = 3'd1;
+      end
+    end
+
+    // Walk on along the current frame, from an entry taken in this cycle too
+    else if ((ring_write - ring_read != 3'd4) & (ring_write != ring_read)
+             & tail_next.known & !ring_next[ring_tail[1:0]].last) begin
+      ring_next[ring_write[1:0]].id = tail_next.next;
+      tail_next = '{known: 1'b0, pending: 1'b0, next: '0};
+      ring_write_next = ring_write + 3'd1;
+    end
+
+    // Find the second cell of the next frame
+    if (upcoming_next.active & upcoming_head_tail_next.known & !upcoming_head_next.last & !upcoming_second_valid) begin
+      upcoming_second_next.id = upcoming_head_tail_next.next;
+      upcoming_second_tail_next = '{known: 1'b0, pending: 1'b0, next: '0};
+      upcoming_second_valid_next = 1'b1;
+    end
+
+    // Hold a start behind the current frame
+    if (start & ((current.active & !released) | upcoming.active)) begin
+      upcoming_next = '{active: 1'b1, tag: start_tag, readable: '0, ended: 1'b0};
+      upcoming_head_next.id = start_head;
+      upcoming_head_tail_next = '{known: 1'b0, pending: 1'b1, next: '0};
+      upcoming_second_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current <= '0;
+      upcoming <= '0;
+      tail <= '0;
+      upcoming_head_tail <= '0;
+      upcoming_second_tail <= '0;
+      ring_read <= '0;
+      ring_write <= '0;
+      upcoming_second_valid <= 1'b0;
+    end
+    else begin
+      current <= current_next;
+      upcoming <= upcoming_next;
+      tail <= tail_next;
+      upcoming_head_tail <= upcoming_head_tail_next;
+      upcoming_second_tail <= upcoming_second_tail_next;
+      ring_read <= ring_read_next;
+      ring_write <= ring_write_next;
+      upcoming_second_valid <= upcoming_second_valid_next;
+    end
+    ring <= ring_next;
+    upcoming_head <= upcoming_head_next;
+    upcoming_second <= upcoming_second_next;
+  end
+
+  assign report_count = current.readable;
+  assign report_end = current.ended;
+  assign report_tag = current.tag;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start & current.active & !released & upcoming.active))
+        else $error("reader context got a third frame");
+      assert (!(grant & !current.active))
+        else $error("grant for an idle reader context");
+    end
+  end
+
+endmodule

@@ -1,0 +1,267 @@
+// Source reader of one port
+
+module psc_source_reader
+  import psc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  test_mode,
+  input  logic                                  clock_enable_force,
+
+  input  logic [LANES-1:0]                      grant_valid,
+  input  logic [LANES-1:0][PORT_BITS-1:0]       grant_egress,
+  input  logic [LANES-1:0][1:0]                 grant_bank,
+  input  logic [LANES-1:0]                      grant_cell_end,
+  input  logic [LANES-1:0]                      grant_frame_end,
+  input  logic                                  start_valid,
+  input  logic [PORT_BITS-1:0]                  start_egress,
+  input  logic [CELL_BITS-1:0]                  start_head,
+  input  logic [FRAME_TAG_BITS-1:0]             start_tag,
+
+  output logic [3:0]                            bank_read,
+  output logic [3:0][CELL_BITS-1:0]             bank_read_cell,
+  input  logic [3:0][BEAT_BITS-1:0]             bank_data,
+
+  input  logic                                  open_valid,
+  input  logic [CELL_BITS-1:0]                  open_cell,
+  input  logic [HOLD_SLOTS-1:0]                 hold_valid,
+  input  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0]  hold_cell,
+
+  output logic                                  head_read,
+  output logic [CELL_BITS-1:0]                  head_read_cell,
+  output logic                                  walk_request,
+  output logic [CELL_BITS-1:0]                  walk_cell,
+  input  logic                                  walk_granted,
+  input  logic                                  read_done_head,
+  input  logic                                  read_done_walk,
+  input  logic [LINK_ENTRY_BITS-1:0]            read_entry,
+
+  output logic                                  free,
+  output logic [CELL_BITS-1:0]                  free_cell,
+
+  output logic [PORTS-1:0][REPORT_BITS-1:0]     report_count,
+  output logic [PORTS-1:0]                      report_end,
+  output logic [PORTS-1:0][FRAME_TAG_BITS-1:0]  report_tag,
+
+  output logic [LANES-1:0][BEAT_BITS-1:0]       lane_data,
+  output logic [LANES-1:0][3:0]                 lane_bytes,
+  output logic [LANES-1:0]                      lane_last
+);
+
+  // Context signals
+  logic [PORTS-1:0]                      context_start;
+  logic [PORTS-1:0]                      context_grant;
+  logic [PORTS-1:0]                      context_cell_end;
+  logic [PORTS-1:0]                      context_frame_end;
+  logic [PORTS-1:0][CELL_BITS-1:0]       context_cell;
+  logic [PORTS-1:0]                      context_known;
+  logic [PORTS-1:0][6:0]                 context_end;
+  logic [PORTS-1:0]                      context_capture_head;
+  logic [PORTS-1:0]                      context_capture_walk;
+  logic [PORTS-1:0]                      context_walk_request;
+  logic [PORTS-1:0][CELL_BITS-1:0]       context_walk_cell;
+  logic [PORTS-1:0][2:0]                 context_walk_target;
+  logic [PORTS-1:0][FRAME_TAG_BITS-1:0]  context_walk_tag;
+  logic [PORTS-1:0]                      context_walk_granted;
+
+  // Read tags, one cycle behind the link RAM read
+  logic [PORT_BITS-1:0]       head_egress;
+  logic [FRAME_TAG_BITS-1:0]  head_tag;
+  logic [PORT_BITS-1:0]       walk_egress;
+  logic [2:0]                 walk_target;
+  logic [FRAME_TAG_BITS-1:0]  walk_tag;
+  logic [FRAME_TAG_BITS-1:0]  capture_tag;
+  logic [2:0]                 capture_target;
+
+  assign capture_tag = read_done_head ? head_tag : walk_tag;
+  assign capture_target = walk_target;
+
+  for (genvar egress = 0; egress < PORTS; egress++) begin : g_context
+    always_comb begin
+      context_grant[egress] = 1'b0;
+      context_cell_end[egress] = 1'b0;
+      context_frame_end[egress] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant_valid[lane] & (grant_egress[lane] == PORT_BITS'(egress))) begin
+          context_grant[egress] = 1'b1;
+          context_cell_end[egress] = grant_cell_end[lane];
+          context_frame_end[egress] = grant_frame_end[lane];
+        end
+      end
+    end
+
+    assign context_start[egress] = start_valid & (start_egress == PORT_BITS'(egress));
+    assign context_capture_head[egress] = read_done_head & (head_egress == PORT_BITS'(egress));
+    assign context_capture_walk[egress] = read_done_walk & (walk_egress == PORT_BITS'(egress));
+
+    psc_reader_context u_context (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .start           (context_start[egress]),
+      .start_head      (start_head),
+      .start_tag       (start_tag),
+      .grant           (context_grant[egress]),
+      .grant_cell_end  (context_cell_end[egress]),
+      .grant_frame_end (context_frame_end[egress]),
+      .current_cell    (context_cell[egress]),
+      .current_known   (context_known[egress]),
+      .current_end     (context_end[egress]),
+      .capture_head    (context_capture_head[egress]),
+      .capture_walk    (context_capture_walk[egress]),
+      .capture_target  (capture_target),
+      .capture_tag     (capture_tag),
+      .capture_entry   (read_entry),
+      .open_valid      (open_valid),
+      .open_cell       (open_cell),
+      .hold_valid      (hold_valid),
+      .hold_cell       (hold_cell),
+      .walk_request    (context_walk_request[egress]),
+      .walk_cell       (context_walk_cell[egress]),
+      .walk_target     (context_walk_target[egress]),
+      .walk_tag        (context_walk_tag[egress]),
+      .walk_granted    (context_walk_granted[egress]),
+      .report_count    (report_count[egress]),
+      .report_end      (report_end[egress]),
+      .report_tag      (report_tag[egress])
+    );
+  end
+
+  // Head read of every frame start
+  assign head_read = start_valid;
+  assign head_read_cell = start_head;
+
+  // Walk reads, one per cycle in round robin
+  logic [PORT_BITS-1:0] walk_pointer;
+  logic [PORT_BITS-1:0] walk_choice;
+  logic                 walk_any;
+
+  always_comb begin
+    walk_any = 1'b0;
+    walk_choice = walk_pointer;
+    for (int offset = PORTS - 1; offset >= 0; offset--) begin
+      logic [PORT_BITS-1:0] egress;
+      egress = walk_pointer + PORT_BITS'(offset);
+      if (context_walk_request[egress]) begin
+        walk_any = 1'b1;
+        walk_choice = egress;
+      end
+    end
+  end
+
+  assign walk_request = walk_any;
+  assign walk_cell = context_walk_cell[walk_choice];
+
+  for (genvar egress = 0; egress < PORTS; egress++) begin : g_walk_granted
+    assign context_walk_granted[egress] = walk_granted & (walk_choice == PORT_BITS'(egress));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_pointer <= '0;
+    end
+    else if (walk_granted) begin
+      walk_pointer <= walk_choice + PORT_BITS'(1);
+    end
+    if (start_valid) begin
+      head_egress <= start_egress;
+      head_tag <= start_tag;
+    end
+    if (walk_granted) begin
+      walk_egress <= walk_choice;
+      walk_target <= context_walk_target[walk_choice];
+      walk_tag <= context_walk_tag[walk_choice];
+    end
+  end
+
+  // Bank reads
+  logic [LANES-1:0][CELL_BITS-1:0] lane_cell;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_cell
+    assign lane_cell[lane] = context_cell[grant_egress[lane]];
+  end
+
+  always_comb begin
+    bank_read = '0;
+    bank_read_cell = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant_valid[lane]) begin
+        bank_read[grant_bank[lane]] = 1'b1;
+        bank_read_cell[grant_bank[lane]] = lane_cell[lane];
+      end
+    end
+  end
+
+  // Free the cell whose last beat is read
+  always_comb begin
+    free = 1'b0;
+    free_cell = lane_cell[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant_valid[lane] & grant_cell_end[lane]) begin
+        free = 1'b1;
+        free_cell = lane_cell[lane];
+      end
+    end
+  end
+
+  // Lane registers, with the byte count and last flag from the cell's link entry
+  // The head cell's entry may still be on its way from the link RAM when its first beat is read, so it is taken from the read port then.
+  logic [LANES-1:0]       side_valid;
+  logic [LANES-1:0][1:0]  side_bank;
+  logic [LANES-1:0][6:0]  side_end;
+  logic [LANES-1:0]       lane_clock;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [PORT_BITS-1:0] egress;
+    logic                 last;
+
+    assign egress = grant_egress[lane];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        side_valid[lane] <= 1'b0;
+      end
+      else begin
+        side_valid[lane] <= grant_valid[lane];
+      end
+      if (grant_valid[lane]) begin
+        side_bank[lane] <= grant_bank[lane];
+        side_end[lane] <= context_known[egress] ? context_end[egress] : read_entry[7:1];
+      end
+    end
+
+    assign last = side_end[lane][6] & (side_end[lane][5:4] == side_bank[lane]);
+
+    cell_icg u_icg (
+      .clk         (clk),
+      .enable      (side_valid[lane] | clock_enable_force),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clock[lane])
+    );
+
+    always_ff @(posedge lane_clock[lane]) begin
+      if (side_valid[lane]) begin
+        lane_data[lane] <= bank_data[side_bank[lane]];
+        lane_last[lane] <= last;
+        lane_bytes[lane] <= last ? side_end[lane][3:0] : 4'hf;
+      end
+    end
+
+    // Checks
+    always_ff @(posedge clk) begin
+      if (rst_n & grant_valid[lane]) begin
+        assert (context_known[egress] | context_capture_head[egress])
+          else $error("lane %0d reads egress %0d without its link entry", lane, egress);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0] == grant_bank[1])))
+        else $error("two reads of one bank");
+      assert (!(grant_valid[0] & grant_valid[1] & grant_cell_end[0] & grant_cell_end[1]))
+        else $error("two cells freed in one cycle");
+    end
+  end
+
+endmodule
