@@ -96,8 +96,12 @@ a register, and it is low only for the following reasons:
 * The next beat would be the first beat of a frame, and the port's descriptor
   queue (four frames) is full. This is how a congested egress holds back its
   sources.
-* The port's free list of 256 cells of 64 bytes is empty. This is the only
-  reason why TREADY can fall within a frame.
+* The port's free list of 256 cells of 64 bytes is empty, or its last free
+  cells are still on their way back to the free list. This is the only
+  reason why TREADY can fall within a frame of 64 bytes or more.
+* Frames shorter than 64 bytes arrive faster than line rate and find both
+  held beats of their bank still waiting for the bank. Such frames are
+  outside the line-rate guarantee.
 
 Each port stores its frames in 256 cells of 64 bytes (16,384 bytes). A cell
 is freed once its last beat has been read for the egress, and every cell is

@@ -379,13 +379,16 @@ Latency
 
 Bank conflicts
   A port writes beat *k* of each cell into bank *k* mod 4, so a bank receives
-  a new beat at most every fourth cycle and its held beat has four cycles to
-  retire. Within a frame a reader reads the banks in sequence, so each of the
-  two readers of a source uses one bank in at most one cycle of any four. A
-  reader that ends a frame in bank 0 and starts the next one reads bank 0 in
-  two successive cycles, because every frame starts in bank 0. The read grants
-  therefore never grant one bank of a source in four successive cycles, so a
-  held beat always retires in time and the writer never waits for a bank.
+  a new beat at most every fourth cycle. Each bank has two hold registers.
+  Within a frame a reader reads the banks in sequence, so each of the two
+  readers of a source uses one bank in at most one cycle of any four. A
+  reader that ends a frame in bank 0 and starts the next one can read bank 0
+  in two successive cycles, because every frame starts in bank 0, and a 65-byte
+  frame ends there too. The read grants therefore never grant one bank of a
+  source in three successive cycles. A held beat then always finds a free
+  cycle before both hold registers of its bank are needed, and the writer
+  waits for a bank only for frames shorter than 64 bytes sent faster than line
+  rate.
 
 Link RAM load
   The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
@@ -396,21 +399,21 @@ Link RAM load
 
 Output FIFO and credit loop
   A grant registered in cycle 11 brings its beat into the FIFO in cycle 15.
-  The FIFO entry is freed at the earliest in cycle 16, the credit leaves the
-  slice in cycle 17, is registered by the switch core in cycle 18 and can be
-  used by a grant in cycle 19. The loop is 8 cycles, so 8 credits sustain one
-  beat per cycle and the FIFO has 8 entries. The MAC needs only 14 of every
-  16 bytes, so one more cycle in the loop would still leave line rate.
-  Together with the output register, at most 9 beats are granted ahead of
-  the port, which is within the 16 beats that the interface specification
-  allows.
+  The FIFO entry is freed at the earliest in cycle 16, the credit is
+  registered by the switch core in cycle 17 and can be used by a grant in
+  cycle 18. The loop is 7 cycles, so 7 credits would sustain one beat per
+  cycle. The FIFO has 8 entries and, with the output register, 9 credits,
+  which leaves two cycles of margin. At most 9 beats are granted ahead of the
+  port, which is within the 16 beats that the interface specification allows.
 
 Sequencer credits
   A release reaches the concentrator's credit counter three cycles later, and
   a passed offer reaches the array two cycles later. The credits are always
   conservative, and their delay only matters when the egress is oversubscribed
   and its sequencer full. Two descriptor RAMs of 32 slots hold every depth up
-  to 64, and per-RAM credits cover depths above 32.
+  to 32 without per-RAM credits. Depths above 32 would need credits per
+  descriptor RAM, which the design does not have, because the depth is set
+  to 24 (see `Measured sizes`_).
 
 Insert loop
   Of the 1,120 ps, the setup uncertainty takes 35 ps, an LVT flop's clock to
@@ -478,6 +481,27 @@ Measured sizes
 The first synthesis sets SEQUENCER_DEPTH, choosing the depth that brings the
 placed total nearest 122,000 cells, and the floorplan is then redone from
 its areas.
+
+The first trial synthesis of each partition alone, at SEQUENCER_DEPTH 32 and
+the slow corner, gave the counts below. They include the inverters that the
+kit's flops need on their inverted outputs.
+
+==============  ==========  =========  ===========================================
+Level           Cells       Registers  Largest units
+==============  ==========  =========  ===========================================
+psc_slice       55,611      11,093     reader contexts and lanes 14,800 per port,
+                                       sequencer 6,200 per port, egress output 5,400
+psc_switch      29,434      3,257      read grants, concentrators, crossbar
+psc_control     14,381      3,764      counters and snapshot copies
+==============  ==========  =========  ===========================================
+
+The design therefore comes to about 4 x 55,600 + 29,400 + 14,400 = 266,000
+cells, about twice the customer's estimate, and within the specification's
+limits of 46,000, 40,000 and 20,000 planned cells per level with their 1.5
+margin. The depth moves only the sequencers (about 190 cells per entry and
+port), so no depth in the accepted range comes near 122,000. SEQUENCER_DEPTH
+is set to 24, the depth that comes nearest. The floorplan sizes in this
+document are redone from the areas of the flow's own synthesis.
 
 Functional ECO
 --------------

@@ -3,7 +3,7 @@
 package psc_pkg;
 
   // sizing
-  localparam int SEQUENCER_DEPTH = 32;
+  localparam int SEQUENCER_DEPTH = 24;
   localparam int SLOT_BITS = $clog2(SEQUENCER_DEPTH);
 
   // ports and cells

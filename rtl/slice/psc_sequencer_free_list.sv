@@ -60,9 +60,9 @@ module psc_sequencer_free_list #(
   end
 
   // Check slot use
-  allocate_when_free: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> available)
+  allocate_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> available)
     else $error("descriptor RAM allocated with no free slot");
-  free_when_used: assert property (@(posedge clk) disable iff (!rst_n) free |-> !free_mask[free_slot])
+  free_when_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free |-> !free_mask[free_slot])
     else $error("descriptor RAM slot %0d freed twice", free_slot);
 
 endmodule
