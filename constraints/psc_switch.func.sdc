@@ -1,0 +1,66 @@
+# Switch core, functional mode
+
+# Core clock
+create_clock -name core_clk -period 1120 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# Hold scan shift and test mode off, because neither is ever asserted in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode only holds the clock gates open, which functional operation never does.
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views leave out the clock port's driver, since a view would count it into every arc.
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Partition budgets
+# A crossing between partitions takes one core cycle of 1120 ps. The sender gets 250 ps from its clock
+# pin to its output pin, the route at the top 150 ps, and the receiver 720 ps for its logic and setup.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set arrives 400
+set leaves 870
+
+# Offers, inserts and release credits
+set_input_delay {*}$core -max $arrives [get_ports {offer_* release_credit*}]
+set_input_delay {*}$core -min 0 [get_ports {offer_* release_credit*}]
+set_output_delay {*}$core -max $leaves [get_ports insert_*]
+set_output_delay {*}$core -min 0 [get_ports insert_*]
+
+# Read requests, reports and grants
+set_input_delay {*}$core -max $arrives [get_ports {read_request_* reader_ready_*}]
+set_input_delay {*}$core -min 0 [get_ports {read_request_* reader_ready_*}]
+set_output_delay {*}$core -max $leaves [get_ports read_grant_*]
+set_output_delay {*}$core -min 0 [get_ports read_grant_*]
+
+# Lanes, delivered beats and FIFO credits
+set_input_delay {*}$core -max $arrives [get_ports lane_*]
+set_input_delay {*}$core -min 0 [get_ports lane_*]
+set_output_delay {*}$core -max $leaves [get_ports {deliver_valid* deliver_data* deliver_bytes* deliver_last*}]
+set_output_delay {*}$core -min 0 [get_ports {deliver_valid* deliver_data* deliver_bytes* deliver_last*}]
+set_input_delay {*}$core -max $arrives [get_ports deliver_credit_*]
+set_input_delay {*}$core -min 0 [get_ports deliver_credit_*]
+
+# Control from the top
+set_input_delay {*}$core -max $arrives [get_ports {core_rst_n clock_enable_force}]
+set_input_delay {*}$core -min 0 [get_ports {core_rst_n clock_enable_force}]
+
+# Scan chains
+set_input_delay {*}$core -max $arrives [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $leaves [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Nothing samples scan_out outside shift, so the last flop of each chain need not reach the pin in a core cycle.
+set_false_path -to [get_ports scan_out*]

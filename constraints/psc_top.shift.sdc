@@ -1,0 +1,52 @@
+# Switching core top, scan shift
+
+# Shift clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
+
+# Test controls
+# Hold scan shift on, because this mode times the chains alone.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode holds every clock gate open and takes both resets straight from their pins during shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# Core domain ports, with chains 0 to 10 and the core reset
+set core_inputs [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid egress*_tready core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_outputs [get_ports {ingress*_tready egress*_tdata* egress*_tkeep* egress*_tlast egress*_tuser* egress*_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB domain ports, with chain 11 and the APB reset
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_rst_n scan_in[11]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[11]}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Crossings between core_clk and apb_clk
+# The two shift clocks come from separate pins with no fixed phase, so paths between them get a bound of
+# one period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,0 +1,73 @@
+{
+  "top": "psc_slice",
+  "files": [
+    "rtl/common/psc_pkg.sv",
+    "rtl/common/cell_*.sv",
+    "rtl/common/ram_*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "psc_tb",
+    "files": [
+      "rtl/switch/*.sv",
+      "rtl/top/*.sv",
+      "tb/models/*.sv",
+      "tb/psc_tb_pkg.sv",
+      "tb/psc_model.sv",
+      "tb/psc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shared_source",
+      "+test=hotspot",
+      "+test=short_frames",
+      "+test=paused_egress",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=priority",
+      "+test=registers",
+      "+test=length"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/psc_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/psc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,86 @@
+{
+  "top": "psc_top",
+  "files": [
+    "rtl/common/psc_pkg.sv",
+    "rtl/common/cell_*.sv",
+    "rtl/common/ram_*.sv",
+    "rtl/slice/*.sv",
+    "rtl/switch/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "psc_tb",
+    "files": [
+      "tb/models/*.sv",
+      "tb/psc_tb_pkg.sv",
+      "tb/psc_model.sv",
+      "tb/psc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shared_source",
+      "+test=hotspot",
+      "+test=short_frames",
+      "+test=paused_egress",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=priority",
+      "+test=registers",
+      "+test=length"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/psc_model.sv",
+  "macros": [
+    "psc_slice",
+    "psc_switch",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/psc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,67 @@
+include = "signoff/psc_slice.limits.toml"
+design = "designs/psc_slice.json"
+
+[files]
+synth = "build/psc_slice/synth.v"
+def = "build/psc_slice/6_final.def"
+gds = "build/psc_slice/6_final.gds"
+
+# Streams at the die edge, the top's 560 ps port budget and 80 ps for its pins and gating
+[[timing.port]]
+name = ["ingress*", "egress*"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings to the other partitions, 250 ps for the sender, 150 ps for the route, 720 ps for the receiver
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.87]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_slice.shift.sdc"]
+
+# Memories, each with the project's own model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Class-to-rank tables
+[[mutants.keep]]
+module = "psc_rank_table"
+reason = "the table is kept as tie cells and multiplexers for the functional change, and in the base revision many multiplexer inputs are tied alike, so a stuck select there changes nothing"
