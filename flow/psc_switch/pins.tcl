@@ -1,0 +1,95 @@
+# Switch core pins
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Read the slice's pins from its floorplan, in the slice's own microns
+set slice_def [expr {[info exists ::env(SLICE_DEF)] ? $::env(SLICE_DEF) : "$build/../psc_slice/2_floorplan.def"}]
+set text [read [set file [open $slice_def]]]
+close $file
+regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1
+set slice_core_width [expr {double($die_x1 - $die_x0) / $def_units}]
+set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+array unset slice_pin_x
+foreach {match name x} [regexp -all -inline {\n    - (\S+) \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)} $pins_section] {
+  set slice_pin_x([string map {\\ {}} $name]) [expr {double($x) / $def_units}]
+}
+puts "floorplan: [array size slice_pin_x] slice pins read from $slice_def"
+
+# Each bus of the switch core holds the slice's bus four times, slice n in
+# the n-th quarter. Slices 0 and 2 face the north edge, 1 and 3 the south;
+# slices 2 and 3 are mirrored, so their pins run the other way.
+proc slice_bit_of {port_name bus_width} {
+  if {[regexp {^(.+)\[(\d+)\]$} $port_name -> bus bit] && $bus_width >= 4 && $bus_width % 4 == 0} {
+    set width [expr {$bus_width / 4}]
+    return [list [expr {$bit / $width}] "$bus\[[expr {$bit % $width}]\]"]
+  }
+  return [list -1 $port_name]
+}
+
+# Measure each bus of the switch core
+array unset bus_width
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+    set bus_width($bus) [expr {max([expr {[info exists bus_width($bus)] ? $bus_width($bus) : 0}], $bit + 1)}]
+  }
+}
+
+# Keep the pins off the M5 tracks that the supply straps use
+set track_offset 0.012
+set track_pitch 0.048
+set last_track [expr {int(($core_width - 0.5 - $track_offset) / $track_pitch)}]
+array unset taken
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set low [expr {int(ceil(([$box xMin] / double($dbu) - 2 * $track_pitch - $track_offset) / $track_pitch))}]
+      set high [expr {int(floor(([$box xMax] / double($dbu) + 2 * $track_pitch - $track_offset) / $track_pitch))}]
+      for {set track $low} {$track <= $high} {incr track} {
+        set taken(north,$track) 1
+        set taken(south,$track) 1
+      }
+    }
+  }
+}
+
+# Place each pin on the free M5 track nearest its slice's pin
+set facing_ports {}
+set other_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  set bus [regsub {\[\d+\]$} $name {}]
+  lassign [slice_bit_of $name [expr {[info exists bus_width($bus)] ? $bus_width($bus) : 1}]] slice slice_name
+  if {$slice < 0 || ![info exists slice_pin_x($slice_name)]} {
+    lappend other_ports $port
+    continue
+  }
+  set local_x $slice_pin_x($slice_name)
+  if {$slice < 2} {
+    set x [expr {$local_x - $slice_core_width - $partition_channel / 2 + $core_width / 2}]
+  } else {
+    set x [expr {$slice_core_width - $local_x + $partition_channel / 2 + $core_width / 2}]
+  }
+  set edge [expr {$slice % 2 == 0 ? "north" : "south"}]
+  set track [expr {max(10, min($last_track, round(($x - $track_offset) / $track_pitch)))}]
+  for {set step 0} {[info exists taken($edge,$track)]} {incr step} {
+    set track [expr {$track + ($step % 2 == 0 ? $step + 1 : -$step - 1)}]
+  }
+  set taken($edge,$track) 1
+  set y [expr {$edge eq "north" ? $core_height - 0.042 : 0.042}]
+  place_pin -pin_name $name -layer M5 -location [list [expr {$track_offset + $track * $track_pitch}] $y] -force_to_die_boundary
+  lappend facing_ports $name
+}
+puts "floorplan: [llength $facing_ports] pins placed across from the slices'"
+
+# Bring clock, reset, scan and test controls in on the west edge, from the
+# top's logic at the band's end
+set_io_pin_constraint -pin_names $other_ports -region left:*

@@ -1,0 +1,27 @@
+# Top settings
+
+# Floorplan
+set row_halo_x 1.0
+set row_halo_y 1.08
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_reach 40.0
+
+# Power grid
+set grid_top_layer M7
+set rail_strap_width 0.12
+set rail_strap_pitch 5.4
+set rail_strap_offset 1.3
+set mesh_width 0.544
+set mesh_pitch 10.8
+set mesh_offset 2.0
+set mesh_cut_pitch 0.078
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.50
+set scan_chains {10 core_clk 11 apb_clk}

@@ -1,0 +1,41 @@
+# Partition views for the top
+
+# Run once per corner, with that corner alone in CORNERS: with several corners
+# loaded, every view takes the slow corner's clock-to-output and hides hold at
+# the top.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+if {[llength $corners] != 1} {
+  error "views: give exactly one corner, not '$corners'"
+}
+set corner [lindex $corners 0]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
+file mkdir $build/views
+
+# Read the layout and its constraints. These leave the clock port's driver
+# out while views are written, because the model would count it into every arc.
+set ::writing_views 1
+read_db $build/$stage.odb
+read_sdc $constraints
+load_rc
+
+# Take the wires from the placement until the partition is routed, and the
+# clock from its tree once there is one
+if {![regexp {^[23]_} $stage]} {
+  set_propagated_clock [all_clocks]
+}
+if {[regexp {^[234]_} $stage]} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Write the timing model of this corner
+puts "views: timing model of $level at $corner from $stage"
+write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $build/views/$level.$corner.lib
+
+# Write the abstract once, since it is the same at every corner
+if {![file exists $build/views/$level.lef] || [file mtime $build/views/$level.lef] < [file mtime $build/$stage.odb]} {
+  puts "views: abstract of $level from $stage"
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}
