@@ -1,0 +1,1375 @@
+// Itapua-PSC top-level testbench
+
+module psc_tb;
+
+  import psc_tb_pkg::*;
+  import psc_model::*;
+
+  // clocks, resets and test pins
+  real period_ns;
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  // streams
+  logic [127:0] ingress_tdata [PORTS];
+  logic [15:0] ingress_tkeep [PORTS];
+  logic ingress_tlast [PORTS];
+  logic [5:0] ingress_tuser [PORTS];
+  logic ingress_tvalid [PORTS];
+  logic ingress_tready [PORTS];
+  logic [127:0] egress_tdata [PORTS];
+  logic [15:0] egress_tkeep [PORTS];
+  logic egress_tlast [PORTS];
+  logic [5:0] egress_tuser [PORTS];
+  logic egress_tvalid [PORTS];
+  logic egress_tready [PORTS];
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  psc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ingress0_tdata(ingress_tdata[0]),
+    .ingress0_tkeep(ingress_tkeep[0]),
+    .ingress0_tlast(ingress_tlast[0]),
+    .ingress0_tuser(ingress_tuser[0]),
+    .ingress0_tvalid(ingress_tvalid[0]),
+    .ingress0_tready(ingress_tready[0]),
+    .egress0_tdata(egress_tdata[0]),
+    .egress0_tkeep(egress_tkeep[0]),
+    .egress0_tlast(egress_tlast[0]),
+    .egress0_tuser(egress_tuser[0]),
+    .egress0_tvalid(egress_tvalid[0]),
+    .egress0_tready(egress_tready[0]),
+    .ingress1_tdata(ingress_tdata[1]),
+    .ingress1_tkeep(ingress_tkeep[1]),
+    .ingress1_tlast(ingress_tlast[1]),
+    .ingress1_tuser(ingress_tuser[1]),
+    .ingress1_tvalid(ingress_tvalid[1]),
+    .ingress1_tready(ingress_tready[1]),
+    .egress1_tdata(egress_tdata[1]),
+    .egress1_tkeep(egress_tkeep[1]),
+    .egress1_tlast(egress_tlast[1]),
+    .egress1_tuser(egress_tuser[1]),
+    .egress1_tvalid(egress_tvalid[1]),
+    .egress1_tready(egress_tready[1]),
+    .ingress2_tdata(ingress_tdata[2]),
+    .ingress2_tkeep(ingress_tkeep[2]),
+    .ingress2_tlast(ingress_tlast[2]),
+    .ingress2_tuser(ingress_tuser[2]),
+    .ingress2_tvalid(ingress_tvalid[2]),
+    .ingress2_tready(ingress_tready[2]),
+    .egress2_tdata(egress_tdata[2]),
+    .egress2_tkeep(egress_tkeep[2]),
+    .egress2_tlast(egress_tlast[2]),
+    .egress2_tuser(egress_tuser[2]),
+    .egress2_tvalid(egress_tvalid[2]),
+    .egress2_tready(egress_tready[2]),
+    .ingress3_tdata(ingress_tdata[3]),
+    .ingress3_tkeep(ingress_tkeep[3]),
+    .ingress3_tlast(ingress_tlast[3]),
+    .ingress3_tuser(ingress_tuser[3]),
+    .ingress3_tvalid(ingress_tvalid[3]),
+    .ingress3_tready(ingress_tready[3]),
+    .egress3_tdata(egress_tdata[3]),
+    .egress3_tkeep(egress_tkeep[3]),
+    .egress3_tlast(egress_tlast[3]),
+    .egress3_tuser(egress_tuser[3]),
+    .egress3_tvalid(egress_tvalid[3]),
+    .egress3_tready(egress_tready[3]),
+    .ingress4_tdata(ingress_tdata[4]),
+    .ingress4_tkeep(ingress_tkeep[4]),
+    .ingress4_tlast(ingress_tlast[4]),
+    .ingress4_tuser(ingress_tuser[4]),
+    .ingress4_tvalid(ingress_tvalid[4]),
+    .ingress4_tready(ingress_tready[4]),
+    .egress4_tdata(egress_tdata[4]),
+    .egress4_tkeep(egress_tkeep[4]),
+    .egress4_tlast(egress_tlast[4]),
+    .egress4_tuser(egress_tuser[4]),
+    .egress4_tvalid(egress_tvalid[4]),
+    .egress4_tready(egress_tready[4]),
+    .ingress5_tdata(ingress_tdata[5]),
+    .ingress5_tkeep(ingress_tkeep[5]),
+    .ingress5_tlast(ingress_tlast[5]),
+    .ingress5_tuser(ingress_tuser[5]),
+    .ingress5_tvalid(ingress_tvalid[5]),
+    .ingress5_tready(ingress_tready[5]),
+    .egress5_tdata(egress_tdata[5]),
+    .egress5_tkeep(egress_tkeep[5]),
+    .egress5_tlast(egress_tlast[5]),
+    .egress5_tuser(egress_tuser[5]),
+    .egress5_tvalid(egress_tvalid[5]),
+    .egress5_tready(egress_tready[5]),
+    .ingress6_tdata(ingress_tdata[6]),
+    .ingress6_tkeep(ingress_tkeep[6]),
+    .ingress6_tlast(ingress_tlast[6]),
+    .ingress6_tuser(ingress_tuser[6]),
+    .ingress6_tvalid(ingress_tvalid[6]),
+    .ingress6_tready(ingress_tready[6]),
+    .egress6_tdata(egress_tdata[6]),
+    .egress6_tkeep(egress_tkeep[6]),
+    .egress6_tlast(egress_tlast[6]),
+    .egress6_tuser(egress_tuser[6]),
+    .egress6_tvalid(egress_tvalid[6]),
+    .egress6_tready(egress_tready[6]),
+    .ingress7_tdata(ingress_tdata[7]),
+    .ingress7_tkeep(ingress_tkeep[7]),
+    .ingress7_tlast(ingress_tlast[7]),
+    .ingress7_tuser(ingress_tuser[7]),
+    .ingress7_tvalid(ingress_tvalid[7]),
+    .ingress7_tready(ingress_tready[7]),
+    .egress7_tdata(egress_tdata[7]),
+    .egress7_tkeep(egress_tkeep[7]),
+    .egress7_tlast(egress_tlast[7]),
+    .egress7_tuser(egress_tuser[7]),
+    .egress7_tvalid(egress_tvalid[7]),
+    .egress7_tready(egress_tready[7]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // bench state
+  string test_name;
+  int seed;
+  int unsigned random_state;
+  longint cycle;
+  longint cycle_limit;
+  bit checking;
+  bit counting;
+  reference_model model;
+  ingress_driver drivers[PORTS];
+  int next_id;
+
+  bit egress_hold[PORTS];
+  int egress_stall_percent[PORTS];
+  bit egress_pausing[PORTS];
+  int egress_pause_left[PORTS];
+  bit ready_held[PORTS];
+  bit stall_pending[PORTS];
+  logic [127:0] stall_data[PORTS];
+  logic [15:0] stall_keep[PORTS];
+  logic stall_last[PORTS];
+  logic [5:0] stall_user[PORTS];
+  longint first_ready[PORTS];
+  longint backpressure_phase[PORTS];
+
+  bit record_history;
+  longint history_cycle[$];
+  longint unsigned history_count[$];
+
+  bit apb_checking;
+  bit apb_back_to_back;
+
+  // random numbers
+  function automatic int unsigned random_next();
+    random_state = mix32(random_state + 32'h9e3779b9);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.12;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = seed;
+    core_clk = 1'b0;
+    apb_clk = 1'b0;
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #3.137;
+        forever #5.0 apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  // per-edge drivers, monitors and checks
+  always @(posedge core_clk) begin
+    bit ready;
+    bit taken;
+    bit valid;
+
+    cycle = cycle + 1;
+
+    // ingress ports
+    for (int p = 0; p < PORTS; p++) begin
+      ready = ingress_tready[p] === 1'b1;
+      if (checking && ingress_tready[p] !== 1'b0 && ingress_tready[p] !== 1'b1)
+        model.fault($sformatf("ingress %0d: TREADY unknown at cycle %0d", p, cycle));
+      if (checking && core_rst_n === 1'b0 && ingress_tready[p] !== 1'b0)
+        model.fault($sformatf("ingress %0d: TREADY not low during core reset at cycle %0d", p, cycle));
+      if (ready && first_ready[p] < 0)
+        first_ready[p] = cycle;
+      taken = drivers[p].valid && ready;
+      if (counting && drivers[p].valid && !ready) begin
+        model.backpressure(p);
+        backpressure_phase[p]++;
+      end
+      if (taken) begin
+        if (drivers[p].beat == 0)
+          model.ingress_first(drivers[p].current, cycle);
+        model.ingress_beat(p, drivers[p].current.id, drivers[p].beat, cycle, drivers[p].keep, drivers[p].last);
+      end
+      drivers[p].clock(cycle, taken);
+      ingress_tvalid[p] <= drivers[p].valid;
+      ingress_tdata[p] <= drivers[p].data;
+      ingress_tkeep[p] <= drivers[p].keep;
+      ingress_tlast[p] <= drivers[p].last;
+      ingress_tuser[p] <= drivers[p].user;
+    end
+
+    // egress ports
+    for (int p = 0; p < PORTS; p++) begin
+      valid = egress_tvalid[p] === 1'b1;
+      if (checking && egress_tvalid[p] !== 1'b0 && egress_tvalid[p] !== 1'b1)
+        model.fault($sformatf("egress %0d: TVALID unknown at cycle %0d", p, cycle));
+      if (checking && core_rst_n === 1'b0 && egress_tvalid[p] !== 1'b0)
+        model.fault($sformatf("egress %0d: TVALID not low during core reset at cycle %0d", p, cycle));
+
+      // hold rule while TREADY is low
+      if (checking && stall_pending[p]) begin
+        if (!valid)
+          model.fault($sformatf("egress %0d: TVALID fell without a transfer at cycle %0d", p, cycle));
+        else if (egress_tdata[p] !== stall_data[p] || egress_tkeep[p] !== stall_keep[p] ||
+                 egress_tlast[p] !== stall_last[p] || egress_tuser[p] !== stall_user[p])
+          model.fault($sformatf("egress %0d: beat changed while TREADY was low at cycle %0d", p, cycle));
+      end
+
+      if (!model.in_frame[p])
+        ready_held[p] = 1;
+      else if (egress_tready[p] !== 1'b1)
+        ready_held[p] = 0;
+      if (checking && valid && egress_tready[p] === 1'b1)
+        model.egress_beat(p, cycle, egress_tdata[p], egress_tkeep[p], egress_tlast[p], egress_tuser[p], ready_held[p]);
+
+      stall_pending[p] = valid && egress_tready[p] !== 1'b1;
+      stall_data[p] = egress_tdata[p];
+      stall_keep[p] = egress_tkeep[p];
+      stall_last[p] = egress_tlast[p];
+      stall_user[p] = egress_tuser[p];
+
+      // TREADY: held low, random single-cycle stalls, or pauses of 8 to 60 cycles
+      if (egress_pausing[p]) begin
+        egress_pause_left[p]--;
+        if (egress_pause_left[p] <= 0) begin
+          egress_pause_left[p] = random_range(8, 60);
+          egress_tready[p] <= !egress_tready[p];
+        end
+      end
+      else if (egress_hold[p])
+        egress_tready[p] <= 1'b0;
+      else if (egress_stall_percent[p] > 0)
+        egress_tready[p] <= random_range(0, 99) >= egress_stall_percent[p];
+      else
+        egress_tready[p] <= 1'b1;
+    end
+
+    // snapshot window
+    if (record_history) begin
+      history_cycle.push_back(cycle);
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < COUNTERS_PER_PORT; c++)
+          history_count.push_back(model.count[p][c]);
+    end
+
+    // watchdog
+    if (cycle == cycle_limit) begin
+      model.fault($sformatf("watchdog: %s did not finish within %0d cycles", test_name, cycle_limit));
+      finish_test();
+    end
+  end
+
+  // APB checks at every apb_clk edge
+  always @(posedge apb_clk) begin
+    if (apb_checking && apb_rst_n === 1'b0 && apb_pready !== 1'b0)
+      model.fault("PREADY not low during APB reset");
+  end
+
+  // APB master
+  typedef enum int {
+    APB_DOMAIN,
+    CORE_RUNNING,
+    CORE_IN_RESET,
+    UNMAPPED
+  } access_kind_t;
+
+  longint access_start_cycle;
+  longint access_end_cycle;
+
+  // With apb_back_to_back set, PSEL stays high after a transfer and the next setup phase follows at
+  // once, as APB3 allows.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int waits);
+    if (!(apb_back_to_back && apb_psel === 1'b1)) begin
+      @(posedge apb_clk);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    access_start_cycle = cycle;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    @(posedge apb_clk);
+    while (apb_pready !== 1'b1) begin
+      waits++;
+      if (waits > 64) begin
+        model.fault($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+      @(posedge apb_clk);
+    end
+    access_end_cycle = cycle;
+    read_data = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    #1.0;
+    if (apb_back_to_back)
+      apb_penable = 1'b0;
+    else
+      apb_idle();
+  endtask
+
+  function automatic void apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endfunction
+
+  function automatic access_kind_t kind_of(logic [11:0] address, bit core_in_reset);
+    if (!address_mapped(address))
+      return UNMAPPED;
+    if (!address_in_core(address))
+      return APB_DOMAIN;
+    return core_in_reset ? CORE_IN_RESET : CORE_RUNNING;
+  endfunction
+
+  function automatic void check_outcome(string what, logic [11:0] address, access_kind_t kind, bit write,
+                                        logic [31:0] read_data, bit error, int waits);
+    case (kind)
+      APB_DOMAIN: begin
+        if (error || waits > 1)
+          model.fault($sformatf("%s %03h: PSLVERR %0d after %0d wait states, expected 0 after 0 or 1", what, address,
+                                error, waits));
+      end
+      CORE_RUNNING: begin
+        if (error || waits < 2 || waits > 8)
+          model.fault($sformatf("%s %03h: PSLVERR %0d after %0d wait states, expected 0 after 2 to 8", what, address,
+                                error, waits));
+      end
+      default: begin
+        if (!error || waits > 1 || (!write && read_data !== 32'h0))
+          model.fault($sformatf("%s %03h: PSLVERR %0d, PRDATA %08h after %0d wait states, expected 1, 0 after 0 or 1",
+                                what, address, error, read_data, waits));
+      end
+    endcase
+  endfunction
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit core_in_reset = 0);
+    bit error;
+    int waits;
+    apb_access(0, address, 32'h0, data, error, waits);
+    check_outcome("read", address, kind_of(address, core_in_reset), 0, data, error, waits);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit core_in_reset = 0);
+    logic [31:0] ignored;
+    bit error;
+    int waits;
+    apb_access(1, address, data, ignored, error, waits);
+    check_outcome("write", address, kind_of(address, core_in_reset), 1, ignored, error, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what,
+                             input bit core_in_reset = 0);
+    logic [31:0] data;
+    apb_read(address, data, core_in_reset);
+    if (data !== expected)
+      model.fault($sformatf("%s (%03h) reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // traffic
+  function automatic void send(int source, int egress, int class_id, int length, longint not_before = -1,
+                               bit full_speed = 0, int first_gap = 0);
+    frame_request_t request;
+    request.id = next_id;
+    next_id++;
+    request.source = source;
+    request.egress = egress;
+    request.class_id = class_id;
+    request.length = length;
+    request.not_before = not_before < 0 ? cycle : not_before;
+    request.full_speed = full_speed;
+    request.first_gap = first_gap;
+    drivers[source].push(request);
+  endfunction
+
+  function automatic bit drivers_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (!drivers[p].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(string what, int limit);
+    longint start;
+    start = cycle;
+    while (!(drivers_idle() && model.outstanding() == 0)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fault($sformatf("%s: %0d frames still outstanding after %0d cycles", what, model.outstanding(), limit));
+        return;
+      end
+    end
+    $display("[%0d] %s: drained, %0d frames in, %0d out", cycle, what, model.started_frames, model.delivered_frames);
+  endtask
+
+  task automatic wait_ingress_idle(string what, int limit);
+    longint start;
+    start = cycle;
+    while (!drivers_idle()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fault($sformatf("%s: ingress still busy after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void clear_phase_counts();
+    for (int p = 0; p < PORTS; p++)
+      backpressure_phase[p] = 0;
+  endfunction
+
+  // power-up
+  task automatic power_up();
+    logic [31:0] status;
+    int polls;
+    repeat (12) @(posedge apb_clk);
+    #1.3 apb_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(period_ns * 0.3) core_rst_n = 1'b1;
+    counting = 1;
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[15:0] !== 16'hff00 && polls < 40);
+    if (status !== 32'h0000ff00)
+      model.fault($sformatf("power-up: STATUS reads %08h, expected 0000ff00", status));
+    $display("[%0d] power-up: every free list built, STATUS %08h", cycle, status);
+  endtask
+
+  // counters against the model
+  task automatic snapshot();
+    apb_write(ADDRESS_SNAPSHOT, 32'h1);
+  endtask
+
+  task automatic check_counters(string what, int backpressure_slack = 0);
+    logic [31:0] value;
+    longint unsigned expected;
+    int mismatches;
+    snapshot();
+    mismatches = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < COUNTERS_PER_PORT; c++) begin
+        apb_read(counter_address(p, c), value);
+        expected = model.count[p][c];
+        if (c == BACKPRESSURE_CYCLES && backpressure_slack > 0) begin
+          if (value > 32'(expected) || value + backpressure_slack < 32'(expected)) begin
+            mismatches++;
+            model.fault($sformatf("%s: counter %0d of port %0d reads %0d, expected %0d less up to %0d", what, c, p,
+                                  value, expected, backpressure_slack));
+          end
+        end
+        else if (value !== 32'(expected)) begin
+          mismatches++;
+          model.fault($sformatf("%s: counter %0d of port %0d reads %0d, expected %0d", what, c, p, value, expected));
+        end
+      end
+    $display("[%0d] %s: 48 counters read, %0d differ from the model", cycle, what, mismatches);
+  endtask
+
+  // end of run
+  task automatic finish_test();
+    if (model.reported < model.faults)
+      $display("%0d more faults were not printed", model.faults - model.reported);
+    if (!model.late_is_fault && model.late_frames > 0)
+      $display("  note: %0d frames cut through at line rate had a beat later than a MAC needs it", model.late_frames);
+    $display("[%0d] %s: %0d frames in, %0d out, %0d dropped by reset, %0d faults", cycle, test_name,
+             model.started_frames, model.delivered_frames, model.dropped_frames, model.faults);
+    if (model.faults == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int line_rate_figure(string what, bit required);
+    int worst;
+    int value;
+    worst = 10000;
+    for (int p = 0; p < PORTS; p++) begin
+      value = carried_centi_pct(drivers[p].offered_time, drivers[p].lost_cycles);
+      if (value < worst)
+        worst = value;
+      if (value < 10000)
+        $display("  ingress %0d: %0d.%02d%% of line time, %0d cycles lost, worst lag %0d", p, value / 100, value % 100,
+                 drivers[p].lost_cycles, drivers[p].worst_lag);
+      value = carried_centi_pct(model.lines[p].offered_time, model.lines[p].lost_cycles);
+      if (value < worst)
+        worst = value;
+      if (value < 10000)
+        $display("  egress %0d: %0d.%02d%% of line time, %0d late beats, first at cycle %0d", p, value / 100,
+                 value % 100, model.lines[p].underruns, model.lines[p].first_late_cycle);
+    end
+    $display("[%0d] %s: lowest carried over offered line time %0d.%02d%%", cycle, what, worst / 100, worst % 100);
+    if (required && worst < 10000)
+      model.fault($sformatf("%s: line rate not held (%0d.%02d%%)", what, worst / 100, worst % 100));
+    return worst;
+  endfunction
+
+  // sustained workload
+  task automatic run_workload();
+    workload plan;
+    int figure;
+    power_up();
+    plan = new(next_id, seed);
+    plan.fill(drivers, cycle + 2, 64);
+    next_id = plan.next_id;
+    $display("[%0d] workload: %0d frames of 64 to 9216 bytes on every port at line rate", cycle,
+             WORKLOAD_ROUNDS * PORTS);
+    for (int step = 1; step <= 4; step++) begin
+      while (drivers[0].requests.size() > WORKLOAD_ROUNDS * PORTS * (4 - step) / 4 && !drivers_idle())
+        wait_cycles(50);
+      $display("[%0d] workload: %0d%% of the frames started, %0d frames out", cycle, 25 * step,
+               model.delivered_frames);
+    end
+    wait_drained("workload", 4000);
+    model.check_all_delivered();
+    figure = line_rate_figure("workload", 0);
+    $display("FIGURE line_rate_pct %0d.%02d", figure / 100, figure % 100);
+    for (int p = 0; p < PORTS; p++)
+      if (model.worst_reads_at_once[p] > 2)
+        $display("  note: source %0d was read by %0d egresses at once", p, model.worst_reads_at_once[p]);
+    check_counters("workload");
+  endtask
+
+  // uncontended latency
+  task automatic run_latency();
+    int lengths[3] = '{64, 65, 1518};
+    longint worst;
+    power_up();
+    $display("[%0d] latency: one frame at a time for every source and egress", cycle);
+    for (int round = 0; round < 2; round++)
+      for (int source = 0; source < PORTS; source++) begin
+        for (int egress = 0; egress < PORTS; egress++) begin
+          send(source, egress, random_range(0, 7), round == 0 ? 64 : lengths[random_range(0, 2)], cycle + 1, 1);
+          wait_drained($sformatf("latency %0d to %0d", source, egress), 1000);
+          wait_cycles(4);
+        end
+        $display("[%0d] latency: source %0d done, worst so far %0d cycles", cycle, source, model.worst_latency);
+      end
+    model.check_all_delivered();
+    worst = model.worst_latency;
+    $display("[%0d] latency: worst from source %0d to egress %0d", cycle, model.worst_latency_source,
+             model.worst_latency_egress);
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // two egresses reading one source
+  task automatic run_two_readers();
+    int stream[6] = '{1518, 64, 65, 9216, 300, 1000};
+    int blocker;
+    int source;
+    int first;
+    int second;
+    power_up();
+    model.late_is_fault = 1;
+    clear_phase_counts();
+    $display("[%0d] two readers: every source in turn read by two egresses at once", cycle);
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 4; i++) begin
+        blocker = 2 * i + half;
+        source = 2 * i + 1 - half;
+        first = half == 0 ? (2 * i + 2) % PORTS : (2 * i + 3) % PORTS;
+        second = half == 0 ? (2 * i + 3) % PORTS : (2 * i + 2) % PORTS;
+
+        // keep the first egress busy, store a frame for it, then cut through to the second
+        send(blocker, first, 3, 9216, cycle + 1);
+        send(source, first, 3, 3000, cycle + 40);
+        for (int k = 0; k < 6; k++)
+          send(source, second, random_range(0, 7), stream[(k + i) % 6]);
+      end
+      wait_drained($sformatf("two readers, half %0d", half), 6000);
+    end
+
+    // Two paused egresses collect about 65 cells of one source in 300 cycles, and then read them on
+    // both lanes while the source keeps receiving for them at line rate (design review, finding R4).
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0d] two readers: sources %0d, %0d, %0d and %0d each read on both lanes while receiving", cycle,
+               round % 2, 2 + round % 2, 4 + round % 2, 6 + round % 2);
+      for (int i = 0; i < 4; i++) begin
+        first = (2 * i + 1 + 2 * round) % PORTS;
+        second = (2 * i + 2 + 2 * round) % PORTS;
+        egress_hold[first] = 1;
+        egress_hold[second] = 1;
+        for (int k = 0; k < 20; k++)
+          send(2 * i + round % 2, k % 2 == 0 ? first : second, random_range(0, 7), random_range(200, 1500));
+      end
+      wait_cycles(300);
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 0;
+      wait_drained($sformatf("two readers, both lanes %0d", round), 6000);
+    end
+    model.check_all_delivered();
+    for (int p = 0; p < PORTS; p++)
+      if (backpressure_phase[p] != 0)
+        model.fault($sformatf("two readers: ingress %0d held TREADY low for %0d cycles", p, backpressure_phase[p]));
+    for (int p = 0; p < PORTS; p++)
+      $display("  source %0d read by up to %0d egresses at once", p, model.worst_reads_at_once[p]);
+    void'(line_rate_figure("two readers", 1));
+  endtask
+
+  // three or four sources to one egress
+  task automatic run_hotspot();
+    int fair_sources[3] = '{1, 4, 6};
+    int fair_lengths[3] = '{64, 92, 128};
+    int mixed_sources[4] = '{0, 2, 5, 7};
+    int mixed_lengths[3] = '{64, 92, 128};
+    longint stop;
+    int count[3];
+    int difference;
+    int widest;
+    int lowest[3][3];
+    int highest[3][3];
+    frame_record record;
+    int base;
+
+    power_up();
+    $display("[%0d] hotspot: sources 1, 4, 6 to egress 3 and sources 0, 2, 5, 7 to egress 5 at line rate", cycle);
+    stop = cycle + 5000;
+    base = model.delivered[3].size();
+    while (cycle < stop) begin
+      for (int i = 0; i < 3; i++)
+        if (drivers[fair_sources[i]].requests.size() < 2)
+          send(fair_sources[i], 3, 2, fair_lengths[i]);
+      for (int i = 0; i < 4; i++)
+        if (drivers[mixed_sources[i]].requests.size() < 2)
+          send(mixed_sources[i], 5, random_range(0, 7), mixed_lengths[random_range(0, 2)]);
+      @(posedge core_clk);
+      if ((stop - cycle) % 1000 == 0)
+        $display("[%0d] hotspot: %0d frames out", cycle, model.delivered_frames);
+    end
+
+    // fairness among the one-class sources while all three were held back
+    for (int i = 0; i < 3; i++) begin
+      count[i] = 0;
+      for (int j = 0; j < 3; j++) begin
+        lowest[i][j] = 0;
+        highest[i][j] = 0;
+      end
+    end
+    for (int n = base; n < model.delivered[3].size(); n++) begin
+      record = model.delivered[3][n];
+      if (record.first_out > stop)
+        break;
+      for (int i = 0; i < 3; i++)
+        if (record.source == fair_sources[i])
+          count[i]++;
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++) begin
+          difference = count[i] - count[j];
+          if (difference < lowest[i][j])
+            lowest[i][j] = difference;
+          if (difference > highest[i][j])
+            highest[i][j] = difference;
+        end
+    end
+    widest = 0;
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        if (highest[i][j] - lowest[i][j] > widest)
+          widest = highest[i][j] - lowest[i][j];
+    $display("[%0d] hotspot: egress 3 sent %0d, %0d and %0d frames from sources 1, 4, 6; widest spread %0d", cycle,
+             count[0], count[1], count[2], widest);
+    // A sequencer of at most 48 entries and the round robin bound the spread at 48 + 8.
+    if (widest > 56)
+      model.fault($sformatf("hotspot: frame counts of two sources differ by %0d over an interval, bound 56", widest));
+    if (count[0] == 0 || count[1] == 0 || count[2] == 0)
+      model.fault("hotspot: a source sent nothing");
+    wait_drained("hotspot", 20000);
+    model.check_all_delivered();
+
+    // every cell free again: each port stores 256 cells for a paused egress without TREADY falling
+    $display("[%0d] hotspot: every port stores 256 cells for a paused egress", cycle);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 1;
+    wait_cycles(2);
+    clear_phase_counts();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        send(p, (p + 3) % PORTS, 1, 4096);
+    wait_ingress_idle("hotspot fill", 3000);
+    for (int p = 0; p < PORTS; p++)
+      if (backpressure_phase[p] != 0)
+        model.fault($sformatf("hotspot: ingress %0d held TREADY low %0d cycles while storing 256 cells", p,
+                              backpressure_phase[p]));
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    wait_drained("hotspot fill", 6000);
+
+    // every egress paused with three frames from every source, then all resumed at once
+    $display("[%0d] hotspot: three frames from every source waiting at every egress", cycle);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 1;
+    for (int k = 0; k < 3 * PORTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + k / 3) % PORTS, random_range(0, 7), random_range(257, 500));
+    wait_ingress_idle("hotspot backlog", 3000);
+    wait_cycles(50);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    wait_drained("hotspot backlog", 6000);
+    model.check_all_delivered();
+    check_counters("hotspot");
+  endtask
+
+  // back-to-back 65-byte frames
+  task automatic run_short_frames();
+    int phase;
+    power_up();
+    model.late_is_fault = 1;
+    $display("[%0d] short frames: 65-byte frames back to back on every port, eight at a time to one egress", cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      phase = random_range(0, 5);
+      for (int k = 0; k < 320; k++)
+        send(p, (p + k / 8) % PORTS, random_range(0, 7), 65, k == 0 ? cycle + 2 + phase : 0);
+    end
+    wait_drained("short frames", 4000);
+    model.check_all_delivered();
+    void'(line_rate_figure("short frames", 1));
+  endtask
+
+  // Order after a pause. A paused egress is loaded in eight slots of three frames. The first frame
+  // of a slot holds its second beat back for 12 cycles, so it enters the sequencer behind the second
+  // frame, whose first beat comes one tick interval later. The third frame starts with the second,
+  // so that both inserts of the sequencer are used.
+  task automatic load_paused(int egress, int sources[4], int interval);
+    longint when;
+    int class_id;
+    int gap;
+    gap = interval > 1 ? interval : 1;
+    for (int slot = 0; slot < 8; slot++) begin
+      when = cycle + 1 + 50 * slot;
+      class_id = random_range(0, 7);
+      send(sources[slot % 4], egress, class_id, random_range(257, 400), when, 1, 12);
+      send(sources[(slot + 1) % 4], egress, random_range(0, 1) ? class_id : random_range(0, 7), random_range(257, 400),
+           when + gap, 1);
+      send(sources[(slot + 2) % 4], egress, random_range(0, 7), random_range(257, 400), when + gap, 1);
+    end
+  endtask
+
+  task automatic run_priority();
+    int odd[4] = '{1, 3, 5, 7};
+    int even[4] = '{0, 2, 4, 6};
+    int interval[4] = '{5, 3, 1, 0};
+    int first_id;
+    int base_a;
+    int base_b;
+    int egress_a;
+    int egress_b;
+    power_up();
+    for (int round = 0; round < 4; round++) begin
+      egress_a = round;
+      egress_b = round + 4;
+      apb_write(ADDRESS_TICK_INTERVAL, interval[round]);
+      expect_read(ADDRESS_TICK_INTERVAL, interval[round], "TICK_INTERVAL");
+      $display("[%0d] priority: TICK_INTERVAL %0d, egresses %0d and %0d paused and loaded with 24 frames each",
+               cycle, interval[round], egress_a, egress_b);
+      egress_hold[egress_a] = 1;
+      egress_hold[egress_b] = 1;
+      wait_cycles(2);
+      first_id = next_id;
+      load_paused(egress_a, odd, interval[round]);
+      load_paused(egress_b, even, interval[round]);
+      wait_ingress_idle("priority load", 3000);
+      wait_cycles(100);
+      base_a = model.delivered[egress_a].size();
+      base_b = model.delivered[egress_b].size();
+      $display("[%0d] priority: resuming", cycle);
+      egress_hold[egress_a] = 0;
+      egress_hold[egress_b] = 0;
+      wait_drained("priority", 4000);
+
+      // the first two frames were taken before the pause ended, and 0 acts as 1
+      model.check_sequencer_order(egress_a, base_a + 2, interval[round] > 1 ? interval[round] : 1, first_id,
+                                  next_id - 1);
+      model.check_sequencer_order(egress_b, base_b + 2, interval[round] > 1 ? interval[round] : 1, first_id,
+                                  next_id - 1);
+    end
+    model.check_all_delivered();
+  endtask
+
+  // a paused egress across several tick wraps
+  task automatic run_paused_egress();
+    int paused;
+    int first_id;
+    int last_id;
+    int base;
+    longint resume;
+    paused = 2;
+    power_up();
+    apb_write(ADDRESS_TICK_INTERVAL, 1);
+    expect_read(ADDRESS_TICK_INTERVAL, 1, "TICK_INTERVAL");
+    egress_hold[paused] = 1;
+    wait_cycles(2);
+    first_id = next_id;
+
+    // higher classes first, all of them in the sequencer
+    $display("[%0d] paused egress: 20 frames of classes 1 to 7 from every source for paused egress %0d", cycle,
+             paused);
+    for (int k = 0; k < 20; k++)
+      send(k % PORTS, paused, random_range(1, 7), random_range(257, 900), cycle + 1 + 20 * k);
+    wait_ingress_idle("paused egress, first load", 3000);
+    wait_cycles(100);
+
+    // Class 0 then fills the sequencer and every source queue, so each source clamps the ticks of
+    // its waiting descriptors.
+    $display("[%0d] paused egress: 56 frames of class 0, more than the sequencer and the queues hold", cycle);
+    for (int k = 0; k < 56; k++)
+      send(k % PORTS, paused, 0, random_range(257, 600), cycle + 1 + 10 * k);
+    last_id = next_id - 1;
+    resume = cycle + 3 * 4096 + 600;
+    while (cycle < resume) begin
+      wait_cycles(100);
+      if (resume > cycle && (resume - cycle) % 2000 < 100)
+        $display("[%0d] paused egress: %0d cycles to resume, %0d frames out", cycle, resume - cycle,
+                 model.delivered_frames);
+    end
+    base = model.delivered[paused].size();
+    $display("[%0d] paused egress: resuming after %0d ticks", cycle, 3 * 4096 + 600);
+    egress_hold[paused] = 0;
+    wait_drained("paused egress", 8000);
+    model.check_all_delivered();
+    model.check_sequencer_order(paused, base + 2, 0, first_id, last_id);
+  endtask
+
+  // core reset in mid-traffic
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint released;
+    longint status_zero_end[PORTS];
+    int polls;
+    int offered;
+    power_up();
+    apb_write(ADDRESS_TICK_INTERVAL, 5);
+    apb_write(ADDRESS_CLOCK_CONTROL, 1);
+    // every egress paused with three frames from every source, then the odd egresses resume while
+    // more traffic arrives
+    $display("[%0d] core reset: three frames from every source waiting at every egress", cycle);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 1;
+    for (int k = 0; k < 3 * PORTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + k / 3) % PORTS, random_range(0, 7), random_range(257, 400));
+    wait_ingress_idle("core reset, backlog", 3000);
+    for (int p = 1; p < PORTS; p += 2)
+      egress_hold[p] = 0;
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + 2 * k + 1) % PORTS, random_range(0, 7), random_range(64, 1500));
+    wait_cycles(150);
+
+    // assert between edges with beats offered
+    @(posedge core_clk);
+    #(period_ns * 0.1);
+    offered = 0;
+    for (int p = 0; p < PORTS; p++)
+      offered += ingress_tvalid[p] === 1'b1;
+    $display("[%0d] core reset: asserted with %0d frames in flight and %0d beats offered", cycle, model.outstanding(),
+             offered);
+    if (offered == 0)
+      model.fault("core reset: no beat was offered at the edge after assertion");
+    core_rst_n = 1'b0;
+    model.core_reset();
+    for (int p = 0; p < PORTS; p++)
+      stall_pending[p] = 0;
+    counting = 0;
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      drivers[p].abort();
+
+    // A MAC keeps offering into the reset port. STATUS[0] must rise within three apb_clk cycles, and
+    // the read below samples it on the fourth edge after the assertion or later.
+    for (int p = 0; p < PORTS; p += 2)
+      send(p, (p + 5) % PORTS, 4, 256, -1, 1);
+    @(posedge apb_clk);
+    expect_read(ADDRESS_STATUS, 32'h00000001, "STATUS during core reset");
+    expect_read(ADDRESS_ID, ID_VALUE, "ID during core reset");
+    expect_read(ADDRESS_CLOCK_CONTROL, 32'h1, "CLOCK_CONTROL during core reset");
+    apb_write(ADDRESS_TICK_INTERVAL, 7, 1);
+    apb_read(ADDRESS_TICK_INTERVAL, data, 1);
+    apb_read(counter_address(3, INGRESS_BYTES), data, 1);
+    apb_write(ADDRESS_SNAPSHOT, 1, 1);
+    repeat (10) @(posedge apb_clk);
+
+    // release between edges, with an access and a beat in the first cycle after
+    for (int p = 0; p < PORTS; p++) begin
+      first_ready[p] = -1;
+      status_zero_end[p] = -1;
+      if (drivers[p].idle())
+        send(p, (p + 3) % PORTS, 6, 128, -1, 1);
+    end
+    clear_phase_counts();
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    released = cycle;
+    counting = 1;
+    $display("[%0d] core reset: released", cycle);
+    apb_access(1, ADDRESS_TICK_INTERVAL, 9, data, error, waits);
+    apb_read(ADDRESS_TICK_INTERVAL, data, 0);
+    if (error && data !== TICK_INTERVAL_RESET)
+      model.fault($sformatf("core reset: write refused just after release took effect, TICK_INTERVAL %0d", data));
+    if (!error && data !== 9)
+      model.fault($sformatf("core reset: write just after release completed, but TICK_INTERVAL reads %0d", data));
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, data);
+      for (int p = 0; p < PORTS; p++)
+        if (!data[8 + p])
+          status_zero_end[p] = cycle;
+      polls++;
+    end while (data[15:8] !== 8'hff && polls < 40);
+    if (data !== 32'h0000ff00)
+      model.fault($sformatf("core reset: STATUS reads %08h after release, expected 0000ff00", data));
+
+    // TREADY stays low while STATUS still shows the free list unbuilt, allowing three apb_clk cycles
+    // for the synchronizer and three for the read.
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_ready[p] < 0)
+        model.fault($sformatf("core reset: ingress %0d never accepted after release", p));
+      else if (status_zero_end[p] >= 0 && first_ready[p] < status_zero_end[p] - longint'(60.0 / period_ns))
+        model.fault($sformatf("core reset: ingress %0d ready at %0d, but STATUS showed its free list unbuilt at %0d",
+                              p, first_ready[p], status_zero_end[p]));
+      else
+        $display("  ingress %0d ready %0d cycles after release", p, first_ready[p] - released);
+    end
+    expect_read(ADDRESS_CLOCK_CONTROL, 32'h1, "CLOCK_CONTROL after core reset");
+
+    // counters restart, snapshots are 0
+    for (int p = 0; p < PORTS; p++)
+      expect_read(counter_address(p, INGRESS_FRAMES), 32'h0, "snapshot after core reset");
+    $display("[%0d] core reset: three frames from every source to every egress after release", cycle);
+    for (int k = 0; k < 3 * PORTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + k / 3) % PORTS, random_range(0, 7), random_range(64, 600));
+    wait_drained("core reset", 6000);
+    model.check_all_delivered();
+    check_counters("core reset", 3);
+    expect_read(ADDRESS_TICK_INTERVAL, error ? TICK_INTERVAL_RESET : 9, "TICK_INTERVAL after core reset");
+
+    // a short second reset while every port streams
+    $display("[%0d] core reset: a reset of 30 cycles while every port streams", cycle);
+    for (int k = 0; k < 30; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + k / 5) % PORTS, random_range(0, 7), random_range(64, 700));
+    wait_cycles(300);
+    @(posedge core_clk);
+    #(period_ns * 0.2);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    for (int p = 0; p < PORTS; p++)
+      stall_pending[p] = 0;
+    counting = 0;
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      drivers[p].abort();
+    wait_cycles(30);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    counting = 1;
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, data);
+      polls++;
+    end while (data !== 32'h0000ff00 && polls < 40);
+    $display("[%0d] core reset: released again, STATUS %08h", cycle, data);
+    for (int k = 0; k < 2 * PORTS; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + k / 2) % PORTS, random_range(0, 7), random_range(64, 600));
+    wait_drained("core reset, second", 6000);
+    model.check_all_delivered();
+    check_counters("core reset, second");
+  endtask
+
+  // APB reset in mid-traffic and mid-access
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic [31:0] kept;
+    bit error;
+    int waits;
+    int phase;
+    int lengths[40];
+    power_up();
+    apb_write(ADDRESS_TICK_INTERVAL, 3);
+    apb_write(ADDRESS_CLOCK_CONTROL, 1);
+    $display("[%0d] APB reset: line-rate traffic on every port", cycle);
+    for (int k = 0; k < 40; k++)
+      lengths[k] = random_range(64, 700);
+    for (int p = 0; p < PORTS; p++) begin
+      phase = random_range(0, 5);
+      for (int k = 0; k < 40; k++)
+        send(p, (p + k) % PORTS, random_range(0, 7), lengths[k], k == 0 ? cycle + 2 + phase : 0);
+    end
+    wait_cycles(400);
+    snapshot();
+    apb_read(counter_address(2, INGRESS_BYTES), kept);
+
+    // reset in the access phase of a core-domain write, the master giving up the access
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDRESS_TICK_INTERVAL;
+    apb_pwdata = 32'd5;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    @(posedge apb_clk);
+    #2.1;
+    $display("[%0d] APB reset: asserted during a write to TICK_INTERVAL", cycle);
+    apb_rst_n = 1'b0;
+    #0.01;
+    if (apb_pready !== 1'b0)
+      model.fault("APB reset: PREADY not low right after assertion");
+    apb_idle();
+    repeat (6) @(posedge apb_clk);
+    #3.3 apb_rst_n = 1'b1;
+
+    // an access in the first cycle after release
+    apb_access(0, ADDRESS_TICK_INTERVAL, 0, data, error, waits);
+    if (error || (data !== 3 && data !== 5))
+      model.fault($sformatf("APB reset: first read after release gives PSLVERR %0d, TICK_INTERVAL %0d, expected 3 or 5",
+                            error, data));
+    expect_read(ADDRESS_CLOCK_CONTROL, 32'h0, "CLOCK_CONTROL after APB reset");
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after APB reset");
+    expect_read(counter_address(2, INGRESS_BYTES), kept, "snapshot kept through APB reset");
+
+    // reset with the master holding a write through it, which is then carried out
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDRESS_TICK_INTERVAL;
+    apb_pwdata = 32'd11;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    #1.7;
+    $display("[%0d] APB reset: asserted with a write held through it", cycle);
+    apb_rst_n = 1'b0;
+    repeat (5) @(posedge apb_clk);
+    #4.4 apb_rst_n = 1'b1;
+    waits = 0;
+    do begin
+      @(posedge apb_clk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 64);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      model.fault("APB reset: the held write did not complete normally after release");
+    #1.0;
+    apb_idle();
+    expect_read(ADDRESS_TICK_INTERVAL, 11, "TICK_INTERVAL after the held write");
+
+    wait_drained("APB reset", 8000);
+    model.check_all_delivered();
+    void'(line_rate_figure("APB reset", 0));
+    check_counters("APB reset");
+  endtask
+
+  // register map and counters
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped[8] = '{12'h014, 12'h020, 12'h0fc, 12'h118, 12'h11c, 12'h1f8, 12'h200, 12'hffc};
+    int offered;
+    power_up();
+    $display("[%0d] registers: reset values", cycle);
+    expect_read(ADDRESS_ID, ID_VALUE, "ID");
+    expect_read(12'h003, ID_VALUE, "ID at a byte address");
+    expect_read(ADDRESS_STATUS, 32'h0000ff00, "STATUS");
+    expect_read(ADDRESS_TICK_INTERVAL, TICK_INTERVAL_RESET, "TICK_INTERVAL");
+    expect_read(ADDRESS_CLOCK_CONTROL, 32'h0, "CLOCK_CONTROL");
+    expect_read(ADDRESS_SNAPSHOT, 32'h0, "SNAPSHOT");
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < COUNTERS_PER_PORT; c++)
+        expect_read(counter_address(p, c), 32'h0, "counter snapshot after reset");
+
+    $display("[%0d] registers: writes", cycle);
+    apb_write(ADDRESS_TICK_INTERVAL, 32'hffffffff);
+    expect_read(ADDRESS_TICK_INTERVAL, 32'h0000ffff, "TICK_INTERVAL");
+    apb_write(ADDRESS_TICK_INTERVAL, 32'h0);
+    expect_read(ADDRESS_TICK_INTERVAL, 32'h0, "TICK_INTERVAL");
+    apb_write(ADDRESS_TICK_INTERVAL, 32'd16);
+    apb_write(ADDRESS_CLOCK_CONTROL, 32'hffffffff);
+    expect_read(ADDRESS_CLOCK_CONTROL, 32'h1, "CLOCK_CONTROL");
+    apb_write(ADDRESS_ID, 32'h12345678);
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_write(ADDRESS_STATUS, 32'hffffffff);
+    expect_read(ADDRESS_STATUS, 32'h0000ff00, "STATUS after a write");
+    apb_write(counter_address(3, EGRESS_BYTES), 32'h5a5a5a5a);
+    expect_read(counter_address(3, EGRESS_BYTES), 32'h0, "counter after a write");
+    $display("[%0d] registers: unmapped addresses, one transfer straight after another", cycle);
+    apb_back_to_back = 1;
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hffffffff);
+      expect_read(ADDRESS_ID, ID_VALUE, "ID after an unmapped write");
+      apb_read(unmapped[i], data);
+      expect_read(ADDRESS_CLOCK_CONTROL, 32'h1, "CLOCK_CONTROL after an unmapped read");
+      apb_read(unmapped[i], data);
+      expect_read(ADDRESS_TICK_INTERVAL, 32'd16, "TICK_INTERVAL after an unmapped read");
+    end
+    apb_back_to_back = 0;
+    apb_idle();
+
+    // traffic with back-pressure and FORCE_ON set
+    $display("[%0d] registers: traffic with egresses 6 and 7 paused, the others stalling, every clock gate held open",
+             cycle);
+    egress_hold[6] = 1;
+    egress_hold[7] = 1;
+    for (int p = 0; p < 3; p++)
+      egress_pausing[p] = 1;
+    for (int p = 3; p < 6; p++)
+      egress_stall_percent[p] = 30;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 14; k++)
+        send(p, k < 10 ? 6 + k % 2 : random_range(0, 5), random_range(0, 7), random_range(64, 1000));
+    wait_cycles(1500);
+    offered = 0;
+    for (int p = 0; p < PORTS; p++)
+      offered += model.count[p][BACKPRESSURE_CYCLES] > 0;
+    $display("[%0d] registers: %0d ports held back", cycle, offered);
+
+    // 40 frames for each paused egress exceed any sequencer depth and the source queues
+    if (offered == 0)
+      model.fault("registers: 40 frames for each of two paused egresses held back no source");
+    check_snapshot_live();
+    expect_read(ADDRESS_SNAPSHOT, 32'h0, "SNAPSHOT after a copy");
+    apb_write(ADDRESS_CLOCK_CONTROL, 32'h0);
+    egress_hold[6] = 0;
+    egress_hold[7] = 0;
+    for (int p = 0; p < 6; p++) begin
+      egress_pausing[p] = 0;
+      egress_stall_percent[p] = 0;
+    end
+    wait_drained("registers", 8000);
+    model.check_all_delivered();
+    check_counters("registers");
+
+    // SNAPSHOT written with 0 copies nothing
+    for (int p = 0; p < PORTS; p++)
+      send(p, (p + 1) % PORTS, 0, 100);
+    wait_drained("registers", 2000);
+    apb_write(ADDRESS_SNAPSHOT, 32'h0);
+    apb_read(counter_address(5, INGRESS_FRAMES), data);
+    if (data == 32'(model.count[5][INGRESS_FRAMES]))
+      model.fault("registers: a write of 0 to SNAPSHOT copied the counters");
+    check_counters("registers");
+  endtask
+
+  // Snapshot under traffic: for each port the ingress pair and the egress pair must each equal the
+  // model's counts at one cycle inside the write.
+  task automatic check_snapshot_live();
+    logic [31:0] value[PORTS][COUNTERS_PER_PORT];
+    longint first;
+    longint last;
+    bit found;
+    int groups[3][2] = '{'{INGRESS_FRAMES, INGRESS_BYTES}, '{EGRESS_FRAMES, EGRESS_BYTES},
+                         '{BACKPRESSURE_CYCLES, BACKPRESSURE_CYCLES}};
+    history_cycle.delete();
+    history_count.delete();
+    record_history = 1;
+    snapshot();
+    record_history = 0;
+    first = access_start_cycle;
+    last = access_end_cycle;
+    apb_back_to_back = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < COUNTERS_PER_PORT; c++)
+        apb_read(counter_address(p, c), value[p][c]);
+    apb_back_to_back = 0;
+    apb_idle();
+    for (int p = 0; p < PORTS; p++)
+      for (int g = 0; g < 3; g++) begin
+        found = 0;
+        foreach (history_cycle[n])
+          if (history_cycle[n] >= first && history_cycle[n] <= last &&
+              32'(history_count[(n * PORTS + p) * COUNTERS_PER_PORT + groups[g][0]]) == value[p][groups[g][0]] &&
+              32'(history_count[(n * PORTS + p) * COUNTERS_PER_PORT + groups[g][1]]) == value[p][groups[g][1]])
+            found = 1;
+        if (!found)
+          model.fault($sformatf("snapshot under traffic: port %0d counters %0d and %0d (%0d, %0d) match no cycle of the write",
+                                p, groups[g][0], groups[g][1], value[p][groups[g][0]], value[p][groups[g][1]]));
+      end
+    $display("[%0d] registers: snapshot under traffic taken within cycles %0d to %0d", cycle, first, last);
+  endtask
+
+  // length carried in the descriptor
+  task automatic run_length();
+    int paused[4] = '{0, 1, 3, 5};
+    power_up();
+
+    // cut through: long frames to idle egresses
+    $display("[%0d] length: long frames cut through to idle egresses", cycle);
+    for (int p = 0; p < PORTS; p++)
+      send(p, (p + 1) % PORTS, random_range(0, 7), random_range(1000, 3000));
+    wait_drained("length, cut through", 3000);
+
+    // long frames to egresses that pause within frames
+    $display("[%0d] length: long frames to egresses that pause for 8 to 60 cycles at a time", cycle);
+    for (int p = 0; p < PORTS; p++)
+      egress_pausing[p] = 1;
+    for (int k = 0; k < 12; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, (p + 2 + k) % PORTS, random_range(0, 7), random_range(200, 1500));
+    wait_drained("length, pausing egresses", 8000);
+    for (int p = 0; p < PORTS; p++)
+      egress_pausing[p] = 0;
+
+    // every last-beat size, minimum frames and short frames, to stalling egresses
+    $display("[%0d] length: frames of 4 to 80 bytes, every egress stalling", cycle);
+    for (int p = 0; p < PORTS; p++)
+      egress_stall_percent[p] = 25;
+    for (int length = 4; length <= 80; length++)
+      send(length % PORTS, (length / PORTS) % PORTS, length % 8, length);
+    wait_drained("length, short frames", 3000);
+    for (int p = 0; p < PORTS; p++)
+      egress_stall_percent[p] = 0;
+
+    // long frames that end while their descriptors wait behind a full sequencer
+    $display("[%0d] length: egresses 0, 1, 3 and 5 paused until their sequencers are full, then long frames queue",
+             cycle);
+    for (int i = 0; i < 4; i++)
+      egress_hold[paused[i]] = 1;
+    for (int k = 0; k < 36; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, paused[p / 2], 1, (k / 4) % 3 == 2 ? random_range(300, 2000) : random_range(64, 80));
+    wait_cycles(2500);
+    for (int i = 0; i < 4; i++)
+      egress_hold[paused[i]] = 0;
+    wait_drained("length, queued", 8000);
+    model.check_all_delivered();
+    check_counters("length");
+    $display("  note: a length mismatch cannot be made from the ports, so LENGTH_MISMATCHES is only seen at 0");
+  endtask
+
+  // test selection
+  initial begin
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    cycle = 0;
+    checking = 0;
+    counting = 0;
+    record_history = 0;
+    apb_checking = 0;
+    apb_back_to_back = 0;
+    next_id = 1;
+    model = new();
+    for (int p = 0; p < PORTS; p++) begin
+      drivers[p] = new();
+      egress_hold[p] = 0;
+      egress_stall_percent[p] = 0;
+      egress_pausing[p] = 0;
+      egress_pause_left[p] = 0;
+      stall_pending[p] = 0;
+      ready_held[p] = 1;
+      first_ready[p] = -1;
+      backpressure_phase[p] = 0;
+      ingress_tvalid[p] = 1'b0;
+      ingress_tdata[p] = '0;
+      ingress_tkeep[p] = '0;
+      ingress_tlast[p] = 1'b0;
+      ingress_tuser[p] = '0;
+      egress_tready[p] = 1'b1;
+    end
+    #0.001;
+    cycle_limit = test_name == "paused_egress" ? 40000 : 30000;
+    $display("[0] %s: seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    // judge no output before the resets have acted
+    repeat (3) @(posedge apb_clk);
+    checking = 1;
+    apb_checking = 1;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "shared_source": run_two_readers();
+      "hotspot": run_hotspot();
+      "short_frames": run_short_frames();
+      "paused_egress": run_paused_egress();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "priority": run_priority();
+      "registers": run_registers();
+      "length": run_length();
+      default: model.fault($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
