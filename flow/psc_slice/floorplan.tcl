@@ -73,9 +73,11 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 # Stack each port's descriptor and link RAMs at its own end of the slice,
 # just above the street, with their pins facing a channel beside the bank row.
 # Port 0's stack stands at the west end, port 1's at the east end, so that
-# each port's memories face its own banks and logic.
+# each port's memories face its own banks and logic. The link RAM goes at the
+# bottom, next to the street, because its read address closes a loop through
+# the writer and the grants in the street within one cycle.
 foreach port {0 1} {
-  set stack [list [lindex $descriptors [expr {2 * $port}]] [lindex $descriptors [expr {2 * $port + 1}]] [lindex $links $port]]
+  set stack [list [lindex $links $port] [lindex $descriptors [expr {2 * $port}]] [lindex $descriptors [expr {2 * $port + 1}]]]
   set y [round_up [expr {$street_height + $macro_gap}] 2.16]
   foreach memory $stack {
     set master [[$block findInst $memory] getMaster]

@@ -11,6 +11,8 @@ set row_halo_y 1.08
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set port_strip_least 2.7
+set port_strip_density 0.5
 
 # Power grid
 set grid_top_layer M5

@@ -42,10 +42,12 @@ module psc_cell_writer
   output logic [CELL_BITS-1:0]           open_cell,
   output logic [HOLD_SLOTS-1:0]          hold_valid,
   output logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell,
-  output logic                           open_valid_next,
-  output logic [CELL_BITS-1:0]           open_cell_next,
-  output logic [HOLD_SLOTS-1:0]          hold_valid_next,
-  output logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell_next
+  output logic                           placed,
+  output logic                           head_first,
+  output logic                           head_last,
+  output logic                           open_load_placed,
+  output logic [HOLD_SLOTS-1:0]          hold_kept,
+  output logic [HOLD_SLOTS-1:0]          hold_load_placed
 );
 
   typedef struct packed {
@@ -115,12 +117,8 @@ module psc_cell_writer
 
   // Cells held back by the free list
   // A cell is reserved when the beat that needs it is accepted, so the count is exact at the pins.
-  logic       reserve;
   logic [8:0] free_cells;
   logic [8:0] free_cells_next;
-
-  assign reserve = accept & (pin_first | ((pin_position == 2'd3) & !tlast));
-  assign free_cells_next = free_cells - 9'(reserve) + 9'(cell_freed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,21 +129,55 @@ module psc_cell_writer
     end
   end
 
-  // TREADY for the next cycle
-  logic       first_next;
-  logic [1:0] position_next;
-  logic [2:0] queue_entries_next;
-  logic [1:0] buffer_used_next;
-  logic       tready_next;
+  // TREADY and the free cell count for the next cycle
+  // TVALID and TLAST come late from the pins, so both are worked out for no beat, a beat and a last beat, and they only pick the result.
+  // The counts are stepped from registered values, so that the late place, queue pop and freed cell only select.
+  logic [2:0]       ready_if;
+  logic [2:0][8:0]  cells_if;
+  logic             tready_next;
+  logic [8:0]       free_plus;
+  logic [8:0]       free_minus;
 
-  assign first_next = accept ? tlast : pin_first;
-  assign position_next = accept ? (tlast ? 2'd0 : pin_position + 2'd1) : pin_position;
-  assign queue_entries_next = queue_entries + 3'(accept_first) - 3'(queue_pop);
-  assign buffer_used_next = buffer_used + 2'(accept) - 2'(place);
-  assign tready_next = built
-                     & (buffer_used_next <= 2'd1)
-                     & !(first_next & (queue_entries_next == 3'd4))
-                     & !((first_next | (position_next == 2'd3)) & (free_cells_next == '0));
+  assign free_plus = free_cells + 9'd1;
+  assign free_minus = free_cells - 9'd1;
+
+  always_comb begin
+    logic       taken;
+    logic       last;
+    logic       first_after;
+    logic [1:0] position_after;
+    logic       queue_full_after;
+    logic       buffer_room_after;
+    logic       reserved;
+    logic       cells_empty_after;
+
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      taken = outcome != 0;
+      last = outcome == 2;
+      first_after = taken ? last : pin_first;
+      position_after = taken ? (last ? 2'd0 : pin_position + 2'd1) : pin_position;
+      queue_full_after = queue_pop ? (queue_entries + 3'(taken & pin_first) == 3'd5)
+                                   : (queue_entries + 3'(taken & pin_first) == 3'd4);
+      buffer_room_after = place ? (buffer_used + 2'(taken) - 2'd1 <= 2'd1)
+                                : (buffer_used + 2'(taken) <= 2'd1);
+      reserved = taken & (pin_first | ((pin_position == 2'd3) & !last));
+      if (reserved) begin
+        cells_if[outcome] = cell_freed ? free_cells : free_minus;
+        cells_empty_after = cell_freed ? (free_cells == '0) : (free_cells == 9'd1);
+      end
+      else begin
+        cells_if[outcome] = cell_freed ? free_plus : free_cells;
+        cells_empty_after = cell_freed ? (free_cells == 9'h1ff) : (free_cells == '0);
+      end
+      ready_if[outcome] = built
+                        & buffer_room_after
+                        & !(first_after & queue_full_after)
+                        & !((first_after | (position_after == 2'd3)) & cells_empty_after);
+    end
+  end
+
+  assign tready_next = accept ? (tlast ? ready_if[2] : ready_if[1]) : ready_if[0];
+  assign free_cells_next = accept ? (tlast ? cells_if[2] : cells_if[1]) : cells_if[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,15 +189,24 @@ module psc_cell_writer
   end
 
   // Place the oldest beat
+  // The bank reads arrive late from the grants, so they only enter at the last gate of place, through a one-hot copy of the position.
   logic [1:0]            position;
+  logic [3:0]            position_at;
+  logic [3:0]            both_held;
   logic                  needs_cell;
+  logic                  place_ready;
   logic                  hold_blocked;
   logic [CELL_BITS-1:0]  beat_cell;
   logic [3:0]            last_bytes;
 
-  assign needs_cell = head.first | ((position == 2'd3) & !head.last);
-  assign hold_blocked = hold_valid[2*position] & hold_valid[2*position+1] & bank_read[position];
-  assign place = (buffer_used != '0) & !hold_blocked & (!needs_cell | alloc_available);
+  for (genvar bank = 0; bank < 4; bank++) begin : g_both_held
+    assign both_held[bank] = hold_valid[2*bank] & hold_valid[2*bank+1];
+  end
+
+  assign needs_cell = head.first | (position_at[3] & !head.last);
+  assign place_ready = (buffer_used != '0) & (!needs_cell | alloc_available);
+  assign hold_blocked = |(position_at & both_held & bank_read);
+  assign place = place_ready & !hold_blocked;
   assign allocate = place & needs_cell;
   assign beat_cell = head.first ? alloc_cell : open_cell;
 
@@ -181,7 +222,9 @@ module psc_cell_writer
   // Bank writes, held beats first
   // Each bank holds two beats, because a frame that ends in a bank is followed by one that starts in bank 0.
   logic [HOLD_SLOTS-1:0]                 hold_load;
+  logic [HOLD_SLOTS-1:0]                 hold_valid_next;
   logic [HOLD_SLOTS-1:0]                 hold_clock;
+  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0]  hold_cell_next;
   logic [HOLD_SLOTS-1:0][BEAT_BITS-1:0]  hold_data;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -194,7 +237,7 @@ module psc_cell_writer
     logic retire_second;
     logic first_free;
 
-    assign beat_here = place & (position == 2'(bank));
+    assign beat_here = place & position_at[bank];
     assign held_any = hold_valid[FIRST] | hold_valid[SECOND];
     assign bank_write[bank] = !bank_read[bank] & (held_any | beat_here);
     assign bank_write_data[bank] = hold_valid[FIRST] ? hold_data[FIRST]
@@ -206,10 +249,14 @@ module psc_cell_writer
     assign retire_first = !bank_read[bank] & hold_valid[FIRST];
     assign retire_second = !bank_read[bank] & !hold_valid[FIRST] & hold_valid[SECOND];
     assign first_free = !hold_valid[FIRST] | retire_first;
-    assign hold_load[FIRST] = beat_here & (held_any | bank_read[bank]) & first_free;
-    assign hold_load[SECOND] = beat_here & (held_any | bank_read[bank]) & !first_free;
-    assign hold_valid_next[FIRST] = hold_load[FIRST] | (hold_valid[FIRST] & !retire_first);
-    assign hold_valid_next[SECOND] = hold_load[SECOND] | (hold_valid[SECOND] & !retire_second);
+    assign hold_load_placed[FIRST] = position_at[bank] & (held_any | bank_read[bank]) & first_free;
+    assign hold_load_placed[SECOND] = position_at[bank] & (held_any | bank_read[bank]) & !first_free;
+    assign hold_load[FIRST] = place & hold_load_placed[FIRST];
+    assign hold_load[SECOND] = place & hold_load_placed[SECOND];
+    assign hold_kept[FIRST] = hold_valid[FIRST] & !retire_first;
+    assign hold_kept[SECOND] = hold_valid[SECOND] & !retire_second;
+    assign hold_valid_next[FIRST] = hold_load[FIRST] | hold_kept[FIRST];
+    assign hold_valid_next[SECOND] = hold_load[SECOND] | hold_kept[SECOND];
   end
 
   for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold
@@ -240,12 +287,20 @@ module psc_cell_writer
   end
 
   // Link entry of each finished cell
-  assign link_write = place & (head.last | (position == 2'd3));
+  assign link_write = place & (head.last | position_at[3]);
   assign link_write_cell = beat_cell;
   assign link_write_entry = head.last ? {8'd0, 1'b1, position, last_bytes, 1'b0}
                                       : {alloc_cell, 1'b0, 6'd0, 1'b0};
 
   // Open cell and position
+  logic                 open_valid_next;
+  logic [CELL_BITS-1:0] open_cell_next;
+
+  assign placed = place;
+  assign head_first = head.first;
+  assign head_last = head.last;
+  assign open_load_placed = !head.last & needs_cell;
+
   always_comb begin
     open_valid_next = open_valid;
     open_cell_next = open_cell;
@@ -263,12 +318,14 @@ module psc_cell_writer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
+      position_at <= 4'b0001;
       open_valid <= 1'b0;
     end
     else begin
       open_valid <= open_valid_next;
       if (place) begin
-        position <= (head.last | (position == 2'd3)) ? 2'd0 : position + 2'd1;
+        position <= (head.last | position_at[3]) ? 2'd0 : position + 2'd1;
+        position_at <= (head.last | position_at[3]) ? 4'b0001 : {position_at[2:0], 1'b0};
       end
     end
     open_cell <= open_cell_next;

@@ -18,10 +18,15 @@ module psc_descriptor_queue
   input  logic                           frame_length_valid,
   input  logic [LENGTH_BITS-1:0]         frame_length,
 
-  input  logic                           open_valid_next,
-  input  logic [CELL_BITS-1:0]           open_cell_next,
-  input  logic [HOLD_SLOTS-1:0]          hold_valid_next,
-  input  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell_next,
+  input  logic                           open_valid,
+  input  logic [CELL_BITS-1:0]           open_cell,
+  input  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell,
+  input  logic                           placed,
+  input  logic                           head_first,
+  input  logic                           head_last,
+  input  logic                           open_load_placed,
+  input  logic [HOLD_SLOTS-1:0]          hold_kept,
+  input  logic [HOLD_SLOTS-1:0]          hold_load_placed,
 
   output logic                           offer_valid,
   output logic                           offer_tag,
@@ -114,24 +119,46 @@ module psc_descriptor_queue
   logic [1:0]           candidate;
   logic [2:0]           remaining;
   logic                 head_ready;
-  logic                 head_known_next;
   logic [CELL_BITS-1:0] candidate_head;
   logic                 ending_now;
   descriptor_t          descriptor;
 
   assign candidate = oldest + 2'(offer_taken);
   assign remaining = entries - 3'(offer_taken);
-  assign head_known_next = head_known[candidate] | (head_placed & (writing == candidate));
   assign candidate_head = head_known[candidate] ? entry[candidate].head : head_cell;
 
-  always_comb begin
-    head_ready = head_known_next & !(open_valid_next & (open_cell_next == candidate_head));
-    for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
-      if (hold_valid_next[slot] & (hold_cell_next[slot] == candidate_head)) begin
-        head_ready = 1'b0;
-      end
+  // Check the head cell against the writer's next open and held cells
+  // insert_taken and the writer's decision to place a beat arrive late, so the check is made for both
+  // candidates, placed or not, from registered cells, and those two signals only pick the result.
+  logic [1:0][1:0] ready_if;
+
+  for (genvar step = 0; step < 2; step++) begin : g_candidate
+    logic [1:0]            index;
+    logic [CELL_BITS-1:0]  checked_cell;
+    logic                  alloc_match;
+    logic                  open_match;
+    logic                  beat_match;
+    logic [HOLD_SLOTS-1:0] held_now;
+    logic [HOLD_SLOTS-1:0] held_placed;
+    logic                  open_placed;
+
+    assign index = oldest + 2'(step);
+    assign checked_cell = head_known[index] ? entry[index].head : head_cell;
+    assign alloc_match = head_cell == checked_cell;
+    assign open_match = open_cell == checked_cell;
+    assign beat_match = head_first ? alloc_match : open_match;
+
+    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_slot
+      assign held_now[slot] = hold_kept[slot] & (hold_cell[slot] == checked_cell);
+      assign held_placed[slot] = hold_load_placed[slot] ? beat_match : held_now[slot];
     end
+
+    assign open_placed = !head_last & (open_load_placed ? alloc_match : open_valid & open_match);
+    assign ready_if[step][0] = head_known[index] & !(open_valid & open_match) & !(|held_now);
+    assign ready_if[step][1] = (head_known[index] | (head_first & (writing == index))) & !open_placed & !(|held_placed);
   end
+
+  assign head_ready = ready_if[offer_taken][placed];
 
   // A frame of up to four beats has always ended by the time it is offered, so it carries its length
   assign ending_now = frame_ended & frame_length_valid & (writing == candidate);

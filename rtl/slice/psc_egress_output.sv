@@ -51,10 +51,16 @@ module psc_egress_output
   } beat_t;
 
   // Take a new frame while fewer than two are being read
+  // TREADY arrives late, so the counts are stepped from registered values and the events only select.
   logic       done;
   logic [1:0] reading;
   logic [3:0] frames_held;
+  logic [3:0] frames_held_plus;
+  logic [3:0] frames_held_minus;
   logic       frame_sent;
+
+  assign frames_held_plus = frames_held + 4'd1;
+  assign frames_held_minus = frames_held - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +72,12 @@ module psc_egress_output
     else begin
       done <= grant_done;
       reading <= reading + 2'(release_head) - 2'(done);
-      frames_held <= frames_held + 4'(release_head) - 4'(frame_sent);
+      if (release_head & !frame_sent) begin
+        frames_held <= frames_held_plus;
+      end
+      else if (!release_head & frame_sent) begin
+        frames_held <= frames_held_minus;
+      end
       release_credit <= release_head;
     end
   end
@@ -104,6 +115,8 @@ module psc_egress_output
   logic [2:0] fifo_read;
   logic [2:0] fifo_write;
   logic [3:0] fifo_used;
+  logic [3:0] fifo_used_plus;
+  logic [3:0] fifo_used_minus;
   logic       fifo_push;
   logic       fifo_pop;
   logic       load;
@@ -113,6 +126,8 @@ module psc_egress_output
   logic [OUTPUT_FIFO_DEPTH-1:0] fifo_clock;
 
   assign incoming = '{last: deliver_last, bytes: deliver_bytes, data: deliver_data};
+  assign fifo_used_plus = fifo_used + 4'd1;
+  assign fifo_used_minus = fifo_used - 4'd1;
   assign load = !tvalid | tready;
   assign fifo_pop = load & (fifo_used != '0);
   assign fifo_push = deliver_valid & !(load & (fifo_used == '0));
@@ -147,7 +162,12 @@ module psc_egress_output
     else begin
       fifo_read <= fifo_read + 3'(fifo_pop);
       fifo_write <= fifo_write + 3'(fifo_push);
-      fifo_used <= fifo_used + 4'(fifo_push) - 4'(fifo_pop);
+      if (fifo_push & !fifo_pop) begin
+        fifo_used <= fifo_used_plus;
+      end
+      else if (!fifo_push & fifo_pop) begin
+        fifo_used <= fifo_used_minus;
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module psc_link_list
   input  logic                         clk,
   input  logic                         rst_n,
   output logic                         built,
+  output logic                         built_status,
 
   input  logic                         writer_write,
   input  logic [CELL_BITS-1:0]         writer_cell,
@@ -48,6 +49,16 @@ module psc_link_list
     end
   end
 
+  // Drive the status pin from a copy of built, so that the copy can sit by the pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      built_status <= 1'b0;
+    end
+    else if (build_word[6]) begin
+      built_status <= 1'b1;
+    end
+  end
+
   // Cells ready for the writer
   logic [CELL_BITS-1:0] prefetch [PREFETCH];
   logic [2:0]           prefetch_used;
@@ -58,7 +69,12 @@ module psc_link_list
 
   assign alloc_available = prefetch_used != '0;
   assign alloc_cell = prefetch[prefetch_first];
-  assign prefetch_room = prefetch_used - 3'(allocate) < 3'(PREFETCH);
+  // Work out the room for both outcomes of allocate, which comes late from the writer
+  logic [1:0] room_if;
+
+  assign room_if[0] = prefetch_used < 3'(PREFETCH);
+  assign room_if[1] = (prefetch_used != '0) & (prefetch_used <= 3'(PREFETCH));
+  assign prefetch_room = room_if[allocate];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,38 +122,50 @@ module psc_link_list
   logic [CELL_BITS-1:0]       chain_head_now;
   logic                       fetch;
   logic                       fetch_read;
-  logic                       fetch_wanted;
   logic                       append;
   logic [CELL_BITS-1:0]       append_cell;
   logic [LINK_ENTRY_BITS-1:0] entry_now;
 
+  logic                       chain_empty;
+  logic                       chain_single;
+
+  assign chain_empty = chain_used == '0;
+  assign chain_single = chain_used == 9'd1;
   assign chain_head_now = fetch_pending ? entry_now[15:8] : chain_head;
-  assign fetch_wanted = built & (chain_used != '0) & !free & prefetch_room;
-  assign fetch_read = fetch & (chain_used > 9'd1);
+  assign fetch_read = fetch & !chain_empty & !chain_single;
   assign append_cell = spill[spill_first];
 
-  // Choose the read
-  logic                  read_enable;
-  logic [CELL_BITS-1:0]  read_cell;
-  logic                  fetch_urgent;
+  // Choose the read for both outcomes of allocate, and take the right one last
+  logic                        read_enable;
+  logic [CELL_BITS-1:0]        read_cell;
+  logic                        fetch_urgent;
+  logic [1:0]                  fetch_if;
+  logic [1:0]                  walk_granted_if;
+  logic [1:0][CELL_BITS-1:0]   read_cell_if;
 
   assign fetch_urgent = prefetch_used < 3'd2;
 
   always_comb begin
-    fetch = 1'b0;
-    walk_granted = 1'b0;
-    read_cell = walk_cell;
-    if (head_read) begin
-      read_cell = head_read_cell;
-    end
-    else if (fetch_wanted & (fetch_urgent | !walk_request)) begin
-      fetch = 1'b1;
-      read_cell = chain_head_now;
-    end
-    else if (walk_request) begin
-      walk_granted = 1'b1;
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      fetch_if[outcome] = 1'b0;
+      walk_granted_if[outcome] = 1'b0;
+      read_cell_if[outcome] = walk_cell;
+      if (head_read) begin
+        read_cell_if[outcome] = head_read_cell;
+      end
+      else if (built & !chain_empty & !free & room_if[outcome] & (fetch_urgent | !walk_request)) begin
+        fetch_if[outcome] = 1'b1;
+        read_cell_if[outcome] = chain_head_now;
+      end
+      else if (walk_request) begin
+        walk_granted_if[outcome] = 1'b1;
+      end
     end
   end
+
+  assign fetch = fetch_if[allocate];
+  assign walk_granted = walk_granted_if[allocate];
+  assign read_cell = read_cell_if[allocate];
 
   assign read_enable = head_read | fetch_read | walk_granted;
 
@@ -152,7 +180,7 @@ module psc_link_list
 
   assign spill_pop = built & (spill_used != '0) & !writer_write;
   assign append = spill_pop;
-  assign append_write = append & (chain_used - 9'(fetch) != '0);
+  assign append_write = append & (fetch ? !chain_single : !chain_empty);
   assign write_cell = writer_write ? writer_cell : chain_tail;
   assign write_entry = writer_write ? writer_entry : {append_cell, 8'd0};
 
@@ -184,7 +212,7 @@ module psc_link_list
     else begin
       fetch_pending <= fetch_read;
       chain_used <= chain_used - 9'(fetch) + 9'(append);
-      if (append & (chain_used - 9'(fetch) == '0)) begin
+      if (append & (fetch ? chain_single : chain_empty)) begin
         chain_head <= append_cell;
       end
       else begin

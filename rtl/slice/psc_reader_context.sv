@@ -106,10 +106,13 @@ module psc_reader_context
   assign upcoming_walk = upcoming.active & upcoming_second_valid & !upcoming_second_tail.known
                        & !upcoming_second_tail.pending;
 
+  // Keep a copy of the newest cell of the ring, so that the walk check starts from a register
+  logic [CELL_BITS-1:0] tail_cell;
+
   always_comb begin
     walk_tag = current.tag;
     walk_target = {1'b0, ring_tail[1:0]};
-    walk_cell = ring[ring_tail[1:0]].id;
+    walk_cell = tail_cell;
     walk_request = 1'b0;
     if (current_walk) begin
       walk_request = ready(walk_cell, open_valid, open_cell, hold_valid, hold_cell);
@@ -272,6 +275,7 @@ module psc_reader_context
       upcoming_second_valid <= upcoming_second_valid_next;
     end
     ring <= ring_next;
+    tail_cell <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
     upcoming_head <= upcoming_head_next;
     upcoming_second <= upcoming_second_next;
   end

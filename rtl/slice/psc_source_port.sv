@@ -68,17 +68,21 @@ module psc_source_port
   logic [CELL_BITS-1:0]             open_cell;
   logic [HOLD_SLOTS-1:0]            hold_valid;
   logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell;
-  logic                             open_valid_next;
-  logic [CELL_BITS-1:0]             open_cell_next;
-  logic [HOLD_SLOTS-1:0]            hold_valid_next;
-  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell_next;
+  logic                             placed;
+  logic                             head_first;
+  logic                             head_last;
+  logic                             open_load_placed;
+  logic [HOLD_SLOTS-1:0]            hold_kept;
+  logic [HOLD_SLOTS-1:0]            hold_load_placed;
+
+  logic                             link_built;
 
   psc_cell_writer u_writer (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .clock_enable_force (clock_enable_force),
-    .built              (built),
+    .built              (link_built),
     .tdata              (tdata),
     .tkeep              (tkeep),
     .tlast              (tlast),
@@ -107,10 +111,12 @@ module psc_source_port
     .open_cell          (open_cell),
     .hold_valid         (hold_valid),
     .hold_cell          (hold_cell),
-    .open_valid_next    (open_valid_next),
-    .open_cell_next     (open_cell_next),
-    .hold_valid_next    (hold_valid_next),
-    .hold_cell_next     (hold_cell_next)
+    .placed             (placed),
+    .head_first         (head_first),
+    .head_last          (head_last),
+    .open_load_placed   (open_load_placed),
+    .hold_kept          (hold_kept),
+    .hold_load_placed   (hold_load_placed)
   );
 
   psc_descriptor_queue u_queue (
@@ -126,10 +132,15 @@ module psc_source_port
     .frame_ended        (frame_ended),
     .frame_length_valid (frame_length_valid),
     .frame_length       (frame_length),
-    .open_valid_next    (open_valid_next),
-    .open_cell_next     (open_cell_next),
-    .hold_valid_next    (hold_valid_next),
-    .hold_cell_next     (hold_cell_next),
+    .open_valid         (open_valid),
+    .open_cell          (open_cell),
+    .hold_cell          (hold_cell),
+    .placed             (placed),
+    .head_first         (head_first),
+    .head_last          (head_last),
+    .open_load_placed   (open_load_placed),
+    .hold_kept          (hold_kept),
+    .hold_load_placed   (hold_load_placed),
     .offer_valid        (offer_valid),
     .offer_tag          (offer_tag),
     .offer_egress       (offer_egress),
@@ -150,7 +161,8 @@ module psc_source_port
   psc_link_list u_link (
     .clk             (clk),
     .rst_n           (rst_n),
-    .built           (built),
+    .built           (link_built),
+    .built_status    (built),
     .writer_write    (link_write),
     .writer_cell     (link_write_cell),
     .writer_entry    (link_write_entry),

@@ -211,8 +211,10 @@ module psc_source_reader
   logic [LANES-1:0]       lane_clock;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [PORT_BITS-1:0] egress;
-    logic                 last;
+    logic [PORT_BITS-1:0]       egress;
+    logic                       last;
+    logic [1:0]                 pair_select;
+    logic [1:0][BEAT_BITS-1:0]  pair_data;
 
     assign egress = grant_egress[lane];
 
@@ -225,11 +227,17 @@ module psc_source_reader
       end
       if (grant_valid[lane]) begin
         side_bank[lane] <= grant_bank[lane];
+        pair_select <= {2{grant_bank[lane][0]}};
         side_end[lane] <= context_known[egress] ? context_end[egress] : read_entry[7:1];
       end
     end
 
     assign last = side_end[lane][6] & (side_end[lane][5:4] == side_bank[lane]);
+
+    // Select within each bank pair first, with a select register for each pair
+    // The banks block M2 and M4, so a beat must not cross from one pair's channel to the other. Each pair sends one beat down its channel to the lane register.
+    assign pair_data[0] = pair_select[0] ? bank_data[1] : bank_data[0];
+    assign pair_data[1] = pair_select[1] ? bank_data[3] : bank_data[2];
 
     cell_icg u_icg (
       .clk         (clk),
@@ -240,7 +248,7 @@ module psc_source_reader
 
     always_ff @(posedge lane_clock[lane]) begin
       if (side_valid[lane]) begin
-        lane_data[lane] <= bank_data[side_bank[lane]];
+        lane_data[lane] <= pair_data[side_bank[lane][1]];
         lane_last[lane] <= last;
         lane_bytes[lane] <= last ? side_end[lane][3:0] : 4'hf;
       end
