@@ -68,6 +68,14 @@ if {[llength $tables]} {
 }
 puts "rank tables held: [llength $tables]"
 
+# Leave room for layout on the sequencers' insert loop
+# The loop cannot be pipelined, and its wires grow with the array, so synthesis builds it for 250 ps less.
+set loop_registers [get_cells -quiet -hierarchical *u_sequencer.entry*]
+if {[llength $loop_registers]} {
+    set_path_margin -to $loop_registers 250
+}
+puts "insert loop registers given a margin: [llength $loop_registers]"
+
 # Build
 synthesize -provable -stages $out/stages
 report_results > $out/synth_results.txt
