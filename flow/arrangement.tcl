@@ -8,7 +8,12 @@ set partition_channel 10.0
 set die_margin_least 5.0
 set die_aspect 1.5
 set slice_width 220.0
-set switch_width 300.0
+
+# The switch core is a short, tall band facing the slices' inner ends. Near
+# 120 um its horizontal and vertical routing demand come out equal, and
+# 130 um leaves each slice 60 um of edge, which its 1,300 facing pins need
+# on M3 and M5 at two tracks apart.
+set switch_width 130.0
 
 # Slice ports that run to the switch core, by signal group
 set switch_port_patterns {

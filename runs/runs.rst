@@ -25,6 +25,34 @@ Scan pins on the south edge           psc_top     placement  -63.1     -0.50    
 Final: memory stacks at the ends      psc_slice   placement  -56.8     -0.80     not timed  51,209    not run  9,234
 Final: band at 54%                    psc_switch  placement  -261.4    -294.8    not timed  428,312   not run  5,574
 Final: scan pins beside the band      psc_top     placement  -2.3      -0.002    not timed  not run   not run  2,624
+Tall band 158 um, grant RTL reshaped  psc_switch  placement  +22.0     0         not timed  45,827    not run  not recorded
+Tall band 126 um                      psc_switch  placement  +14.1     0         not timed  2,935     not run  4,941
+Tall band 158 um, bits interleaved    psc_switch  placement  -9.9      -0.38     not timed  31,117    not run  5,007
+Tall band 120 um, bits interleaved    psc_switch  placement  -24.1     -0.024    not timed  27        not run  4,940
+Tall band 120 um, density 0.58        psc_switch  placement  +23.0     0         not timed  2,276     not run  4,947
+Slice pins in the inner 55 um, trial  psc_slice   placement  -466.2    -32.8     not timed  not run   not run  8,501
+Top around the 120 um band            psc_top     placement  -96.9     -1.56     not timed  not run   not run  2,628
+Tall band 120 um, detailed route      psc_switch  route      not run   not run   not timed  2,276     227,066  4,947
+Band at 46%, detailed route           psc_switch  route      not run   not run   not timed  0         13,392   4,959
+Band at 39%, detailed route           psc_switch  route      not run   not run   not timed  0         409      5,054
+Tall band 130 um, pins two tracks     psc_switch  placement  +13.2     0         not timed  11,803    not run  4,951
+Slice pins in the inner 60 um, trial  psc_slice   placement  -77.1     -3.05     not timed  not run   not run  8,517
+Top around the 130 um band            psc_top     placement  -130.8    -1.57     not timed  not run   not run  2,645
+Slice RTL as committed, own netlist   psc_slice   placement  -307.7    -113.4    not timed  41,008    not run  8,855
+Slice writer and link list reshaped   psc_slice   placement  -109.4    -4.02     not timed  not run   not run  8,914
+Slice walk copy, lane pair selects    psc_slice   placement  -117.3    -0.38     not timed  45,280    not run  8,960
+Slice port flops in strips by pins    psc_slice   placement  -12.0     -0.017    not timed  40,697    not run  8,931
+Slice TREADY by outcome               psc_slice   placement  -15.3     -0.060    not timed  41,422    not run  8,961
+Slice at 45%, trial                   psc_slice   placement  -25.9     -0.39     not timed  49,257    not run  9,049
+Slice bank pair strips, trial         psc_slice   placement  -81.0     -1.65     not timed  32,479    not run  8,998
+Slice pair strips, data pins, trial   psc_slice   placement  -66.1     -1.00     not timed  41,860    not run  8,990
+Slice column channels closed, trial   psc_slice   placement  -46.7     -0.32     not timed  36,805    not run  8,881
+Slice queue picked by place           psc_slice   placement  -81.0     -3.44     not timed  not run   not run  8,992
+Slice free cells picked               psc_slice   placement  -16.7     -0.127    not timed  not run   not run  9,008
+Slice counts stepped                  psc_slice   placement  -124.2    -2.50     not timed  not run   not run  8,976
+Slice link RAM at the stack's bottom  psc_slice   placement  +2.4      0         not timed  34,696    not run  8,906
+Slice final, placement seed 7         psc_slice   placement  -8.2      -0.012    not timed  not run   not run  8,951
+Slice final, placement seed 13        psc_slice   placement  +5.9      0         not timed  not run   not run  8,925
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -36,3 +64,12 @@ Each run that decided something has a record of its own:
 - Switch core band and its congestion: the band does not route at 54%.
 - Top arrangement: the die and the partitions' places.
 - Floorplan check on a broken layout: the check failing as it should.
+- Switch core as a tall band at the slices' inner ends: the reshaped read
+  grants and concentrators, and the band's size from its track demand.
+- Top around the tall switch band: the die and the partitions' places for
+  the band of 120 um.
+- Slice source port timing: the RTL steps, the port flop strips and the
+  stack order that took the slice from -307.7 ps to about 0, on netlists of
+  the present RTL.
+- Slice congestion over the banks: where the slice's overflow comes from,
+  and the floorplan trials that did not remove it.

@@ -255,6 +255,23 @@ if {$level eq "psc_top"} {
   }
   verdict channels [expr {[llength $partitions] == 5 && $widest <= 10.0}] \
     [format "%d partitions, widest channel to a neighbour %.2f um" [llength $partitions] $widest]
+
+  # The switch core must face every slice across one channel, overlapping it along the band
+  set switch [$block findInst u_switch]
+  set facing 0
+  foreach slice $partitions {
+    if {$switch eq "NULL" || $slice eq $switch} {
+      continue
+    }
+    set box_s [$switch getBBox]
+    set box_p [$slice getBBox]
+    set gap_y [expr {max([$box_p yMin] - [$box_s yMax], [$box_s yMin] - [$box_p yMax]) / $dbu}]
+    set overlap_x [expr {(min([$box_p xMax], [$box_s xMax]) - max([$box_p xMin], [$box_s xMin])) / $dbu}]
+    if {$gap_y >= 0.0 && $gap_y <= 10.0 && $overlap_x > 0.0} {
+      incr facing
+    }
+  }
+  verdict switch_faces_slices [expr {$facing == 4}] "u_switch faces $facing of 4 slices across a channel of at most 10 um"
   set aspect [expr {double([$die dx]) / [$die dy]}]
   verdict aspect [expr {abs($aspect - $die_aspect) <= 0.01}] [format "die %.2f by %.2f um, %.3f to 1" \
     [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect]

@@ -12,8 +12,11 @@ regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die
 set slice_core_width [expr {double($die_x1 - $die_x0) / $def_units}]
 set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
 array unset slice_pin_x
-foreach {match name x} [regexp -all -inline {\n    - (\S+) \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)} $pins_section] {
-  set slice_pin_x([string map {\\ {}} $name]) [expr {double($x) / $def_units}]
+array unset slice_pin_layer
+foreach {match name layer x} [regexp -all -inline {\n    - (\S+) \+ NET[^;]*?\+ LAYER (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)} $pins_section] {
+  set name [string map {\\ {}} $name]
+  set slice_pin_x($name) [expr {double($x) / $def_units}]
+  set slice_pin_layer($name) $layer
 }
 puts "floorplan: [array size slice_pin_x] slice pins read from $slice_def"
 
@@ -37,10 +40,12 @@ foreach port [get_ports *] {
   }
 }
 
-# Keep the pins off the M5 tracks that the supply straps use
-set track_offset 0.012
-set track_pitch 0.048
-set last_track [expr {int(($core_width - 0.5 - $track_offset) / $track_pitch)}]
+# Vertical pin layers and their tracks
+array set track_offset {M3 0.009 M5 0.012}
+array set track_pitch {M3 0.036 M5 0.048}
+
+# Keep the pins off the tracks under and beside the M5 supply straps, on
+# M3 too, since the straps' via stacks pass through it
 array unset taken
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -48,17 +53,20 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
         continue
       }
-      set low [expr {int(ceil(([$box xMin] / double($dbu) - 2 * $track_pitch - $track_offset) / $track_pitch))}]
-      set high [expr {int(floor(([$box xMax] / double($dbu) + 2 * $track_pitch - $track_offset) / $track_pitch))}]
-      for {set track $low} {$track <= $high} {incr track} {
-        set taken(north,$track) 1
-        set taken(south,$track) 1
+      foreach layer {M3 M5} {
+        set pitch $track_pitch($layer)
+        set low [expr {int(ceil(([$box xMin] / double($dbu) - 2 * $pitch - $track_offset($layer)) / $pitch))}]
+        set high [expr {int(floor(([$box xMax] / double($dbu) + 2 * $pitch - $track_offset($layer)) / $pitch))}]
+        for {set track $low} {$track <= $high} {incr track} {
+          set taken($layer,north,$track) 1
+          set taken($layer,south,$track) 1
+        }
       }
     }
   }
 }
 
-# Place each pin on the free M5 track nearest its slice's pin
+# Place each pin on the layer of its slice's pin, on the free track nearest it
 set facing_ports {}
 set other_ports {}
 foreach port [get_ports *] {
@@ -78,14 +86,19 @@ foreach port [get_ports *] {
   } else {
     set x [expr {$slice_core_width - $local_x + $partition_channel / 2 + $core_width / 2}]
   }
+  set layer $slice_pin_layer($slice_name)
+  set pitch $track_pitch($layer)
+  set offset $track_offset($layer)
+  set first_track 10
+  set last_track [expr {int(($core_width - 0.5 - $offset) / $pitch)}]
   set edge [expr {$slice % 2 == 0 ? "north" : "south"}]
-  set track [expr {max(10, min($last_track, round(($x - $track_offset) / $track_pitch)))}]
-  for {set step 0} {[info exists taken($edge,$track)]} {incr step} {
+  set track [expr {max($first_track, min($last_track, round(($x - $offset) / $pitch)))}]
+  for {set step 0} {[info exists taken($layer,$edge,$track)] || $track < $first_track || $track > $last_track} {incr step} {
     set track [expr {$track + ($step % 2 == 0 ? $step + 1 : -$step - 1)}]
   }
-  set taken($edge,$track) 1
+  set taken($layer,$edge,$track) 1
   set y [expr {$edge eq "north" ? $core_height - 0.042 : 0.042}]
-  place_pin -pin_name $name -layer M5 -location [list [expr {$track_offset + $track * $track_pitch}] $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list [expr {$offset + $track * $pitch}] $y] -force_to_die_boundary
   lappend facing_ports $name
 }
 puts "floorplan: [llength $facing_ports] pins placed across from the slices'"

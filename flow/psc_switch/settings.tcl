@@ -22,5 +22,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
-set place_density 0.62
+# Spread the cells close to the utilization, since routing demand, not
+# cell area, limits the band
+set place_density 0.58
 set scan_chains {0 core_clk 1 core_clk}

@@ -31,31 +31,36 @@ module psc_concentrator
   end
 
   // First and second offer in round-robin order
-  logic [PORT_BITS-1:0] pointer;
-  logic                 first_found;
-  logic [PORT_BITS-1:0] first;
-  logic                 second_found;
-  logic [PORT_BITS-1:0] second;
+  // The order comes from the pointer register alone, early in the cycle, and the offers arrive late,
+  // so each source decides for itself from the offers ahead of it. Both picks stay one-hot.
+  logic [PORT_BITS-1:0]        pointer;
+  logic [PORTS-1:0][PORTS-1:0] ahead;
+  logic [PORTS-1:0]            first;
+  logic [PORTS-1:0]            second;
+  logic                        first_found;
+  logic                        second_found;
 
   always_comb begin
-    first_found = 1'b0;
-    first = pointer;
-    second_found = 1'b0;
-    second = pointer;
-    for (int offset = 0; offset < PORTS; offset++) begin
-      logic [PORT_BITS-1:0] source;
-      source = pointer + PORT_BITS'(offset);
-      if (request[source]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first = source;
-        end
-        else if (!second_found) begin
-          second_found = 1'b1;
-          second = source;
-        end
+    for (int source = 0; source < PORTS; source++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        logic source_late;
+        logic other_late;
+        source_late = PORT_BITS'(source) >= pointer;
+        other_late = PORT_BITS'(other) >= pointer;
+        ahead[source][other] = (other != source) & ((other_late & !source_late) | ((other_late == source_late) & (other < source)));
       end
     end
+  end
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      logic [PORTS-1:0] earlier;
+      earlier = request & ahead[source];
+      first[source] = request[source] & (earlier == '0);
+      second[source] = request[source] & (earlier != '0) & ((earlier & (earlier - PORTS'(1))) == '0);
+    end
+    first_found = |request;
+    second_found = |second;
   end
 
   // Pass as many as the sequencer has room for
@@ -69,16 +74,7 @@ module psc_concentrator
   assign credit_two = credits > CREDIT_BITS'(1);
   assign pass_a = first_found & credit_one;
   assign pass_b = second_found & credit_two;
-
-  always_comb begin
-    passed = '0;
-    if (pass_a) begin
-      passed[first] = 1'b1;
-    end
-    if (pass_b) begin
-      passed[second] = 1'b1;
-    end
-  end
+  assign passed = ({PORTS{pass_a}} & first) | ({PORTS{pass_b}} & second);
 
   // Count the credits for each number of passes ahead of the choice
   logic [CREDIT_BITS-1:0] credits_kept;
@@ -88,6 +84,24 @@ module psc_concentrator
   assign credits_kept = credits + CREDIT_BITS'(release_credit);
   assign credits_less_one = credits_kept - CREDIT_BITS'(1);
   assign credits_less_two = credits_kept - CREDIT_BITS'(2);
+
+  // Index of a one-hot pick
+  function automatic logic [PORT_BITS-1:0] encode(input logic [PORTS-1:0] onehot);
+    logic [PORT_BITS-1:0] index;
+    index = '0;
+    for (int position = 0; position < PORTS; position++) begin
+      if (onehot[position]) begin
+        index = index | PORT_BITS'(position);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [PORT_BITS-1:0] first_index;
+  logic [PORT_BITS-1:0] second_index;
+
+  assign first_index = encode(first);
+  assign second_index = encode(second);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,10 +113,10 @@ module psc_concentrator
     else begin
       credits <= pass_b ? credits_less_two : pass_a ? credits_less_one : credits_kept;
       if (pass_b) begin
-        pointer <= second + PORT_BITS'(1);
+        pointer <= second_index + PORT_BITS'(1);
       end
       else if (pass_a) begin
-        pointer <= first + PORT_BITS'(1);
+        pointer <= first_index + PORT_BITS'(1);
       end
       insert_a_valid <= pass_a;
       insert_b_valid <= pass_b;
@@ -110,14 +124,26 @@ module psc_concentrator
   end
 
   // Fill in the source of each passed descriptor
-  descriptor_t descriptor_a;
-  descriptor_t descriptor_b;
+  // Without an offer the pick falls back to the pointer's port, as a binary select would.
+  logic [PORTS-1:0] pointer_onehot;
+  logic [PORTS-1:0] select_a;
+  logic [PORTS-1:0] select_b;
+  descriptor_t      descriptor_a;
+  descriptor_t      descriptor_b;
+
+  assign pointer_onehot = PORTS'(1) << pointer;
+  assign select_a = first_found ? first : pointer_onehot;
+  assign select_b = second_found ? second : pointer_onehot;
 
   always_comb begin
-    descriptor_a = offer_descriptor[first];
-    descriptor_a.source = first;
-    descriptor_b = offer_descriptor[second];
-    descriptor_b.source = second;
+    descriptor_a = '0;
+    descriptor_b = '0;
+    for (int source = 0; source < PORTS; source++) begin
+      descriptor_a = descriptor_a | ({DESCRIPTOR_BITS{select_a[source]}} & offer_descriptor[source]);
+      descriptor_b = descriptor_b | ({DESCRIPTOR_BITS{select_b[source]}} & offer_descriptor[source]);
+    end
+    descriptor_a.source = encode(select_a);
+    descriptor_b.source = encode(select_b);
   end
 
   always_ff @(posedge clk) begin

@@ -43,16 +43,28 @@ module psc_read_crossbar
     logic                 last;
     logic                 deliver_clock;
 
+    // Gather each half of the die on its own before the two meet
+    // Lanes 0 to 7 come from the west slices and 8 to 15 from the east slices. Each half is reduced to
+    // one beat where its lanes arrive, so only one beat per egress crosses the middle of the band.
+    logic [1:0][BEAT_BITS-1:0] half_data;
+    logic [1:0][3:0]           half_bytes;
+    logic [1:0]                half_last;
+
     always_comb begin
-      chosen = |select_lane[egress];
-      data = '0;
-      bytes = '0;
-      last = 1'b0;
-      for (int lane = 0; lane < PORTS * LANES; lane++) begin
-        data = data | ({BEAT_BITS{select_lane[egress][lane]}} & lane_data[lane]);
-        bytes = bytes | ({4{select_lane[egress][lane]}} & lane_bytes[lane]);
-        last = last | (select_lane[egress][lane] & lane_last[lane]);
+      for (int half = 0; half < 2; half++) begin
+        half_data[half] = '0;
+        half_bytes[half] = '0;
+        half_last[half] = 1'b0;
+        for (int lane = half * PORTS; lane < (half + 1) * PORTS; lane++) begin
+          half_data[half] = half_data[half] | ({BEAT_BITS{select_lane[egress][lane]}} & lane_data[lane]);
+          half_bytes[half] = half_bytes[half] | ({4{select_lane[egress][lane]}} & lane_bytes[lane]);
+          half_last[half] = half_last[half] | (select_lane[egress][lane] & lane_last[lane]);
+        end
       end
+      chosen = |select_lane[egress];
+      data = half_data[0] | half_data[1];
+      bytes = half_bytes[0] | half_bytes[1];
+      last = half_last[0] | half_last[1];
     end
 
     cell_icg u_icg (

@@ -47,34 +47,42 @@ module psc_read_grant
     logic frame_end;
   } outlook_t;
 
-  typedef struct packed {
-    logic                   found;
-    logic [PORT_BITS-1:0]   index;
-  } pick_t;
-
-  // First set bit at or after the pointer, in round-robin order
-  function automatic pick_t pick(input logic [PORTS-1:0] request, input logic [PORT_BITS-1:0] pointer);
-    pick_t result;
-    result.found = 1'b0;
-    result.index = pointer;
-    for (int offset = PORTS - 1; offset >= 0; offset--) begin
-      logic [PORT_BITS-1:0] index;
-      index = pointer + PORT_BITS'(offset);
-      if (request[index]) begin
-        result.found = 1'b1;
-        result.index = index;
+  // Round-robin order from a pointer
+  // ahead[index][other] is set when other comes before index. The matrix depends on the pointer
+  // register alone, so it is ready early in the cycle.
+  function automatic logic [PORTS-1:0][PORTS-1:0] order_from(input logic [PORT_BITS-1:0] pointer);
+    logic [PORTS-1:0][PORTS-1:0] ahead;
+    for (int index = 0; index < PORTS; index++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        logic index_late;
+        logic other_late;
+        index_late = PORT_BITS'(index) >= pointer;
+        other_late = PORT_BITS'(other) >= pointer;
+        ahead[index][other] = (other != index) & ((other_late & !index_late) | ((other_late == index_late) & (other < index)));
       end
     end
-    return result;
+    return ahead;
   endfunction
 
-  // One-hot pick of the first set bit at or after the pointer
-  function automatic logic [PORTS-1:0] pick_one(input logic [PORTS-1:0] request, input logic [PORT_BITS-1:0] pointer);
-    logic [PORTS-1:0] ahead;
+  // One-hot pick of the first request in round-robin order
+  function automatic logic [PORTS-1:0] pick_one(input logic [PORTS-1:0] request, input logic [PORTS-1:0][PORTS-1:0] ahead);
     logic [PORTS-1:0] chosen;
-    ahead = request & ({PORTS{1'b1}} << pointer);
-    chosen = (ahead != '0) ? ahead : request;
-    return chosen & (~chosen + PORTS'(1));
+    for (int index = 0; index < PORTS; index++) begin
+      chosen[index] = request[index] & !(|(request & ahead[index]));
+    end
+    return chosen;
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [PORT_BITS-1:0] encode(input logic [PORTS-1:0] onehot);
+    logic [PORT_BITS-1:0] index;
+    index = '0;
+    for (int position = 0; position < PORTS; position++) begin
+      if (onehot[position]) begin
+        index = index | PORT_BITS'(position);
+      end
+    end
+    return index;
   endfunction
 
   // Whether a frame may take its next beat, and whether that beat ends it
@@ -106,6 +114,8 @@ module psc_read_grant
   endfunction
 
   // Egress state
+  // source_onehot and bank_onehot copy current.source and the low bits of granted in one-hot form,
+  // because the grant match starts from them.
   frame_t [PORTS-1:0]                        current;
   frame_t [PORTS-1:0]                        upcoming;
   logic [PORTS-1:0][BEAT_COUNT_BITS-1:0]     granted;
@@ -113,6 +123,8 @@ module psc_read_grant
   logic [PORTS-1:0]                          under_way;
   logic [PORTS-1:0]                          eligible;
   logic [PORTS-1:0]                          frame_end;
+  logic [PORTS-1:0][PORTS-1:0]               source_onehot;
+  logic [PORTS-1:0][3:0]                     bank_onehot;
   logic [PORTS-1:0][1:0]                     bank;
   logic [PORTS-1:0]                          cell_end;
 
@@ -120,14 +132,16 @@ module psc_read_grant
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       bank[egress] = granted[egress][1:0];
-      cell_end[egress] = (bank[egress] == 2'd3) | frame_end[egress];
+      cell_end[egress] = bank_onehot[egress][3] | frame_end[egress];
     end
   end
 
   // Source state
+  // blocked marks the banks read in both of the last two cycles.
   logic [PORTS-1:0][PORT_BITS-1:0]           pointer;
   logic [PORTS-1:0][PORT_BITS-1:0]           start_pointer;
-  logic [PORTS-1:0][1:0][3:0]                bank_history;
+  logic [PORTS-1:0][3:0]                     bank_last;
+  logic [PORTS-1:0][3:0]                     blocked;
   logic [PORTS-1:0][1:0]                     reading;
   logic [PORTS-1:0][PORTS-1:0][FRAME_TAG_BITS-1:0] next_tag;
 
@@ -137,7 +151,7 @@ module psc_read_grant
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       for (int other = 0; other < PORTS; other++) begin
-        clash[egress][other] = (bank[egress] == bank[other]) | (cell_end[egress] & cell_end[other]);
+        clash[egress][other] = (|(bank_onehot[egress] & bank_onehot[other])) | (cell_end[egress] & cell_end[other]);
       end
     end
   end
@@ -146,25 +160,27 @@ module psc_read_grant
   // At most two frames of a source are under way, so they need no search. Two that clash take turns,
   // and a frame start takes a lane only beside a frame under way that it does not clash with.
   logic [PORTS-1:0][PORTS-1:0]                granted_to;
+  logic [PORTS-1:0][PORTS-1:0]                going_granted;
+  logic [PORTS-1:0][PORTS-1:0]                start_granted;
   logic [PORTS-1:0][LANES-1:0]                lane_found;
   logic [PORTS-1:0][LANES-1:0][PORT_BITS-1:0] lane_egress;
   logic [PORTS-1:0]                           won;
 
   always_comb begin
-    granted_to = '0;
     for (int source = 0; source < PORTS; source++) begin
-      logic [PORTS-1:0] request;
-      logic [PORTS-1:0] going;
-      logic [PORTS-1:0] starting;
-      logic [PORTS-1:0] going_granted;
-      logic [PORTS-1:0] start_candidates;
-      logic [PORTS-1:0] start_granted;
-      logic             going_clash;
+      logic [PORTS-1:0][PORTS-1:0] order;
+      logic [PORTS-1:0]            request;
+      logic [PORTS-1:0]            going;
+      logic [PORTS-1:0]            starting;
+      logic [PORTS-1:0]            start_candidates;
+      logic                        going_clash;
+
+      order = order_from(pointer[source]);
 
       // Eligible egresses on a bank that was not read in both of the last two cycles
       for (int egress = 0; egress < PORTS; egress++) begin
-        request[egress] = eligible[egress] & (current[egress].source == PORT_BITS'(source))
-                        & !(bank_history[source][0][bank[egress]] & bank_history[source][1][bank[egress]]);
+        request[egress] = eligible[egress] & source_onehot[egress][source]
+                        & !(|(bank_onehot[egress] & blocked[source]));
       end
       going = request & under_way;
       starting = request & ~under_way;
@@ -175,14 +191,14 @@ module psc_read_grant
           going_clash = going_clash | (going[egress] & going[other] & clash[egress][other]);
         end
       end
-      going_granted = going_clash ? pick_one(going, pointer[source]) : going;
+      going_granted[source] = going_clash ? pick_one(going, order) : going;
 
       for (int egress = 0; egress < PORTS; egress++) begin
         start_candidates[egress] = starting[egress] & (reading[source] != 2'd2) & !(|(going & clash[egress]));
       end
-      start_granted = pick_one(start_candidates, pointer[source]);
+      start_granted[source] = pick_one(start_candidates, order);
 
-      granted_to[source] = going_granted | start_granted;
+      granted_to[source] = going_granted[source] | start_granted[source];
     end
 
     won = '0;
@@ -195,71 +211,90 @@ module psc_read_grant
   logic [PORTS-1:0][LANES-1:0][PORTS-1:0] lane_mask;
 
   always_comb begin
-    lane_found = '0;
-    lane_egress = '0;
     for (int source = 0; source < PORTS; source++) begin
       lane_mask[source][0] = granted_to[source] & (~granted_to[source] + PORTS'(1));
       lane_mask[source][1] = granted_to[source] & ~lane_mask[source][0];
       for (int lane = 0; lane < LANES; lane++) begin
         lane_found[source][lane] = lane_mask[source][lane] != '0;
-        for (int egress = 0; egress < PORTS; egress++) begin
-          if (lane_mask[source][lane][egress]) begin
-            lane_egress[source][lane] = lane_egress[source][lane] | PORT_BITS'(egress);
-          end
-        end
+        lane_egress[source][lane] = encode(lane_mask[source][lane]);
       end
     end
   end
 
   // Send one frame start per source
+  // The pick is kept one-hot, so that the head and tag are taken by an AND-OR of the waiting frames.
   logic [PORTS-1:0]                start_found;
-  logic [PORTS-1:0][PORT_BITS-1:0] start_choice;
+  logic [PORTS-1:0][PORTS-1:0]     start_onehot;
   logic [PORTS-1:0]                start_current;
   logic [PORTS-1:0]                start_upcoming;
+  logic [PORTS-1:0]                waiting_current;
+  logic [PORTS-1:0]                waiting_upcoming;
+  logic [PORTS-1:0][CELL_BITS-1:0]      start_head_next;
+  logic [PORTS-1:0][FRAME_TAG_BITS-1:0] start_tag_next;
 
   always_comb begin
+    for (int egress = 0; egress < PORTS; egress++) begin
+      waiting_current[egress] = current[egress].valid & !current[egress].started;
+      waiting_upcoming[egress] = upcoming[egress].valid & !upcoming[egress].started & current[egress].started;
+    end
+
     start_current = '0;
     start_upcoming = '0;
     for (int source = 0; source < PORTS; source++) begin
-      logic [PORTS-1:0] waiting_current;
-      logic [PORTS-1:0] waiting_upcoming;
-      pick_t            choice;
+      logic [PORTS-1:0] waiting_here_current;
+      logic [PORTS-1:0] waiting_here_upcoming;
       for (int egress = 0; egress < PORTS; egress++) begin
-        waiting_current[egress] = current[egress].valid & !current[egress].started
-                                & (current[egress].source == PORT_BITS'(source));
-        waiting_upcoming[egress] = upcoming[egress].valid & !upcoming[egress].started
-                                 & current[egress].started
-                                 & (upcoming[egress].source == PORT_BITS'(source));
+        waiting_here_current[egress] = waiting_current[egress] & source_onehot[egress][source];
+        waiting_here_upcoming[egress] = waiting_upcoming[egress] & (upcoming[egress].source == PORT_BITS'(source));
       end
-      choice = pick(waiting_current | waiting_upcoming, start_pointer[source]);
-      start_found[source] = choice.found;
-      start_choice[source] = choice.index;
-      if (choice.found) begin
-        start_current[choice.index] = waiting_current[choice.index];
-        start_upcoming[choice.index] = waiting_upcoming[choice.index];
+      start_onehot[source] = pick_one(waiting_here_current | waiting_here_upcoming, order_from(start_pointer[source]));
+      start_found[source] = |(waiting_here_current | waiting_here_upcoming);
+      start_current = start_current | (start_onehot[source] & waiting_here_current);
+      start_upcoming = start_upcoming | (start_onehot[source] & waiting_here_upcoming);
+
+      start_head_next[source] = '0;
+      start_tag_next[source] = '0;
+      for (int egress = 0; egress < PORTS; egress++) begin
+        if (start_onehot[source][egress] & waiting_here_current[egress]) begin
+          start_head_next[source] = start_head_next[source] | current[egress].head;
+          start_tag_next[source] = start_tag_next[source] | current[egress].tag;
+        end
+        if (start_onehot[source][egress] & waiting_here_upcoming[egress]) begin
+          start_head_next[source] = start_head_next[source] | upcoming[egress].head;
+          start_tag_next[source] = start_tag_next[source] | upcoming[egress].tag;
+        end
       end
     end
   end
 
-  // Outlook for the next cycle: no grant, a grant in_frame the frame, or a grant that ends it
-  outlook_t [PORTS-1:0]                    hold_outlook;
-  outlook_t [PORTS-1:0]                    step_outlook;
-  outlook_t [PORTS-1:0]                    turn_outlook;
+  // Next state of each egress, once for a grant and once without
+  // won arrives last, so every other input is settled into both outcomes first and won selects.
   frame_t [PORTS-1:0]                      current_next;
   frame_t [PORTS-1:0]                      upcoming_next;
   logic [PORTS-1:0][BEAT_COUNT_BITS-1:0]   granted_next;
   logic [PORTS-1:0][CREDIT_BITS-1:0]       credits_next;
   outlook_t [PORTS-1:0]                    outlook_next;
+  logic [PORTS-1:0][PORTS-1:0]             source_onehot_next;
+  logic [PORTS-1:0][3:0]                   bank_onehot_next;
 
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       frame_t                     held;
       frame_t                     following;
       frame_t                     arriving;
+      frame_t                     idle_current;
+      frame_t                     idle_upcoming;
+      frame_t                     step_current;
+      frame_t                     step_upcoming;
+      logic [BEAT_COUNT_BITS-1:0] step_granted;
+      outlook_t                   hold_outlook;
+      outlook_t                   step_outlook;
+      outlook_t                   turn_outlook;
       logic [CREDIT_BITS-1:0]     credits_kept;
       logic [CREDIT_BITS-1:0]     credits_spent;
-      logic [PORT_BITS-1:0]       held_source;
-      logic [PORT_BITS-1:0]       following_source;
+      logic [REPORT_BITS-1:0]     held_count;
+      logic                       held_end;
+      logic [FRAME_TAG_BITS-1:0]  held_tag;
 
       held = current[egress];
       held.started = held.started | start_current[egress];
@@ -274,74 +309,98 @@ module psc_read_grant
 
       credits_kept = credits[egress] + CREDIT_BITS'(credit_return[egress]);
       credits_spent = credits_kept - CREDIT_BITS'(1);
-      held_source = held.source;
-      following_source = following.source;
 
-      hold_outlook[egress] = look(held, granted[egress], credits_kept,
-                                  report_count[held_source][egress], report_end[held_source][egress],
-                                  report_tag[held_source][egress]);
-      step_outlook[egress] = look(held, granted[egress] + BEAT_COUNT_BITS'(1), credits_spent,
-                                  report_count[held_source][egress], report_end[held_source][egress],
-                                  report_tag[held_source][egress]);
-      turn_outlook[egress] = look(following, '0, credits_spent,
-                                  report_count[following_source][egress], report_end[following_source][egress],
-                                  report_tag[following_source][egress]);
-
-      // Move up the next frame after the last beat, and queue a new request
-      current_next[egress] = held;
-      upcoming_next[egress] = following;
-      granted_next[egress] = granted[egress];
-      credits_next[egress] = credits_kept;
-      if (won[egress]) begin
-        credits_next[egress] = credits_spent;
-        granted_next[egress] = granted[egress] + BEAT_COUNT_BITS'(1);
-        if (frame_end[egress]) begin
-          current_next[egress] = upcoming_next[egress];
-          upcoming_next[egress].valid = 1'b0;
-          granted_next[egress] = '0;
+      // Report of the current frame's source, selected by the one-hot copy
+      held_count = '0;
+      held_end = 1'b0;
+      held_tag = '0;
+      for (int source = 0; source < PORTS; source++) begin
+        if (source_onehot[egress][source]) begin
+          held_count = held_count | report_count[source][egress];
+          held_end = held_end | report_end[source][egress];
+          held_tag = held_tag | report_tag[source][egress];
         end
       end
-      outlook_next[egress] = won[egress] ? (frame_end[egress] ? turn_outlook[egress] : step_outlook[egress])
-                                         : hold_outlook[egress];
+
+      hold_outlook = look(held, granted[egress], credits_kept, held_count, held_end, held_tag);
+      step_outlook = look(held, granted[egress] + BEAT_COUNT_BITS'(1), credits_spent, held_count, held_end, held_tag);
+      turn_outlook = look(following, '0, credits_spent,
+                          report_count[following.source][egress], report_end[following.source][egress],
+                          report_tag[following.source][egress]);
+
+      // Keep the frames without a grant, and queue a new request behind them
+      idle_current = held;
+      idle_upcoming = following;
       if (arriving.valid) begin
-        if (current_next[egress].valid) begin
-          upcoming_next[egress] = arriving;
+        if (held.valid) begin
+          idle_upcoming = arriving;
         end
         else begin
-          current_next[egress] = arriving;
+          idle_current = arriving;
         end
       end
+
+      // Step the beat count with a grant, or move the next frame up after the last beat
+      if (frame_end[egress]) begin
+        step_current = following;
+        step_upcoming = following;
+        step_upcoming.valid = 1'b0;
+        step_granted = '0;
+      end
+      else begin
+        step_current = held;
+        step_upcoming = following;
+        step_granted = granted[egress] + BEAT_COUNT_BITS'(1);
+      end
+      if (arriving.valid) begin
+        if (step_current.valid) begin
+          step_upcoming = arriving;
+        end
+        else begin
+          step_current = arriving;
+        end
+      end
+
+      current_next[egress] = won[egress] ? step_current : idle_current;
+      upcoming_next[egress] = won[egress] ? step_upcoming : idle_upcoming;
+      granted_next[egress] = won[egress] ? step_granted : granted[egress];
+      credits_next[egress] = won[egress] ? credits_spent : credits_kept;
+      outlook_next[egress] = won[egress] ? (frame_end[egress] ? turn_outlook : step_outlook) : hold_outlook;
+      source_onehot_next[egress] = won[egress] ? PORTS'(1) << step_current.source : PORTS'(1) << idle_current.source;
+      bank_onehot_next[egress] = !won[egress] ? bank_onehot[egress]
+                                 : frame_end[egress] ? 4'b0001
+                                 : {bank_onehot[egress][2:0], bank_onehot[egress][3]};
     end
   end
 
-  // Banks read at each source
+  // Banks read at each source, and frames under way
   logic [PORTS-1:0][3:0] bank_used;
-
-  always_comb begin
-    bank_used = '0;
-    for (int source = 0; source < PORTS; source++) begin
-      for (int egress = 0; egress < PORTS; egress++) begin
-        if (granted_to[source][egress]) begin
-          bank_used[source][bank[egress]] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Frames under way at each source
   logic [PORTS-1:0][1:0] reading_next;
 
+  // The count steps by one of four amounts, each added ahead of the grant that selects it
   always_comb begin
     for (int source = 0; source < PORTS; source++) begin
-      reading_next[source] = reading[source];
+      logic             opened;
+      logic [PORTS-1:0] ending;
+      logic             closed_one;
+      logic             closed_two;
+      bank_used[source] = '0;
       for (int egress = 0; egress < PORTS; egress++) begin
-        if (granted_to[source][egress] & !under_way[egress] & !frame_end[egress]) begin
-          reading_next[source] = reading_next[source] + 2'd1;
-        end
-        if (granted_to[source][egress] & under_way[egress] & frame_end[egress]) begin
-          reading_next[source] = reading_next[source] - 2'd1;
+        if (granted_to[source][egress]) begin
+          bank_used[source] = bank_used[source] | bank_onehot[egress];
         end
       end
+      opened = |(start_granted[source] & ~frame_end);
+      ending = going_granted[source] & frame_end;
+      closed_two = (ending & (ending - PORTS'(1))) != '0;
+      closed_one = (ending != '0) & !closed_two;
+      case ({opened, closed_one, closed_two})
+        3'b100:  reading_next[source] = reading[source] + 2'd1;
+        3'b010:  reading_next[source] = reading[source] - 2'd1;
+        3'b001:  reading_next[source] = reading[source] - 2'd2;
+        3'b101:  reading_next[source] = reading[source] - 2'd1;
+        default: reading_next[source] = reading[source];
+      endcase
     end
   end
 
@@ -377,12 +436,14 @@ module psc_read_grant
         credits[egress] <= CREDIT_BITS'(OUTPUT_CREDITS);
       end
       granted <= '0;
+      bank_onehot <= {PORTS{4'b0001}};
       under_way <= '0;
       eligible <= '0;
       frame_end <= '0;
       pointer <= '0;
       start_pointer <= '0;
-      bank_history <= '0;
+      bank_last <= '0;
+      blocked <= '0;
       reading <= '0;
       next_tag <= '0;
       grant_valid <= '0;
@@ -395,6 +456,8 @@ module psc_read_grant
         current[egress] <= current_next[egress];
         upcoming[egress] <= upcoming_next[egress];
         granted[egress] <= granted_next[egress];
+        bank_onehot[egress] <= bank_onehot_next[egress];
+        source_onehot[egress] <= source_onehot_next[egress];
         credits[egress] <= credits_next[egress];
         if (won[egress]) begin
           under_way[egress] <= !frame_end[egress];
@@ -405,11 +468,9 @@ module psc_read_grant
         end
         frame_end[egress] <= outlook_next[egress].frame_end;
         grant_done[egress] <= won[egress] & frame_end[egress];
-        grant_select[egress] <= '0;
         for (int source = 0; source < PORTS; source++) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            grant_select[egress][LANES*source+lane] <= lane_found[source][lane]
-                                                     & (lane_egress[source][lane] == PORT_BITS'(egress));
+            grant_select[egress][LANES*source+lane] <= lane_mask[source][lane][egress];
           end
         end
       end
@@ -425,17 +486,16 @@ module psc_read_grant
         if (granted_to[source] != '0) begin
           pointer[source] <= pointer_after(granted_to[source]);
         end
-        bank_history[source] <= {bank_history[source][0], bank_used[source]};
+        bank_last[source] <= bank_used[source];
+        blocked[source] <= bank_used[source] & bank_last[source];
         reading[source] <= reading_next[source];
 
         start_valid[source] <= start_found[source];
         if (start_found[source]) begin
-          start_pointer[source] <= start_choice[source] + PORT_BITS'(1);
-          start_egress[source] <= start_choice[source];
-          start_head[source] <= start_current[start_choice[source]] ? current[start_choice[source]].head
-                                                                     : upcoming[start_choice[source]].head;
-          start_tag[source] <= start_current[start_choice[source]] ? current[start_choice[source]].tag
-                                                                    : upcoming[start_choice[source]].tag;
+          start_pointer[source] <= encode(start_onehot[source]) + PORT_BITS'(1);
+          start_egress[source] <= encode(start_onehot[source]);
+          start_head[source] <= start_head_next[source];
+          start_tag[source] <= start_tag_next[source];
         end
       end
     end
@@ -450,6 +510,10 @@ module psc_read_grant
           else $error("egress %0d requested a third frame", egress);
         assert (credits[egress] <= CREDIT_BITS'(OUTPUT_CREDITS))
           else $error("egress %0d holds %0d output credits", egress, credits[egress]);
+      end
+      for (int source = 0; source < PORTS; source++) begin
+        assert ($countones(granted_to[source]) <= LANES)
+          else $error("source %0d granted to more than two egresses", source);
       end
     end
   end
