@@ -2,9 +2,9 @@ Itapua-PSC design review
 ========================
 
 Before design work started, the plan of Itapua-PSC was reviewed against the
-customer's requirements by reviewers who had no part in it. They worked
-concrete cases through the plan, recomputed its budgets and reported only the
-faults that they could show with a failing case. Every finding has been fixed
+customer's requirements by people who had no part in the plan. The review
+worked concrete cases through the plan, recomputed its budgets and reported
+only the faults that it could show with a failing case. Every finding has been fixed
 in the specification, and each one is covered by a testbench run or a layout
 run of this repository. The runs named ``test=...`` are plusargs of the
 top-level testbench.
@@ -47,7 +47,7 @@ top-level testbench.
    * - R3
      - The concentrator's pointer moved every cycle. With credits returning
        every 6 or 8 cycles it stood at the same places whenever a credit
-       came back, and the reviewers' model gave one port no pass in 200,000
+       came back, and a model of the plan gave one port no pass in 200,000
        cycles while two others took all. The starved port then blocked its
        traffic to every egress. The read grants had the same rule.
      - serious
@@ -174,7 +174,7 @@ The sequencer's restructuring for timing is proved by the lockstep run
 with the sustained workload and fails at the first cycle in which any egress
 port differs.
 
-The reviewers also checked these parts of the plan and found them sound: the
+The review also checked these parts of the plan and found them sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per
 slice, the uncontended latency, the sequencer credits and descriptor RAM
 slots for depths from 24 to 48, frame order within a source and class under

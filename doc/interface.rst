@@ -294,6 +294,10 @@ unmapped address                                           0 or 1               
 write to a read-only register                              as for its domain             0         ignored
 =========================================================  ============================  ========  ===========================
 
+While apb_rst_n is high, PSLVERR is low and PRDATA is 0 at every apb_clk
+edge except the one that completes a transfer (PSEL, PENABLE and PREADY
+high). PRDATA is not specified in the completing cycle of a write.
+
 Core-domain registers are reached through a request and acknowledge handshake
 into core_clk, which explains the wait states. The number depends on the
 phase of the two clocks. The APB port sees the core domain as in reset while

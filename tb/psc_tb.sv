@@ -317,6 +317,12 @@ module psc_tb;
   always @(posedge apb_clk) begin
     if (apb_checking && apb_rst_n === 1'b0 && apb_pready !== 1'b0)
       model.fault("PREADY not low during APB reset");
+
+    // PSLVERR and PRDATA are idle outside the completing cycle
+    if (apb_checking && apb_rst_n === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) &&
+        (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+      model.fault($sformatf("PSLVERR %b, PRDATA %08h outside the completing cycle of a transfer at cycle %0d",
+                            apb_pslverr, apb_prdata, cycle));
   end
 
   // APB master
@@ -616,6 +622,35 @@ module psc_tb;
     $display("[%0d] latency: worst from source %0d to egress %0d", cycle, model.worst_latency_source,
              model.worst_latency_egress);
     $display("FIGURE latency_cycles %0d", worst);
+    run_pair_bursts();
+  endtask
+
+  // Back-to-back frames of one source to one egress, so that the next frame is started while the
+  // current one is read. Every pair in turn, with sizes around one cell, an idle, stalling or
+  // pausing egress, and a 64-byte frame wherever a burst can place one.
+  task automatic run_pair_bursts();
+    int sizes[12] = '{64, 64, 65, 48, 128, 80, 64, 129, 192, 33, 256, 1518};
+    int class_id;
+    $display("[%0d] latency: bursts of back-to-back frames for every source and egress pair", cycle);
+    for (int round = 0; round < 24; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        egress_stall_percent[p] = round % 3 == 1 ? 20 : 0;
+        egress_pausing[p] = round % 3 == 2;
+      end
+      for (int source = 0; source < PORTS; source++) begin
+        class_id = random_range(0, 7);
+        for (int k = 0; k < 10; k++)
+          send(source, (source + round) % PORTS, k % 4 == 3 ? random_range(0, 7) : class_id,
+               sizes[random_range(0, 11)], k == 0 ? cycle + 1 + random_range(0, 7) : 0, round % 2);
+      end
+      wait_drained($sformatf("bursts, round %0d", round), 6000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      egress_stall_percent[p] = 0;
+      egress_pausing[p] = 0;
+    end
+    model.check_all_delivered();
+    check_counters("latency bursts");
   endtask
 
   // two egresses reading one source
@@ -670,6 +705,35 @@ module psc_tb;
     for (int p = 0; p < PORTS; p++)
       $display("  source %0d read by up to %0d egresses at once", p, model.worst_reads_at_once[p]);
     void'(line_rate_figure("two readers", 1));
+
+    // Short frames written at full speed while both lanes drain stored cells, so that a bank can
+    // hold two beats at once. Frames under 64 bytes are outside the line-rate figures, so only the
+    // frames themselves are checked here.
+    model.late_is_fault = 0;
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0d] two readers: short frames into sources %0d, %0d, %0d and %0d while both lanes drain", cycle,
+               round % 2, 2 + round % 2, 4 + round % 2, 6 + round % 2);
+      for (int i = 0; i < 4; i++) begin
+        first = (2 * i + 1 + 2 * round + round / 2) % PORTS;
+        second = (2 * i + 2 + 2 * round + round / 2) % PORTS;
+        egress_hold[first] = 1;
+        egress_hold[second] = 1;
+        for (int k = 0; k < 16; k++)
+          send(2 * i + round % 2, k % 2 == 0 ? first : second, random_range(0, 7), random_range(300, 1200));
+      end
+      wait_cycles(250);
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 0;
+      for (int i = 0; i < 4; i++) begin
+        first = (2 * i + 1 + 2 * round + round / 2) % PORTS;
+        second = (2 * i + 2 + 2 * round + round / 2) % PORTS;
+        for (int k = 0; k < 60; k++)
+          send(2 * i + round % 2, k % 2 == 0 ? first : second, random_range(0, 7),
+               k % 3 == 2 ? random_range(33, 63) : random_range(17, 32), -1, 1);
+      end
+      wait_drained($sformatf("two readers, short frames %0d", round), 6000);
+    end
+    model.check_all_delivered();
   endtask
 
   // three or four sources to one egress
@@ -795,8 +859,9 @@ module psc_tb;
   // Order after a pause. A paused egress is loaded in eight slots of three frames. The first frame
   // of a slot holds its second beat back for 12 cycles, so it enters the sequencer behind the second
   // frame, whose first beat comes one tick interval later. The third frame starts with the second,
-  // so that both inserts of the sequencer are used.
-  task automatic load_paused(int egress, int sources[4], int interval);
+  // so that both inserts of the sequencer are used. With one_class set, all three frames of a slot
+  // share a class, so that every slot is ordered by tick alone.
+  task automatic load_paused(int egress, int sources[4], int interval, bit one_class);
     longint when;
     int class_id;
     int gap;
@@ -805,25 +870,26 @@ module psc_tb;
       when = cycle + 1 + 50 * slot;
       class_id = random_range(0, 7);
       send(sources[slot % 4], egress, class_id, random_range(257, 400), when, 1, 12);
-      send(sources[(slot + 1) % 4], egress, random_range(0, 1) ? class_id : random_range(0, 7), random_range(257, 400),
-           when + gap, 1);
-      send(sources[(slot + 2) % 4], egress, random_range(0, 7), random_range(257, 400), when + gap, 1);
+      send(sources[(slot + 1) % 4], egress, one_class || random_range(0, 1) ? class_id : random_range(0, 7),
+           random_range(257, 400), when + gap, 1);
+      send(sources[(slot + 2) % 4], egress, one_class ? class_id : random_range(0, 7), random_range(257, 400), when + gap,
+           1);
     end
   endtask
 
   task automatic run_priority();
     int odd[4] = '{1, 3, 5, 7};
     int even[4] = '{0, 2, 4, 6};
-    int interval[4] = '{5, 3, 1, 0};
+    int interval[8] = '{5, 3, 1, 0, 1, 1, 2, 1};
     int first_id;
     int base_a;
     int base_b;
     int egress_a;
     int egress_b;
     power_up();
-    for (int round = 0; round < 4; round++) begin
-      egress_a = round;
-      egress_b = round + 4;
+    for (int round = 0; round < 8; round++) begin
+      egress_a = round % 4;
+      egress_b = round % 4 + 4;
       apb_write(ADDRESS_TICK_INTERVAL, interval[round]);
       expect_read(ADDRESS_TICK_INTERVAL, interval[round], "TICK_INTERVAL");
       $display("[%0d] priority: TICK_INTERVAL %0d, egresses %0d and %0d paused and loaded with 24 frames each",
@@ -832,8 +898,8 @@ module psc_tb;
       egress_hold[egress_b] = 1;
       wait_cycles(2);
       first_id = next_id;
-      load_paused(egress_a, odd, interval[round]);
-      load_paused(egress_b, even, interval[round]);
+      load_paused(egress_a, odd, interval[round], round >= 4);
+      load_paused(egress_b, even, interval[round], round >= 4);
       wait_ingress_idle("priority load", 3000);
       wait_cycles(100);
       base_a = model.delivered[egress_a].size();

@@ -1,0 +1,76 @@
+Egress line-rate shortfall
+==========================
+
+The sustained workload reports ``line_rate_pct`` of 99.94 to 99.97 against
+the required 100, and ``short_frames`` fails on some seeds. Every late beat
+is an egress beat that reaches the port one or more cycles after a MAC that
+started at the frame's second beat would need it. The bench and the
+interface specification agree here, so the misses are real.
+
+Runs
+----
+
+All eleven runs of the top-level testbench on the RTL of the first accepted
+commit, one seed each, with the testbench's own figures.
+
+====  ===============  ==============  ===============================
+Seed  latency_cycles   line_rate_pct   Failing runs
+====  ===============  ==============  ===============================
+1     17               99.97           none
+2     17               99.97           short_frames
+3     17               99.95           none
+4     17               99.95           short_frames
+5     17               99.94           short_frames
+====  ===============  ==============  ===============================
+
+Causes
+------
+
+Two causes were traced cycle by cycle with a monitor that names the reason
+for every late beat.
+
+The first is the link walk at a frame's first cell boundary. When a frame
+start reaches the source, the head entry is read from the link RAM in the
+same cycle, and the switch core grants beats 0 to 3 without a report. Beat 4
+needs the entry of cell 1, whose read can only be issued once the head entry
+has returned. Without contention beat 4 is granted five cycles after beat 0,
+which uses all the tolerance the MAC leaves for beats 2 to 6. Any other use
+of the link RAM's single read port in that window (another frame start's
+head read, a free-list fetch, another context's walk) makes the beat late.
+In the workload with seed 2, egress 3 from source 1 had beats 0 to 3 granted
+at cycles 7904 to 7907, the second read lost to another start's head read,
+and beat 4 was granted at 7910.
+
+The second is bank arbitration between two egresses that read one source.
+When egress B ends a 65-byte frame in bank 0 and starts its next frame
+there, it wins the one-cell-end-per-cycle clash against egress A, and the
+rule that no bank is granted in three successive cycles then blocks A's
+bank-0 beat. With B reading five-beat frames back to back, A loses the same
+way every five cycles and falls to 0.80 beats per cycle against the 0.875
+that line rate needs. A directed case (22 queued 65-byte frames for one
+egress of source 0 while a 9,216-byte frame cuts through to another egress
+of the same source) left the second egress 22 cycles behind at 96.77% of
+line time. No current run of the bench produces that case.
+
+What was tried
+--------------
+
+Holding a cut-through frame's second beat at the egress until beats 1 to 4
+or the frame's last beat are in the output FIFO absorbed the first cause,
+and the workload reached 100.00 on five seeds. It made ``short_frames`` fail
+on every seed instead (ingress down to 98.57%), because the standing FIFO
+level uses the output credits that back-to-back 65-byte frames need. The
+change was not kept.
+
+Fix that follows
+----------------
+
+The first cause needs cell 1's link entry before the frame's first grant:
+the frame start can be sent to the source earlier, or the reader context can
+issue the second read straight from the returning head entry ahead of other
+reads. The second needs the read grants to keep a frame under way from being
+blocked by another egress's frame start on the same source, for example by
+refusing a frame start a bank that a frame under way needs next. Both change
+the cycle behaviour at the ports, so the first accepted RTL is recorded
+again once they are in, and the directed two-egress case joins the bench.
+Until then ``psc_top:goals:bench_line_rate_pct`` stays pending.
