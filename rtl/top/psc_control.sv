@@ -22,6 +22,7 @@ module psc_control
   output logic                      apb_pslverr,
 
   output logic                      core_rst_sync_n,
+  output logic [1:0]                port_gate_n,
   output logic [TICK_BITS-1:0]      arrival_tick,
   output logic                      clock_enable_force,
 
@@ -55,6 +56,25 @@ module psc_control
     .reset_in_n  (core_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (core_rst_sync_n)
+  );
+
+  // Synchronize the core reset again for the port gates on each side
+  // These copies sit beside the west and east pins, so that the gates do not
+  // wait for a wire across the die. A copy may release a cycle apart from
+  // core_rst_sync_n, which no port can see, because every port stays closed
+  // until its slice reports its free list built, about 66 cycles later.
+  cell_reset_sync u_west_gate_sync (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (port_gate_n[0])
+  );
+
+  cell_reset_sync u_east_gate_sync (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (port_gate_n[1])
   );
 
   // Register the core reset once more, as every partition does

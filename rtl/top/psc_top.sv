@@ -119,6 +119,7 @@ module psc_top
 
   // Top's own logic
   logic                     core_rst_sync_n;
+  logic [1:0]               port_gate_n;
   logic [TICK_BITS-1:0]     arrival_tick;
   logic                     clock_enable_force;
   logic [PORTS-1:0]         ingress_valid;
@@ -150,6 +151,7 @@ module psc_top
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .core_rst_sync_n    (core_rst_sync_n),
+    .port_gate_n        (port_gate_n),
     .arrival_tick       (arrival_tick),
     .clock_enable_force (clock_enable_force),
     .ingress_valid      (ingress_valid),
@@ -544,22 +546,28 @@ module psc_top
   );
 
   // Close the ports from the edge at which the core reset is asserted, and until the free lists are built
-  assign ingress0_tready = slice_tready[0] & core_rst_sync_n & port_built[0];
-  assign ingress1_tready = slice_tready[1] & core_rst_sync_n & port_built[1];
-  assign ingress2_tready = slice_tready[2] & core_rst_sync_n & port_built[2];
-  assign ingress3_tready = slice_tready[3] & core_rst_sync_n & port_built[3];
-  assign ingress4_tready = slice_tready[4] & core_rst_sync_n & port_built[4];
-  assign ingress5_tready = slice_tready[5] & core_rst_sync_n & port_built[5];
-  assign ingress6_tready = slice_tready[6] & core_rst_sync_n & port_built[6];
-  assign ingress7_tready = slice_tready[7] & core_rst_sync_n & port_built[7];
-  assign egress0_tvalid = slice_tvalid[0] & core_rst_sync_n & port_built[0];
-  assign egress1_tvalid = slice_tvalid[1] & core_rst_sync_n & port_built[1];
-  assign egress2_tvalid = slice_tvalid[2] & core_rst_sync_n & port_built[2];
-  assign egress3_tvalid = slice_tvalid[3] & core_rst_sync_n & port_built[3];
-  assign egress4_tvalid = slice_tvalid[4] & core_rst_sync_n & port_built[4];
-  assign egress5_tvalid = slice_tvalid[5] & core_rst_sync_n & port_built[5];
-  assign egress6_tvalid = slice_tvalid[6] & core_rst_sync_n & port_built[6];
-  assign egress7_tvalid = slice_tvalid[7] & core_rst_sync_n & port_built[7];
+  // Ports 0 to 3 take the west gate, ports 4 to 7 the east gate.
+  assign ingress0_tready = slice_tready[0] & port_gate_n[0] & port_built[0];
+  assign ingress1_tready = slice_tready[1] & port_gate_n[0] & port_built[1];
+  assign ingress2_tready = slice_tready[2] & port_gate_n[0] & port_built[2];
+  assign ingress3_tready = slice_tready[3] & port_gate_n[0] & port_built[3];
+  assign ingress4_tready = slice_tready[4] & port_gate_n[1] & port_built[4];
+  assign ingress5_tready = slice_tready[5] & port_gate_n[1] & port_built[5];
+  assign ingress6_tready = slice_tready[6] & port_gate_n[1] & port_built[6];
+  assign ingress7_tready = slice_tready[7] & port_gate_n[1] & port_built[7];
+  assign egress0_tvalid = slice_tvalid[0] & port_gate_n[0] & port_built[0];
+  assign egress1_tvalid = slice_tvalid[1] & port_gate_n[0] & port_built[1];
+  assign egress2_tvalid = slice_tvalid[2] & port_gate_n[0] & port_built[2];
+  assign egress3_tvalid = slice_tvalid[3] & port_gate_n[0] & port_built[3];
+  assign egress4_tvalid = slice_tvalid[4] & port_gate_n[1] & port_built[4];
+  assign egress5_tvalid = slice_tvalid[5] & port_gate_n[1] & port_built[5];
+  assign egress6_tvalid = slice_tvalid[6] & port_gate_n[1] & port_built[6];
+  assign egress7_tvalid = slice_tvalid[7] & port_gate_n[1] & port_built[7];
+
+  // Check that no slice reports its free list built within eight cycles of the release
+  // The port gates rely on this margin, because their synchronizers may release a cycle apart.
+  built_after_release: assert property (@(posedge core_clk) $rose(core_rst_sync_n) |-> (port_built == '0) [*8])
+    else $error("a free list reports built within eight cycles of the core reset release");
 
   // Events for the counters, as seen at the pins
   assign ingress_valid[0] = ingress0_tvalid;
