@@ -5,10 +5,12 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 .SECONDARY:
 
 BUILD := build
 PARTITIONS := psc_slice psc_switch
+export FLOW_HOME ?= /opt/orfs/flow
 LEVELS := $(PARTITIONS) psc_top
 export THREADS
 
@@ -26,7 +28,10 @@ all: handoff
 # Synthesis, each partition alone and the top with the partitions as black boxes
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
-$(BUILD)/%/synth.v: designs/%.json constraints/%.func.sdc tools/synth.tcl $(RTL)
+$(BUILD)/%/synth.inputs: designs/%.json constraints/%.func.sdc tools/synth.tcl tools/tools.mk $$(call design_files,$$*) FORCE
+	$(content_record)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	mkdir -p $(@D)
 	@echo "synthesis of $*"
 	$(call SYNTHESIZE,$*,$(@D),$(call design_files,$*))
@@ -44,6 +49,20 @@ $(BUILD)/%/place.equivalent: $(BUILD)/%/3_place.odb
 	$(call EQUIVALENCE,$*,$(BUILD)/$*,$(BUILD)/$*/3_place.v,$(call design_files,$*))
 	touch $@
 
+# Record the content of a stage's inputs. The record is rewritten only when the
+# content changes, so a stage reruns for new content and never for a new date
+# (a fresh checkout or a touched file).
+.PHONY: FORCE
+FORCE:
+
+define content_record
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
 # Layout, one step a target, run by the router on the scripts in flow/
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
@@ -51,10 +70,16 @@ cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_route.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl constraints/%.func.sdc
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl) constraints/%.func.sdc FORCE
+	$(content_record)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/floorplan.tcl,$(@D)/2_floorplan.log)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl) FORCE
+	$(content_record)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/place.tcl,$(@D)/3_place.log)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl
@@ -66,17 +91,22 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
 	$(call layout_environment,$*) $(call LAYOUT,flow/final.tcl,$(@D)/6_final.log)
 
-# The top is floorplanned around the partitions' abstracts and timing views
-$(BUILD)/psc_top/2_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
+# The switch core faces the slice's pins, and the top is floorplanned around
+# the partitions' abstracts and timing views
+$(BUILD)/psc_switch/2_floorplan.inputs: $(BUILD)/psc_slice/2_floorplan.odb
+$(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
-# Abstract and timing views of a routed partition, one session for each corner
+# Abstract and timing views of a partition, one session for each corner
+# Until the partitions are routed, the views come from their placed databases.
+VIEW_STAGE ?= 3_place
+VIEW_CORNERS ?= ss ff
 views: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
-$(BUILD)/%/views/done: $(BUILD)/%/6_final.odb flow/views.tcl
-	for corner in ss tt ff; do \
-		CORNERS=$$corner VIEW_STAGE=6_final $(call layout_environment,$*) $(call LAYOUT,flow/views.tcl,$(BUILD)/$*/views_$$corner.log); \
+$(BUILD)/%/views/done: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		CORNERS=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call layout_environment,$*) $(call LAYOUT,flow/views.tcl,$(BUILD)/$*/views_$$corner.log); \
 	done
-	touch $@
+	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
 
 # Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF, SDC
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/done)
