@@ -26,12 +26,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Partition budgets
-# A crossing between partitions takes one core cycle of 1120 ps. The sender gets 250 ps from its clock
-# pin to its output pin, the route at the top 150 ps, and the receiver 720 ps for its logic and setup.
+# A crossing between partitions takes one core cycle of 1120 ps. Between a slice and the switch core the
+# route at the top only crosses a channel of at most 10 um, so the sender gets 300 ps from its clock pin
+# to its output pin, the route 50 ps, and the receiver 770 ps for its logic and setup. Signals to and from
+# the top's own logic cross up to half the die and keep 250, 150 and 720 ps.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set arrives 400
-set leaves 870
+set arrives 350
+set leaves 820
+set arrives_top 400
+set leaves_top 870
 
 # Offers, inserts and release credits
 set_input_delay {*}$core -max $arrives [get_ports {offer_* release_credit*}]
@@ -54,13 +58,13 @@ set_input_delay {*}$core -max $arrives [get_ports deliver_credit_*]
 set_input_delay {*}$core -min 0 [get_ports deliver_credit_*]
 
 # Control from the top
-set_input_delay {*}$core -max $arrives [get_ports {core_rst_n clock_enable_force}]
+set_input_delay {*}$core -max $arrives_top [get_ports {core_rst_n clock_enable_force}]
 set_input_delay {*}$core -min 0 [get_ports {core_rst_n clock_enable_force}]
 
 # Scan chains
-set_input_delay {*}$core -max $arrives [get_ports scan_in*]
+set_input_delay {*}$core -max $arrives_top [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $leaves [get_ports scan_out*]
+set_output_delay {*}$core -max $leaves_top [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Nothing samples scan_out outside shift, so the last flop of each chain need not reach the pin in a core cycle.
 set_false_path -to [get_ports scan_out*]

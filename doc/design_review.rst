@@ -4,7 +4,7 @@ Itapua-PSC design review
 Before design work started, the plan of Itapua-PSC was reviewed against the
 customer's requirements by people who had no part in the plan. The review
 worked concrete cases through the plan, recomputed its budgets and reported
-only the faults that it could show with a failing case. Every finding has been fixed
+only the faults that it could show with a failing case. Every finding up to R14 has been fixed
 in the specification, and each one is covered by a testbench run or a layout
 run of this repository. The runs named ``test=...`` are plusargs of the
 top-level testbench.
@@ -168,6 +168,64 @@ top-level testbench.
        under 70% busy.
      - ``test=short_frames``
      - planned
+   * - R15
+     - The switch core at 54% has no layout that routes. A band of 120 x
+       64.8 um at 53.8%, with about the area of the 130 x 59.4 um band and
+       a fifth of its global overflow (2,276 against 11,803 gcell edges),
+       left 227,066 violations in detailed routing, and the router stopped.
+       At 46.1% it stopped at 13,392. Only 120 x 89.6 um at 38.9% converged,
+       to 409 violations at pins one track apart. The 130 x 59.4 um band
+       has not been routed in detail.
+     - serious
+     - None in the floorplan alone, because the starting utilization of 54%
+       is the customer's. Either the switch core takes about 130 x 83 um
+       (39%), which makes the die about 538 x 359 um, or the read crossbar
+       carries fewer wires across the band. Both are changes of the
+       architecture and need a decision.
+     - A detailed route of the switch core at its final floorplan, and the
+       switch core's sign-off run
+     - open
+   * - R16
+     - With its pins to the switch core in the inner 60 um, the slice
+       misses setup after placement by 26.6 ps on 18 endpoints. Nine of
+       them, the worst four included, start at read_grant_* (400 ps input
+       delay) and end in the link list or the cell writer, whose port 0
+       copy stands at the west end, about 200 um from those pins.
+       reader_ready_end[5] misses its 250 ps output share by 6.2 ps. The
+       slice runs that met setup had these pins on a 145 um stretch. In the
+       top placement the grants reach the slices at 170 to 190 ps, so about
+       200 ps of the 400 ps input budget is not used.
+     - serious
+     - Split the crossings over the 10 um channel (offer, insert, release,
+       read request, read grant, reports, lanes and deliver groups) as
+       300 ps for the sender, 50 ps of route and 770 ps for the receiver,
+       which is an output delay of 820 ps and an input delay of 350 ps. The
+       status, tick, reset, clock-enable and scan groups keep 870 ps and
+       400 ps, because the top routes them to its own logic. The internal
+       misses (port 1's cell writer into its link RAM, -18.9 ps, and the
+       reader walk, -5.5 ps) still need placement or RTL work.
+     - A recorded placement of the slice with its final pins and budgets,
+       then the slice's sign-off timing and the flat timing across the
+       hierarchy
+     - open
+   * - R17
+     - The die of 497.016 x 331.29 um holds slices 120.96 um tall. A slice
+       of 219.888 x 123.12 um, which the first synthesis and the present
+       netlist (8,257 um2 of cells) both give, needs 2 x 123.12 + 2 x 9.984
+       + 59.4 = 325.61 um of height. That leaves 2.84 um at the north and
+       south edges against the 5 um margin of the top's floorplan, which
+       then makes the die 503.496 x 335.61 um. The slice's height is the
+       56% height rounded to 2.16 um, so it changes at about 8,244 um2 of
+       cells, and a few hundred cells move the die by 6.5 x 4.3 um and every
+       partition's place with it.
+     - minor
+     - Set the slice's height to 123.12 um instead of rounding it from each
+       netlist, since the floorplan check allows 1.5 points of
+       utilization. Take the die as 503.496 x 335.61 um and place the top
+       again on the final slice views.
+     - The top's floorplan and placement on the final slice views, checked
+       by ``make check-floorplan``
+     - open
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -185,3 +243,12 @@ layers.
 
 Work that later changes the architecture is reviewed in the same way, and its
 findings are added to this table.
+
+The changes made to the layout and the budgets since then were reviewed in
+the same way, and R15 to R17 are its findings. The review found these
+changes sound: the small RAMs in upright stacks at the slice's ends with
+the link RAM at the bottom, the port flop strips under their pins, the
+slice's 1,302 facing pins in its inner 60 um, the band's width of 130 um
+from the pin pitch and track demand, the channels of 9.936 and 9.984 um,
+the two reset synchronizers that gate the ports of each side, the 250 ps
+synthesis margin of the insert loop, and a SEQUENCER_DEPTH of 24.

@@ -254,13 +254,17 @@ output credits. The slice keeps TREADY low until status_built rises.
 Budgets
 -------
 
-Each crossing has one core_clk period of 1,120 ps. The sending partition gets
-250 ps from its clock pin to the output pin, the top-level route 150 ps, and
-the receiving partition the remaining 720 ps for its logic and the setup of
-its first flop. The partition constraints therefore take an input delay of
-400 ps and an output delay of 870 ps for every signal in the table above,
-with 0 ps for hold. The route at the top is short because the switch core
-faces every slice across a channel of at most 10 um.
+Each crossing has one core_clk period of 1,120 ps. Between a slice and the
+switch core the top-level route only crosses a channel of at most 10 um, so
+the sending partition gets 300 ps from its clock pin to the output pin, the
+route 50 ps, and the receiving partition the remaining 770 ps for its logic
+and the setup of its first flop. The partition constraints therefore take an
+input delay of 350 ps and an output delay of 820 ps for every signal in the
+table above, with 0 ps for hold. The placed top measured 170 to 190 ps from
+the switch core's clock pin to the slices' grant inputs, within the 350 ps.
+Signals between a partition and the top's own logic (reset, arrival tick,
+clock-gate force, status and scan) cross up to half the die and keep 250 ps,
+150 ps and 720 ps, that is 400 ps in and 870 ps out.
 
 =====================================  ===========================================
 Inputs with logic before their flop    Logic in the receiving partition

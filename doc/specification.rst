@@ -317,12 +317,53 @@ Floorplan
 
 A payload bank is 16.72 x 84 um. All of its 267 signal pins lie on one
 vertical edge in M4, and it blocks M1 to M4, so every bank wire leaves
-through a vertical channel beside the pin edge. The banks stand upright in
-mirrored pairs whose pin edges face a common channel of about 12 um, which
-also holds the pair's hold and read registers. The eight banks of a slice
-form one row of four pairs, about 182 um wide. The row lies along the slice
-edge at the die boundary, and the logic band with the link and descriptor
-RAMs lies along the opposite edge.
+through a vertical channel beside the pin edge. The link and descriptor
+RAMs block M1 to M4 in the same way.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is 219.888 x 123.12 um. Its eight banks stand upright in mirrored
+pairs along the edge that lies on the die boundary, port 0 in the two
+western pairs and port 1 in the two eastern pairs. The pins of a pair face a
+common channel of 13.32 um, which also holds the pair's hold and read
+registers. Each port's link RAM and two descriptor RAMs stand upright in a
+stack at the port's own end of the slice, with their pins facing an 8 um
+channel beside the bank row. The link RAM is placed at the bottom of its
+stack, next to the street, because its read address closes a loop through
+the cell writer and the grants within one cycle. The street is the strip
+under the bank row, and it carries every east-west wire of the slice.
+
+The small RAMs must not be turned on their side. Their supply stripes then
+run parallel to the slice's M5 straps, and the grid gets no vias to them
+(run record "Slice memories in stacks at the slice's ends").
+
+The positions below are in the slice's own coordinates, with the die
+boundary on the north edge.
+
+=======================  ==============================================  ==============================================
+Item                     Position                                        Run record
+=======================  ==============================================  ==============================================
+Bank row                 x 16.42 to 203.47 um, y 39.12 to 123.12 um      "Slice memories in stacks at the slice's ends"
+Memory stacks            x 0 to 16.42 um and 203.47 to 219.89 um, y      "Slice memories in stacks at the slice's ends"
+                         34.56 to 101.04 um, link RAM at the bottom      and "Slice source port timing"
+Street                   y 0 to 39.12 um                                 "Slice memories in stacks at the slice's ends"
+Stream pins              west edge in the street, M4, one to a track     "Slice memories in stacks at the slice's ends"
+Pins to the switch core  south edge, x 160 to 219.89 um, M3 and M5 two   "Switch core as a tall band at the slices'
+                         tracks apart, port 0 on the outer half          inner ends" and "Slice pins by port, and the
+                                                                         insert loop"
+Control and status pins  south edge, x 0 to 160 um                       none, set by the slice's pin script
+Output flops             strips along the south edge under their own     "Slice source port timing"
+                         pins, about 10 um tall for each port
+=======================  ==============================================  ==============================================
+
+The output flops to the switch core are held in placement regions under
+their pins, because the 300 ps that the output budget leaves after the
+clock edge covers only a short wire. No other cell can enter a region, so
+each strip is sized to its flops at 50% density.
+
+Die arrangement
+~~~~~~~~~~~~~~~
 
 The die is a rectangle with an aspect ratio of 1.5:1, wider than tall.
 
@@ -335,11 +376,20 @@ u_slice1   MX           south-west    west (ports 2 and 3)
 u_slice3   R180         south-east    east (ports 6 and 7)
 =========  ===========  ============  ======================
 
-Each slice has its bank row against the north or south die edge. A middle
-band between the two rows holds u_switch, which faces the logic bands of all
-four slices across channels of at most 10 um, and the top's own logic at the
-ends of the band. The APB pins enter on the south edge through the channel
-between u_slice1 and u_slice3.
+Each slice has its bank row against the north or south die edge. The switch
+core is a band of 130.032 x 59.4 um, centred between the slice rows at the
+slices' inner ends. Its north and south edges face the inner 60 um of all
+four slices across channels of 9.984 um, and the two slices of a row are
+9.936 um apart. The top's own logic fills the band on both sides of the
+switch core. The die and its margins are derived under `Sizes and
+margins`_.
+
+Each die stream pin is placed level with its slice's pin, on the same M4
+track. The APB, clocks, resets and test controls enter on the south edge
+within 40 um of the middle, through the channel between u_slice1 and
+u_slice3, and the scan pins are placed beside the band on the side of their
+chain (run record "Top arrangement"). The two reset synchronizers that gate
+the ports of the west and east sides are placed beside those ports' pins.
 
 Power grid and layers
 ---------------------
@@ -361,8 +411,10 @@ macro. SLVT cells are held to 28% of all cells, and LVT is not limited.
 Sizes and margins
 -----------------
 
-The figures here are first estimates. The first synthesis and floorplan
-replace them (see `Measured sizes`_).
+The line rate, latency, buffer and load figures are derived from the
+architecture. The slice, switch core, die and pin figures come from the
+layout runs, and each names the run record that it rests on (see also
+`Measured sizes`_).
 
 Line rate
   100 Gb/s is 12.5 GB/s, and at 892.86 MHz that is 12.5e9 / 892.86e6 =
@@ -430,36 +482,76 @@ Hold buffering
   the count is an estimate.
 
 Slice
-  23,000 cells of about 0.13 um2, plus 10% for hold buffering, give about
-  3,300 um2 of cells. Utilization is the standard-cell area over the core
-  area less the macros, on the synthesized netlist with scan, before
-  placement. At 56% the cells need 3,300 / 0.56 = 5,900 um2, and the
-  macros take 12,113 um2 (8 x 16.72 x 84, 2 x 8.36 x 28 and 4 x 6.08 x 16.8).
-  The bank row sets the width at 4 x (2 x 16.72 + 12) = 182 um, and
-  (5,900 + 12,113) / 182 gives a height of about 100 um. Note that the logic
-  band is then only about 16 um deep, which is less than the height of a link
-  RAM (28 um) or a descriptor RAM (16.8 um), and that most of the cell area
-  lies in the four bank channels (4 x 12 x 84 = 4,032 um2). The first
-  floorplan must find room for these six RAMs, for example in a column at one
-  end of the bank row, which makes the slice about 18 um wider and
-  correspondingly shorter.
+  The first synthesis gave 55,310 cells and 8,384 um2 with scan (run record
+  "Slice memories in stacks at the slice's ends"). The width of 219.888 um
+  was chosen for a die of 1.5:1 around the first, long band (run record
+  "Top arrangement"), and it is kept. Each memory column takes 16.416 um (an
+  8.36 um link RAM and an 8 um channel, rounded to two sites), and the four
+  bank pairs share the rest at a pitch of 46.764 um, which leaves bank
+  channels of 46.764 - 2 x 16.72 = 13.32 um. At 56% the height is
+  (12,113 + 8,384 / 0.56) / 219.888 = 123.17 um, taken as 123.12 um on the
+  2.16 um grid. The street under the bank row is then 39.1 um tall. It must
+  not fall under 32 um, because the 612 stream pins need 612 x 0.048 =
+  29.4 um of the west edge below the memory stack. A stack holds 28 + 16.8
+  + 16.8 um of RAM with gaps of 1.08 um and stands from 34.56 to 101.04 um.
+  The netlists of the present RTL (52,300 to 53,100 cells) placed at 56.1%
+  to 56.7% (run record "Slice source port timing"). Note that the height is
+  rounded to the nearest step of 2.16 um, so a netlist under about
+  8,244 um2 of cells gives a slice 120.96 um tall, and the die follows it.
+
+Output flop strips
+  A port has 403 output flops to the switch core. Under a 72 um stretch of
+  pins their strip was 4.3 um tall (run record "Slice source port timing").
+  Under the 30 um that each port has in the inner 60 um, the same area at
+  50% density makes it about 10 um tall.
 
 Switch core
-  20,000 cells give 2,600 um2, which at 54% need 4,815 um2. The second read
-  lane doubles the lane inputs and registers of the crossbar, which brings the
-  switch core to about 6,000 um2.
+  The reshaped RTL synthesizes to 29,693 cells before scan and about
+  4,200 um2 with scan, which at 54% needs 7,750 um2 (run record "Switch
+  core as a tall band at the slices' inner ends"). A band along the whole
+  middle (300 x 28.1 um) overflowed 428,312 gcell edges in global routing,
+  because every lane bit ran most of the band's width on a horizontal layer
+  (run record "Switch core band and its congestion"). At a fixed area the
+  horizontal usage grows as the square of the band's width and the vertical
+  usage falls as its square. The trials at 158 um (97% and 64%) and 126 um
+  (82% and 70%) put the two equal near 126 x (70 / 82)^(1/4) = 121 um, at
+  about 76%. Pins one track apart could not be reached in detailed routing,
+  so the width is set by the pins instead. A slice's 1,302 facing pins on
+  M3 and M5 at two tracks apart (24.3 pins per um) take 53.6 um, and about
+  60 um with the strap keep-outs. The band is therefore 2 x 60 + 10 =
+  130 um wide and 7,750 / 130.032 = 59.4 um tall, which is 54.2%. Note that
+  no band near 54% has been routed in detail. A band of 120 x 64.8 um at
+  53.8% did not close, and only 120 x 89.6 um at 38.9% came close, with
+  409 violations at the pins (Itapua-PSC design review, finding R15).
 
 Die
-  Two slices side by side with a 10 um channel and the core margin make the
-  width about 2 x 182 + 10 + 6 = 380 um, and the 1.5:1 ratio makes the height
-  about 253 um. Two slice rows of 100 um, two channels of 10 um and the core
-  margin leave a middle band of about 30 um. The switch core takes about 200
-  um of its length in the middle, and the top's own logic takes both ends.
+  Two slices side by side with their 9.936 um channel are 2 x 219.888 +
+  9.936 = 449.71 um wide. Two slice rows, two channels of 9.984 um and the
+  band are 2 x 123.12 + 2 x 9.984 + 59.4 = 325.61 um tall. The channels are
+  the 10 um limit rounded down to the 0.432 um placement grid across and
+  to the M4 pitch between the rows. With a margin of at least 5 um the
+  height is 335.61 um, and the 1.5:1 ratio then sets the width at
+  503.496 um. The slices stand 26.8 um from the west and east edges and
+  4.32 um from the north and south edges. The band leaves 159.8 um on each
+  side of the switch core for the top's own logic (2,645 um2 after
+  placement).
+
+  The run record "Top around the tall switch band" gives 503 x 336 um for
+  slices 123.1 um tall, and its placed top used trial slices 116.64 um tall
+  in a die of 484.056 x 322.65 um. Slices 120.96 um tall, which netlists
+  under about 8,244 um2 give, make the die 497.016 x 331.29 um, and the
+  latest top placement used that die. The die must be taken again from the
+  final slice (Itapua-PSC design review, finding R17).
 
 Pins
   Each port has 153 stream pins in and 153 out, so a slice has 612 stream
-  pins on a 100 um edge. At the 48 nm pitch of M4 that edge has about 2,080
-  tracks, and the pins use about 30% of them.
+  pins, one to an M4 track in the street on its west edge. The groups to
+  the switch core come to 1,302 pins per slice (806 outputs and 496 inputs,
+  from the document "Partition interfaces", section Signal groups). At two
+  tracks apart on M3 and M5 they fit 24.3 to the um, so they stand in the
+  inner 60 um of the south edge. The switch core has 4 x 1,302 = 5,208
+  facing pins, 2,604 on each of its north and south edges, placed across
+  from the slices' pins on the same layer.
 
 IR drop
   The macros draw 8 x 5 + 6 x 2 = 52 mW per slice and 208 mW in all. The top
