@@ -53,6 +53,13 @@ Slice counts stepped                  psc_slice   placement  -124.2    -2.50    
 Slice link RAM at the stack's bottom  psc_slice   placement  +2.4      0         not timed  34,696    not run  8,906
 Slice final, placement seed 7         psc_slice   placement  -8.2      -0.012    not timed  not run   not run  8,951
 Slice final, placement seed 13        psc_slice   placement  +5.9      0         not timed  not run   not run  8,925
+Integrated, no loop margin            psc_slice   placement  -518.3    -31.9     not timed  not run   not run  not recorded
+Integrated, loop margin 250 ps        psc_slice   placement  -26.6     -0.238    not timed  not run   not run  not recorded
+Integrated, band 130 um               psc_switch  placement  +19.3     0         not timed  not run   not run  not recorded
+Integrated, side port gates           psc_top     placement  +53.3     0         not timed  not run   not run  not recorded
+Budgets by route length, 48fc824      psc_slice   placement  -23.5     -0.039    not timed  not run   not run  not recorded
+Budgets by route length, 48fc824      psc_switch  placement  +43.5     0         not timed  not run   not run  not recorded
+Budgets by route length, 48fc824      psc_top     placement  -2.1      -0.002    not timed  not run   not run  not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -73,3 +80,7 @@ Each run that decided something has a record of its own:
   the present RTL.
 - Slice congestion over the banks: where the slice's overflow comes from,
   and the floorplan trials that did not remove it.
+- Integrated placement of every level: the insert loop's synthesis margin,
+  the port gates on each side of the die and the budgets split by route
+  length, which took all three levels within 25 ps of the period.
+- Egress line-rate shortfall: the two causes of the late egress beats.
