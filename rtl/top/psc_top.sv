@@ -566,7 +566,7 @@ module psc_top
 
   // Check that no slice reports its free list built within eight cycles of the release
   // The port gates rely on this margin, because their synchronizers may release a cycle apart.
-  built_after_release: assert property (@(posedge core_clk) $rose(core_rst_sync_n) |-> (port_built == '0) [*8])
+  built_after_release: assert property (@(posedge core_clk) (port_built != '0) |-> $past(core_rst_sync_n, 8))
     else $error("a free list reports built within eight cycles of the core reset release");
 
   // Events for the counters, as seen at the pins
