@@ -164,8 +164,11 @@ top-level testbench.
      - The link RAM load was given as one cell every four cycles, which
        65-byte frames break with a cell every 2.5 to 3 cycles.
      - minor
-     - Restated from the average cell rate, which keeps each port of the RAM
-       under 70% busy.
+     - Restated from the average cell rate per frame size. Since the head
+       entry also carries the second cell's size, 65-byte frames keep the
+       write port busy in 5 / 6.07 = 82% of cycles and the read port in
+       3 / 6.07 = 49%. The writer and the size write take three of the 6.07
+       slots, which leaves three for the two free-list appends.
      - ``test=short_frames``
      - planned
    * - R15
@@ -207,7 +210,9 @@ top-level testbench.
      - A recorded placement of the slice with its final pins and budgets,
        then the slice's sign-off timing and the flat timing across the
        hierarchy
-     - open
+     - open. The budgets between a slice and the switch core are now
+       820 ps out and 350 ps in. Before the line-rate fixes the placed
+       slice stood at -23.5 ps and the switch core at +43.5 ps.
    * - R17
      - The die of 497.016 x 331.29 um holds slices 120.96 um tall. A slice
        of 219.888 x 123.12 um, which the first synthesis and the present
@@ -225,6 +230,45 @@ top-level testbench.
        again on the final slice views.
      - The top's floorplan and placement on the final slice views, checked
        by ``make check-floorplan``
+     - open
+   * - R18
+     - A frame of 129 to 144 bytes ends with beat 8 in its third cell. Beat
+       7 writes the second cell's entry, so the size write falls in the next
+       cycle and holds beat 8 back. When the next frame's first beat follows
+       beat 8 directly, the two-entry ingress buffer is full and TREADY falls
+       for one cycle after that first beat. The interface specification
+       says that TREADY falls within a frame of 64 bytes or more only for an
+       empty free list, and BACKPRESSURE_CYCLES counts one cycle per such
+       frame. Frames that arrive at line rate leave a gap of at least one
+       cycle and are not affected.
+     - minor
+     - Add the case to the list of reasons for a low TREADY in the interface
+       specification. Line rate is kept, because the next frame's second
+       beat is then accepted two edges after its first.
+     - A directed run of back-to-back 129-byte frames with TVALID held high,
+       which checks TREADY against the listed reasons
+     - open
+   * - R19
+     - An egress B that has fallen behind on 65-byte frames from source S
+       reads them back to back while egress A reads a stored 9,216-byte
+       frame from S. A cycle model of the read-grant rules (not the RTL)
+       gives B 88 to 92 frames in A's 660 cycles, against 108.7 at line rate
+       (81% to 85%). Frames of 80 and 129 bytes give 88 against 92.4 and 57
+       to 61 against 62. If S goes on sending to B at line rate, B's backlog
+       grows by about 17 frames during A's frame. B's sequencer (24 entries)
+       and S's descriptor queue then fill, and S's TREADY falls at a frame
+       start, although no egress is offered more than line rate on average.
+       The specification's Read grants section states the slow reading but
+       not this outcome.
+     - minor
+     - None in the grant rules, because letting a start follow a read of
+       bank 0 breaks the bank argument for the cell writer. State in the
+       interface specification that such an egress catches up only once no
+       other frame of the source is under way, or give the start a priority
+       over a frame under way that has credit to spare.
+     - A directed run that pauses egress B until about 20 frames of 65 bytes
+       from S wait, then lets A read a stored 9,216-byte frame from S while S
+       goes on sending to B at line rate, and checks S's TREADY
      - open
 
 The sequencer's restructuring for timing is proved by the lockstep run
@@ -252,3 +296,20 @@ slice's 1,302 facing pins in its inner 60 um, the band's width of 130 um
 from the pin pitch and track demand, the channels of 9.936 and 9.984 um,
 the two reset synchronizers that gate the ports of each side, the 250 ps
 synthesis margin of the insert loop, and a SEQUENCER_DEPTH of 24.
+
+The two changes that restore the egress line rate were reviewed in the same
+way, and R18 and R19 are its findings. They are the second cell's size in
+the head cell's link entry and the start rule of the read grants. The review
+found these parts sound: the size write's place behind the writer on the
+write port, with the writer's hold-back, so that no link entry is lost, a
+size write in the same cycle as a head read of its word (the RAM returns the
+old word, and the context walks), a size write to a freed head cell that is
+on the free list, reused later in the same frame or taken as the next
+frame's head (its entry is written whole before any read), a core reset
+between the two writes, the proof that the bank rule refuses a frame under
+way only at its second beat, the read port at 49% and the write port at 82%
+at line rate, and the spill queue of four under a model of a source whose
+backlog drains while it takes 65-byte frames at one beat per cycle (at most
+two entries used). A bound of 0.875 beats per cycle for two frames under way
+that clash was not shown, and the spill queue was not checked against the
+RTL.

@@ -227,6 +227,12 @@ Bits     Field  Meaning
 [0]             0
 =======  =====  ===============================================
 
+In the head cell of a frame that goes on past it, bits [6:0] carry the size
+of the second cell instead: 0 while the second cell is not finished, 2 when
+it is full and the frame goes on, and {bytes less one, 1} when it is the
+frame's last cell. The writer writes these bits alone through the bit mask,
+one cycle after the second cell's own entry.
+
 The writer writes the entry when it places the cell's fourth beat, taking
 the next cell at that moment, or when it places the frame's last beat. A
 frame that continues past a cell therefore always has its next cell
@@ -238,8 +244,8 @@ word writes, and status_built rises when that is done. Freed cells go back to
 the writer directly while it has room for them, and to the tail of the free
 list otherwise. The read port serves, in this order, the head entry of a
 frame start, a fetch from the free list when the writer is short of cells,
-and the contexts' walks. The write port serves the writer ahead of the free
-list.
+and the contexts' walks. The write port serves, in this order, the build,
+the writer, the size of a second cell and the tail of the free list.
 
 Reset
 -----

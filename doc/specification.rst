@@ -126,7 +126,33 @@ chains all 256 cells into the free list and then raises the port's built
 flag, which opens TREADY. Writing 64 words takes about 70 cycles.
 
 The writer and the readers share the RAM's one read and one write port. The
-load is derived under `Sizes and margins`_.
+read port serves, in this order, the head entry of a frame start, a fetch
+from the free list when the writer is short of cells, and the contexts'
+walks. The write port serves the build, then the writer, then the size of a
+second cell (below), then the tail of the free list. The load is derived
+under `Sizes and margins`_.
+
+The entry of a frame's head cell also carries the size of the frame's second
+cell, so that a frame start learns both cells from one read. Bits 6 to 0 of
+a head entry that is not the last one are written as 0 with the entry. One
+cycle after the writer writes the second cell's own entry, it writes these
+bits alone through the bit mask.
+
+=====================  ==================================================
+Head entry bits [6:0]  Meaning
+=====================  ==================================================
+0                      the second cell is not finished yet
+2                      the second cell is full and the frame goes on
+{bytes less one, 1}    the second cell is the frame's last
+=====================  ==================================================
+
+While the size write is pending, the writer holds back any beat that would
+finish a cell, so the size write always lands in the cycle after the second
+cell's entry. It lands before the writer starts the next frame. A slow frame
+may have had its head cell read and freed by then. That cell is then either
+on the free list, where only the next field is used, or an open cell of the
+same frame, whose entry is written whole when the cell is finished, so no
+reader sees the stale bits.
 
 Payload banks
 ~~~~~~~~~~~~~
@@ -146,6 +172,57 @@ beats it may read, counting only the contiguous written prefix of the frame,
 so a reader never passes the writer. The next frame's source and head are
 forwarded to its context ahead of the first grant. Each port drives two
 lanes, each with the beat, its byte count and the last flag.
+
+A context holds up to four cells of its frame. The newest one can have its
+size known before its entry, when the size came with the head entry. Such a
+cell is counted in the report once none of its beats is in the writer's open
+cell or hold registers, and its entry is read later only for its next field.
+A frame of two cells then needs no walk at all, and a longer frame walks from
+its second cell on, one read per cell.
+
+The switch core grants beats 0 to 3 of a frame without a report and beat 4
+only once the report counts the second cell. The table follows a frame start
+that reaches an idle context. Cycle *s* is the cycle in which the start is
+at the slice's input, and a grant is listed in the cycle in which the slice
+sees it.
+
+=========  =========================================================
+Cycle      Step
+=========  =========================================================
+*s*        start at the input, head entry read
+*s*\ +1    head entry on the read port, beat 0 granted at the earliest
+*s*\ +2    context holds the head cell and the second cell's size, report
+           counts 4 beats, readiness of the second cell checked
+*s*\ +3    report counts 8 beats
+*s*\ +4    beat 4 eligible in the switch core, beat 3 granted at the
+           earliest
+*s*\ +5    beat 4 granted at the earliest
+=========  =========================================================
+
+Beat 4 therefore follows beat 3 without a gap. The interface specification
+lets beat 4 leave up to 4 cycles after beat 1, so it has one cycle to spare.
+The head read is the first claim on the read port and never waits, and no
+other read is on this path, so no traffic at the source can delay beat 4. A
+start for a context that is still reading a frame is held as its next
+frame. Its head entry is read at once in the same way, and its second cell
+is counted in the cycle after the frame moves up, or after the head entry
+arrives if that is later, which keeps the timing of the table.
+
+This holds when the size write is in the RAM by the edge before the head
+read. Count edges from the one that accepts beat 0. A frame that arrives at
+line rate has beat 7 accepted by edge 8, its second cell's entry written by
+edge 10 (one beat can wait in the ingress buffer) and the size by edge 11.
+The switch core registers the earliest start at edge 11 (see the first-beat
+table of the partition interfaces), so the head read is made at edge 12 at
+the earliest. A held beat usually reaches its bank within two cycles, so the
+second cell passes the readiness check by cycle *s*\ +2. The bank rules (see
+`Sizes and margins`_) only bound that wait at three cycles for bank 0, and a
+looser model of banks 1 to 3 gives four, so in the worst case the check passes up to two
+cycles later and beat 4 can be one cycle late. No testbench run has produced
+that case. For a frame that arrives more slowly the head entry can still
+show 0. The context then reads the second cell's entry with its walk, as it
+does for every later cell, and the interface specification makes no
+line-rate promise for such a frame.
 
 Sequencer
 ~~~~~~~~~
@@ -227,12 +304,65 @@ Read grants
 Each egress requests beats from the source of its current frame and, once
 the last beat of that frame is granted, from the source of its next frame. In
 each cycle the grant logic matches egresses to source lanes. A source gets at
-most two grants, on different banks, and an egress at most one. Frames
-already under way are served ahead of frame starts, with a round robin among
-equals that moves past the last winner. Beat *k* of a frame is in bank *k*
-mod 4. Grants are limited by the readers' reports and by the egress FIFO
-credits. No bank of a source is granted in four successive cycles, which
-leaves the cell writer a cycle to retire its held beat.
+most two grants, on different banks, and at most one of them may end a cell.
+An egress gets at most one grant. Beat *k* of a frame is in bank *k* mod 4,
+so every frame starts in bank 0. Grants are limited by the readers' reports
+and by the egress FIFO credits.
+
+A frame is under way from its first grant to its last, and at most two frames
+of a source are under way at once. Frames under way are served ahead of frame
+starts. Two of them that need one bank, or that would both end a cell, take
+turns by a round robin that moves past the last egress granted. A frame start
+is granted only while fewer than two frames of its source are under way, and
+only where it clashes with no frame under way. Two rules on banks let the
+cell writer retire its held beats (see Bank conflicts under `Sizes and
+margins`_):
+
+* No bank of a source is granted in three successive cycles.
+* While a frame of the source is under way, a frame start is not granted in
+  the cycle after bank 0 was read.
+
+The second rule keeps frame starts from taking line rate away from a frame
+under way. Without it, take egress B ending a 65-byte frame in bank 0 while
+egress A reads a long frame of the same source. B wins the clash of cell ends
+against A's beat in bank 3 and starts its next frame in bank 0 one cycle
+later. The first rule then refuses A bank 0 in the cycle after that. With B
+reading five-beat frames back to back, A lost a cycle in every five and fell
+to 0.80 beats per cycle, against the 0.875 that line rate needs.
+
+With the second rule in place, a frame under way X is never refused a grant
+for a frame start, because a start takes a lane only beside frames under way
+that it does not clash with. The first rule refuses X only at its second
+beat. To see this, let X need bank *b* in cycle *t* after reads of *b* in
+cycles *t*\ -2 and *t*\ -1. The read in *t*\ -1 was not a start, because a
+start after a read of bank 0 needs no frame under way, and X was either under
+way in *t*\ -1 or started then itself. It was therefore made by the other
+frame under way, Y. A frame reads a bank at most once in four cycles, and a
+start needs fewer than two frames under way, so the read in *t*\ -2 can only
+have been the last beat of a frame that ended in bank 1, with X starting in
+*t*\ -1 and *b* equal to 1. X then takes its second beat one cycle later,
+which costs no line time, because a MAC starts to send at the second beat.
+An assertion in the read grants checks this, and it held in every bench run.
+None of those runs produced the case itself.
+
+X can therefore lose a cycle only to Y, one per clash. The two frames are on
+different banks once both have been granted in one cycle, and they stay apart
+while both are granted. A new bank clash needs one of them to have waited
+for its report or its credits. A clash of cell ends needs one of them to end
+its frame outside bank 3 while the other is in bank 3. When Y is the one
+that ends, its next frame is a start, which waits until it no longer clashes
+with X. In the example above, B wins the clash of cell ends once. It then
+waits three cycles (after its own read of bank 0, for A's beat in bank 0, and
+after that read) and starts two banks behind A. Its later five-beat frames
+end in bank 0 while A is in bank 2, so A loses no further cycle.
+
+The bank rules delay a frame start by at most three cycles, and the egress
+that starts frames pays for this. While a frame of another egress is under
+way at the same source, back-to-back 65-byte frames from that source are read
+at five beats in eight cycles, where their line rate is five beats in 6.07.
+A source writes one frame at a time, so such frames were stored while the
+egress was behind. No run of the sustained workload has lost line time to
+this.
 
 Read crossbar
 ~~~~~~~~~~~~~
@@ -430,24 +560,58 @@ Latency
   grant, lane and delivered beat), and each crossing costs one cycle.
 
 Bank conflicts
-  A port writes beat *k* of each cell into bank *k* mod 4, so a bank receives
-  a new beat at most every fourth cycle. Each bank has two hold registers.
-  Within a frame a reader reads the banks in sequence, so each of the two
-  readers of a source uses one bank in at most one cycle of any four. A
-  reader that ends a frame in bank 0 and starts the next one can read bank 0
-  in two successive cycles, because every frame starts in bank 0, and a 65-byte
-  frame ends there too. The read grants therefore never grant one bank of a
-  source in three successive cycles. A held beat then always finds a free
-  cycle before both hold registers of its bank are needed, and the writer
-  waits for a bank only for frames shorter than 64 bytes sent faster than line
-  rate.
+  A port writes beat *k* of each cell into bank *k* mod 4, and each bank has
+  two hold registers. A held beat is written in any cycle in which its bank
+  is not read. The writer waits for a bank only when a beat arrives for a
+  bank that is read in that cycle while both its hold registers are full.
+
+  For frames of 64 bytes or more, arriving at any rate up to one beat per
+  cycle, a bank receives beats at least one cycle apart, and a gap shorter
+  than four cycles is followed by one of four or more. Beats in successive
+  cycles come only from a frame that ends in bank 0 and the first beat of the
+  next frame.
+
+  On the read side, a frame reads each bank at most once in four cycles, at
+  most two frames of a source are under way, and no bank is read in three
+  successive cycles. Banks 1 to 3 are read only by frames under way. Bank 0
+  is also read by frame starts, and a start follows a read of bank 0 in the
+  previous cycle only while no frame of the source is under way (see `Read
+  grants`_).
+
+  An exhaustive search over every sequence of arrivals and reads that these
+  limits allow, with the two hold registers as state, found no cycle in which
+  the writer waits, for any bank. The search is a short model of one bank
+  that was run while the rule was designed. It is not kept in this
+  repository, and the testbench's assertions on the writer stand for it. The start rule is needed for this. Without
+  it, two egresses that read back-to-back 65-byte frames from one source can
+  each start a frame in the cycle after the other ends one in bank 0. Bank 0
+  is then read in two of every three cycles, and 65-byte frames written at
+  one beat per cycle fill both of its hold registers within about 20 cycles.
+  Frames shorter than 64 bytes that arrive faster than line rate can still
+  make the writer wait for a bank.
 
 Link RAM load
   The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
-  cycles, or 0.33 cells per cycle. Each cell costs one read and one write for
-  its link (written by the writer, read by the reader) and one read and one
-  write for the free list (allocation and free). Each port of the RAM is then
-  busy in 2 x 0.33 = 66% of cycles, which is under 70%.
+  cycles. Each cell costs one write for its link and one read and one write
+  for the free list (allocation and free). The reader reads the head entry
+  and then one entry per cell from the second cell on, except for a second
+  cell that ends the frame, whose size comes with the head entry. A frame of
+  two or more cells adds the size write.
+
+  =============  =====  ======  =====  ======
+  Frame          Cells  Cycles  Reads  Writes
+  =============  =====  ======  =====  ======
+  64 bytes       1      6.00    2      2
+  65 bytes       2      6.07    3      5
+  129 bytes      3      10.64   6      7
+  =============  =====  ======  =====  ======
+
+  The read port is busy in at most 3 / 6.07 = 49% of cycles and the write
+  port in at most 5 / 6.07 = 82%, both with 65-byte frames. The writer and
+  the size write are never delayed by the free list, and the free list's
+  appends wait in a queue of four. At 65-byte frames the writer and the size
+  write take three slots in 6.07 cycles, which leaves three for the two
+  appends.
 
 Output FIFO and credit loop
   A grant registered in cycle 11 brings its beat into the FIFO in cycle 15.

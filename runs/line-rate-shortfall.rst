@@ -62,15 +62,47 @@ on every seed instead (ingress down to 98.57%), because the standing FIFO
 level uses the output credits that back-to-back 65-byte frames need. The
 change was not kept.
 
-Fix that follows
-----------------
+Fixes
+-----
 
-The first cause needs cell 1's link entry before the frame's first grant:
-the frame start can be sent to the source earlier, or the reader context can
-issue the second read straight from the returning head entry ahead of other
-reads. The second needs the read grants to keep a frame under way from being
-blocked by another egress's frame start on the same source, for example by
-refusing a frame start a bank that a frame under way needs next. Both change
-the cycle behaviour at the ports, so the first accepted RTL is recorded
-again once they are in, and the directed two-egress case joins the bench.
-Until then ``psc_top:goals:bench_line_rate_pct`` stays pending.
+The first cause is removed in the slice. The head cell's link entry also
+carries the size of the frame's second cell, written through the bit mask one
+cycle after the second cell's own entry, so a frame start learns both cells
+from one read and beat 4 no longer waits for a second read. The specification
+gives the cycle-by-cycle argument in its Link RAM and Source reader sections.
+The writes of the link RAM rise from 66% to 82% of cycles at 65-byte frames,
+and its reads fall from 66% to 49%. The new write path first placed at
+-379.2 ps. Cycle-exact restructuring of the walk arbiter, the link RAM's read
+and write selects, the free-chain count and the contexts' readiness check
+brought it to +24.0 ps, with the lockstep run against the fixed RTL showing no
+difference.
+
+The second cause is removed in the read grants. While a frame of a source is
+under way, a frame start is not granted in the cycle after bank 0 was read,
+so frame starts can no longer take line rate from a frame under way. The
+specification's Read grants and Bank conflicts sections give the argument.
+
+=====  ==============  ==================  ==================
+Seed   Before          First fix alone     Both fixes
+=====  ==============  ==================  ==================
+1      99.97           99.98               100.00
+2      99.97           99.99               100.00
+3      99.95           99.97               100.00
+4      99.95           100.00, one run     100.00
+                       failing
+5      99.94           99.98               100.00
+6      not run         100.00              100.00
+=====  ==============  ==================  ==================
+
+Each figure is ``line_rate_pct`` of the workload run, with all eleven runs
+passing unless noted, and ``latency_cycles`` stayed at 17. The directed case
+of two egresses on one source reached 100% for both egresses over 104 start
+and release timings. Two weaknesses remain. A frame under way can still lose
+cycles to the one other frame under way on its source, and no general bound
+of 0.875 beats per cycle has been shown for two frames under way that clash
+with each other. The wait of a held beat is only bounded at three or four
+cycles, so beat 4 can in the worst case still be one cycle late (the
+specification, Source reader). No run has produced either case.
+
+Both fixes change the cycle behaviour at the ports, so the first accepted
+RTL was recorded again at the commit that brought them in.

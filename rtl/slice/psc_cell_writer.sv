@@ -37,6 +37,9 @@ module psc_cell_writer
   output logic                           link_write,
   output logic [CELL_BITS-1:0]           link_write_cell,
   output logic [LINK_ENTRY_BITS-1:0]     link_write_entry,
+  output logic                           size_write,
+  output logic [CELL_BITS-1:0]           size_write_cell,
+  output logic [6:0]                     size_write_field,
 
   output logic                           open_valid,
   output logic [CELL_BITS-1:0]           open_cell,
@@ -204,7 +207,9 @@ module psc_cell_writer
   end
 
   assign needs_cell = head.first | (position_at[3] & !head.last);
-  assign place_ready = (buffer_used != '0) & (!needs_cell | alloc_available);
+  // Hold back a beat that finishes a cell while the size of a second cell waits for the write port
+  assign place_ready = (buffer_used != '0) & (!needs_cell | alloc_available)
+                     & !(size_write & (head.last | position_at[3]));
   assign hold_blocked = |(position_at & both_held & bank_read);
   assign place = place_ready & !hold_blocked;
   assign allocate = place & needs_cell;
@@ -291,6 +296,42 @@ module psc_cell_writer
   assign link_write_cell = beat_cell;
   assign link_write_entry = head.last ? {8'd0, 1'b1, position, last_bytes, 1'b0}
                                       : {alloc_cell, 1'b0, 6'd0, 1'b0};
+
+  // Size of the second cell in its head cell's entry
+  // Bits 6 to 0 of a head entry that is not the last one are otherwise zero. They take {bytes less one, 1}
+  // when the second cell is the last one and 2 when it is full, so a frame start learns both cells with one read.
+  logic                 open_is_head;
+  logic                 open_is_second;
+  logic [CELL_BITS-1:0] frame_head;
+  logic                 second_written;
+
+  assign second_written = link_write & !head.first & open_is_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_is_head <= 1'b0;
+      open_is_second <= 1'b0;
+      size_write <= 1'b0;
+    end
+    else begin
+      size_write <= second_written;
+      if (place & head.first) begin
+        open_is_head <= 1'b1;
+        open_is_second <= 1'b0;
+      end
+      else if (place & position_at[3] & !head.last) begin
+        open_is_head <= 1'b0;
+        open_is_second <= open_is_head;
+      end
+    end
+    if (place & head.first) begin
+      frame_head <= alloc_cell;
+    end
+    if (second_written) begin
+      size_write_cell <= frame_head;
+      size_write_field <= head.last ? {position, last_bytes, 1'b1} : 7'd2;
+    end
+  end
 
   // Open cell and position
   logic                 open_valid_next;

@@ -11,6 +11,9 @@ module psc_link_list
   input  logic                         writer_write,
   input  logic [CELL_BITS-1:0]         writer_cell,
   input  logic [LINK_ENTRY_BITS-1:0]   writer_entry,
+  input  logic                         size_write,
+  input  logic [CELL_BITS-1:0]         size_cell,
+  input  logic [6:0]                   size_field,
 
   input  logic                         allocate,
   output logic                         alloc_available,
@@ -136,53 +139,53 @@ module psc_link_list
   assign append_cell = spill[spill_first];
 
   // Choose the read for both outcomes of allocate, and take the right one last
+  // The walk request and its cell come late from the reader's checks, so the head read and the fetch share the
+  // early address and the walk cell enters at the last gate.
   logic                        read_enable;
   logic [CELL_BITS-1:0]        read_cell;
+  logic [CELL_BITS-1:0]        early_cell;
   logic                        fetch_urgent;
-  logic [1:0]                  fetch_if;
-  logic [1:0]                  walk_granted_if;
-  logic [1:0][CELL_BITS-1:0]   read_cell_if;
+  logic [1:0]                  fetch_able_if;
+  logic                        fetch_able;
+  logic                        fetch_if_walk;
 
   assign fetch_urgent = prefetch_used < 3'd2;
 
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      fetch_if[outcome] = 1'b0;
-      walk_granted_if[outcome] = 1'b0;
-      read_cell_if[outcome] = walk_cell;
-      if (head_read) begin
-        read_cell_if[outcome] = head_read_cell;
-      end
-      else if (built & !chain_empty & !free & room_if[outcome] & (fetch_urgent | !walk_request)) begin
-        fetch_if[outcome] = 1'b1;
-        read_cell_if[outcome] = chain_head_now;
-      end
-      else if (walk_request) begin
-        walk_granted_if[outcome] = 1'b1;
-      end
-    end
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_fetch_able
+    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free & room_if[outcome];
   end
 
-  assign fetch = fetch_if[allocate];
-  assign walk_granted = walk_granted_if[allocate];
-  assign read_cell = read_cell_if[allocate];
+  assign fetch_able = fetch_able_if[allocate];
+  assign fetch_if_walk = fetch_able & fetch_urgent;
+  assign fetch = walk_request ? fetch_if_walk : fetch_able;
+  assign walk_granted = walk_request & !head_read & !fetch_if_walk;
+  assign early_cell = head_read ? head_read_cell : chain_head_now;
+  assign read_cell = (head_read | fetch) ? early_cell : walk_cell;
 
   assign read_enable = head_read | fetch_read | walk_granted;
 
-  // Choose the write: the build, then the writer, then the free list's tail
+  // Choose the write: the build, then the writer, then a second cell's size, then the free list's tail
+  // The writer's write comes late from place, so it picks between its own fields and the other two at the last gate.
   logic                        write_enable;
   logic [5:0]                  write_word;
   logic [63:0]                 write_data;
   logic [63:0]                 write_mask;
-  logic [CELL_BITS-1:0]        write_cell;
-  logic [LINK_ENTRY_BITS-1:0]  write_entry;
-  logic                        append_write;
+  logic [CELL_BITS-1:0]        other_cell;
+  logic [LINK_ENTRY_BITS-1:0]  other_entry;
+  logic [63:0]                 writer_mask;
+  logic [63:0]                 other_mask;
+  logic                        other_write;
+  logic                        spill_waiting;
 
-  assign spill_pop = built & (spill_used != '0) & !writer_write;
+  assign spill_waiting = built & (spill_used != '0) & !size_write;
+  assign spill_pop = spill_waiting & !writer_write;
   assign append = spill_pop;
-  assign append_write = append & (fetch ? !chain_single : !chain_empty);
-  assign write_cell = writer_write ? writer_cell : chain_tail;
-  assign write_entry = writer_write ? writer_entry : {append_cell, 8'd0};
+  assign other_write = size_write | (spill_waiting & (fetch ? !chain_single : !chain_empty));
+
+  assign other_cell = size_write ? size_cell : chain_tail;
+  assign other_entry = size_write ? {9'd0, size_field} : {append_cell, 8'd0};
+  assign other_mask = size_write ? 64'(16'h007f) << (16 * size_cell[1:0]) : 64'(16'hffff) << (16 * chain_tail[1:0]);
+  assign writer_mask = 64'(16'hffff) << (16 * writer_cell[1:0]);
 
   always_comb begin
     if (!built) begin
@@ -194,14 +197,23 @@ module psc_link_list
       write_mask = '1;
     end
     else begin
-      write_enable = writer_write | append_write;
-      write_word = write_cell[7:2];
-      write_data = {4{write_entry}};
-      write_mask = 64'hffff << (16 * write_cell[1:0]);
+      write_enable = writer_write | other_write;
+      write_word = writer_write ? writer_cell[7:2] : other_cell[7:2];
+      write_data = writer_write ? {4{writer_entry}} : {4{other_entry}};
+      write_mask = writer_write ? writer_mask : other_mask;
     end
   end
 
   // Update the free list
+  // The count steps from registered values, so that the late fetch only selects.
+  logic [8:0] chain_used_next;
+  logic [8:0] chain_used_plus;
+  logic [8:0] chain_used_minus;
+
+  assign chain_used_plus = chain_used + 9'd1;
+  assign chain_used_minus = chain_used - 9'd1;
+  assign chain_used_next = fetch ? (append ? chain_used : chain_used_minus) : (append ? chain_used_plus : chain_used);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_head <= '0;
@@ -211,7 +223,7 @@ module psc_link_list
     end
     else begin
       fetch_pending <= fetch_read;
-      chain_used <= chain_used - 9'(fetch) + 9'(append);
+      chain_used <= chain_used_next;
       if (append & (fetch ? chain_single : chain_empty)) begin
         chain_head <= append_cell;
       end
@@ -270,6 +282,8 @@ module psc_link_list
         else $error("freed cell lost, spill queue full");
       assert (!(allocate & !alloc_available))
         else $error("cell allocated from an empty prefetch queue");
+      assert (!(writer_write & size_write))
+        else $error("cell size and link entry written in one cycle");
     end
   end
 

@@ -48,11 +48,18 @@ module psc_reader_context
   } cell_t;
 
   // The newest cell of a frame is the only one whose entry can still be missing
+  // Its size can be known ahead of its entry, from the head entry, and is counted once the cell is in the banks.
   typedef struct packed {
     logic                 known;
     logic                 pending;
+    logic                 sized;
+    logic                 counted;
+    logic                 last;
     logic [CELL_BITS-1:0] next;
   } tail_t;
+
+  localparam tail_t TAIL_EMPTY = '{known: 1'b0, pending: 1'b0, sized: 1'b0, counted: 1'b0, last: 1'b0, next: '0};
+  localparam tail_t TAIL_READING = '{known: 1'b0, pending: 1'b1, sized: 1'b0, counted: 1'b0, last: 1'b0, next: '0};
 
   typedef struct packed {
     logic                      active;
@@ -101,33 +108,36 @@ module psc_reader_context
   // Ask for the entry of the newest cell once the writer is done with it
   logic current_walk;
   logic upcoming_walk;
+  logic tail_ready;
+  logic count_tail;
 
-  assign current_walk = current.active & (ring_write != ring_read) & !tail.known & !tail.pending;
+  assign current_walk = current.active & (ring_write != ring_read) & !tail.known & !tail.pending
+                      & !(tail.counted & tail.last);
   assign upcoming_walk = upcoming.active & upcoming_second_valid & !upcoming_second_tail.known
-                       & !upcoming_second_tail.pending;
+                       & !upcoming_second_tail.pending & !(upcoming_second_tail.sized & upcoming_second_tail.last);
 
   // Keep a copy of the newest cell of the ring, so that the walk check starts from a register
+  // Second copies of it and of the next frame's second cell feed only the check, which is made once on the
+  // cell of the walk that would be asked for, so that the writer's cells load one compare per context.
   logic [CELL_BITS-1:0] tail_cell;
+  logic [CELL_BITS-1:0] tail_cell_check;
+  logic [CELL_BITS-1:0] upcoming_second_check;
+  logic                 walk_ready;
 
-  always_comb begin
-    walk_tag = current.tag;
-    walk_target = {1'b0, ring_tail[1:0]};
-    walk_cell = tail_cell;
-    walk_request = 1'b0;
-    if (current_walk) begin
-      walk_request = ready(walk_cell, open_valid, open_cell, hold_valid, hold_cell);
-    end
-    else if (upcoming_walk) begin
-      walk_tag = upcoming.tag;
-      walk_target = NEXT_SECOND;
-      walk_cell = upcoming_second.id;
-      walk_request = ready(walk_cell, open_valid, open_cell, hold_valid, hold_cell);
-    end
-  end
+  assign walk_cell = current_walk ? tail_cell : upcoming_second.id;
+  assign walk_ready = ready(current_walk ? tail_cell_check : upcoming_second_check,
+                            open_valid, open_cell, hold_valid, hold_cell);
+  assign walk_tag = current_walk ? current.tag : upcoming.tag;
+  assign walk_target = current_walk ? {1'b0, ring_tail[1:0]} : NEXT_SECOND;
+  assign tail_ready = current_walk & walk_ready;
+  assign walk_request = current_walk ? walk_ready & !(tail.sized & tail.last) : upcoming_walk & walk_ready;
+
+  // Count a sized newest cell once it is in the banks
+  assign count_tail = current_walk & tail.sized & !tail.counted & tail_ready;
 
   // Cell under the read position
   assign current_cell = ring[ring_read[1:0]].id;
-  assign current_known = (ring_read != ring_tail) | tail.known;
+  assign current_known = (ring_read != ring_tail) | tail.sized;
   assign current_end = {ring[ring_read[1:0]].last, ring[ring_read[1:0]].bytes};
 
   // Next state
@@ -151,6 +161,8 @@ module psc_reader_context
     logic                 to_current;
     logic                 taken;
     logic [2:0]           beats;
+    logic                 current_size_seen;
+    logic                 upcoming_size_seen;
 
     current_next = current;
     ring_next = ring;
@@ -174,21 +186,35 @@ module psc_reader_context
       end
     end
 
+    // Count the newest cell from the size that came with the head entry
+    // A walk or head read of the newest cell is never in flight while its size is counted, so this and the
+    // capture below never add in the same cycle.
+    if (count_tail) begin
+      current_next.readable = current.readable + REPORT_BITS'(cell_beats(tail.last, ring[ring_tail[1:0]].bytes));
+      current_next.ended = current.ended | tail.last;
+      tail_next.counted = 1'b1;
+    end
+
     // Take a link entry, following the frame if it has moved up since the read
     taken = capture_head | capture_walk;
     to_upcoming = upcoming.active & (upcoming.tag == capture_tag);
     to_current = current.active & (current.tag == capture_tag);
     beats = cell_beats(capture_entry[7], capture_entry[6:1]);
+    current_size_seen = 1'b0;
+    upcoming_size_seen = 1'b0;
     if (taken & to_upcoming & (capture_head | (capture_target == NEXT_SECOND))) begin
       if (capture_head) begin
         upcoming_head_next.last = capture_entry[7];
         upcoming_head_next.bytes = capture_entry[6:1];
-        upcoming_head_tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
+        upcoming_head_tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
+                                    last: capture_entry[7], next: capture_entry[15:8]};
+        upcoming_size_seen = !capture_entry[7] & (capture_entry[6:0] != '0);
       end
       else begin
         upcoming_second_next.last = capture_entry[7];
         upcoming_second_next.bytes = capture_entry[6:1];
-        upcoming_second_tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
+        upcoming_second_tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
+                                      last: capture_entry[7], next: capture_entry[15:8]};
       end
       upcoming_next.readable = upcoming.readable + REPORT_BITS'(beats);
       upcoming_next.ended = upcoming.ended | capture_entry[7];
@@ -196,9 +222,13 @@ module psc_reader_context
     else if (taken & to_current) begin
       ring_next[ring_tail[1:0]].last = capture_entry[7];
       ring_next[ring_tail[1:0]].bytes = capture_entry[6:1];
-      tail_next = '{known: 1'b1, pending: 1'b0, next: capture_entry[15:8]};
-      current_next.readable = current.readable + REPORT_BITS'(beats);
-      current_next.ended = current.ended | capture_entry[7];
+      tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
+                    last: capture_entry[7], next: capture_entry[15:8]};
+      if (!tail.counted) begin
+        current_next.readable = current.readable + REPORT_BITS'(beats);
+        current_next.ended = current.ended | capture_entry[7];
+      end
+      current_size_seen = capture_head & !capture_entry[7] & (capture_entry[6:0] != '0);
     end
 
     // Read a beat
@@ -209,21 +239,34 @@ module psc_reader_context
       current_next.active = 1'b0;
     end
 
+    // Find the second cell of the next frame, with its size when the head entry carried it
+    if (upcoming_next.active & upcoming_head_tail_next.known & !upcoming_head_next.last & !upcoming_second_valid) begin
+      upcoming_second_next.id = upcoming_head_tail_next.next;
+      upcoming_second_tail_next = TAIL_EMPTY;
+      if (upcoming_size_seen) begin
+        upcoming_second_next.last = capture_entry[0];
+        upcoming_second_next.bytes = capture_entry[6:1];
+        upcoming_second_tail_next.sized = 1'b1;
+        upcoming_second_tail_next.last = capture_entry[0];
+      end
+      upcoming_second_valid_next = 1'b1;
+    end
+
     // Move the next frame up, or start a frame
     if (!current.active | released) begin
       if (upcoming.active) begin
         current_next = upcoming_next;
         ring_next[0] = upcoming_head_next;
         ring_next[1] = upcoming_second_next;
-        tail_next = upcoming_second_valid ? upcoming_second_tail_next : upcoming_head_tail_next;
+        tail_next = upcoming_second_valid_next ? upcoming_second_tail_next : upcoming_head_tail_next;
         ring_read_next = '0;
-        ring_write_next = upcoming_second_valid ? 3'd2 : 3'd1;
+        ring_write_next = upcoming_second_valid_next ? 3'd2 : 3'd1;
         upcoming_next.active = 1'b0;
       end
       else if (start) begin
         current_next = '{active: 1'b1, tag: start_tag, readable: '0, ended: 1'b0};
         ring_next[0].id = start_head;
-        tail_next = '{known: 1'b0, pending: 1'b1, next: '0};
+        tail_next = TAIL_READING;
         ring_read_next = '0;
         ring_write_next = 3'd1;
       end
@@ -233,22 +276,21 @@ module psc_reader_context
     else if ((ring_write - ring_read != 3'd4) & (ring_write != ring_read)
              & tail_next.known & !ring_next[ring_tail[1:0]].last) begin
       ring_next[ring_write[1:0]].id = tail_next.next;
-      tail_next = '{known: 1'b0, pending: 1'b0, next: '0};
+      tail_next = TAIL_EMPTY;
+      if (current_size_seen) begin
+        ring_next[ring_write[1:0]].last = capture_entry[0];
+        ring_next[ring_write[1:0]].bytes = capture_entry[6:1];
+        tail_next.sized = 1'b1;
+        tail_next.last = capture_entry[0];
+      end
       ring_write_next = ring_write + 3'd1;
-    end
-
-    // Find the second cell of the next frame
-    if (upcoming_next.active & upcoming_head_tail_next.known & !upcoming_head_next.last & !upcoming_second_valid) begin
-      upcoming_second_next.id = upcoming_head_tail_next.next;
-      upcoming_second_tail_next = '{known: 1'b0, pending: 1'b0, next: '0};
-      upcoming_second_valid_next = 1'b1;
     end
 
     // Hold a start behind the current frame
     if (start & ((current.active & !released) | upcoming.active)) begin
       upcoming_next = '{active: 1'b1, tag: start_tag, readable: '0, ended: 1'b0};
       upcoming_head_next.id = start_head;
-      upcoming_head_tail_next = '{known: 1'b0, pending: 1'b1, next: '0};
+      upcoming_head_tail_next = TAIL_READING;
       upcoming_second_valid_next = 1'b0;
     end
   end
@@ -276,6 +318,8 @@ module psc_reader_context
     end
     ring <= ring_next;
     tail_cell <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
+    tail_cell_check <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
+    upcoming_second_check <= upcoming_second_next.id;
     upcoming_head <= upcoming_head_next;
     upcoming_second <= upcoming_second_next;
   end
@@ -291,6 +335,13 @@ module psc_reader_context
         else $error("reader context got a third frame");
       assert (!(grant & !current.active))
         else $error("grant for an idle reader context");
+      assert (!(count_tail & (capture_head | capture_walk) & current.active & (current.tag == capture_tag)))
+        else $error("reader context counted a cell twice in one cycle");
+      assert (!(capture_walk & current.active & (current.tag == capture_tag)
+                & !(upcoming.active & (upcoming.tag == capture_tag) & (capture_target == NEXT_SECOND)) & tail.sized
+                & !tail.known & ((tail.last != capture_entry[7])
+                                 | (tail.last & (ring[ring_tail[1:0]].bytes != capture_entry[6:1])))))
+        else $error("second cell size in the head entry differs from the cell's own entry");
     end
   end
 

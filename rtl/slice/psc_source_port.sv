@@ -64,6 +64,9 @@ module psc_source_port
   logic                             link_write;
   logic [CELL_BITS-1:0]             link_write_cell;
   logic [LINK_ENTRY_BITS-1:0]       link_write_entry;
+  logic                             size_write;
+  logic [CELL_BITS-1:0]             size_write_cell;
+  logic [6:0]                       size_write_field;
   logic                             open_valid;
   logic [CELL_BITS-1:0]             open_cell;
   logic [HOLD_SLOTS-1:0]            hold_valid;
@@ -107,6 +110,9 @@ module psc_source_port
     .link_write         (link_write),
     .link_write_cell    (link_write_cell),
     .link_write_entry   (link_write_entry),
+    .size_write         (size_write),
+    .size_write_cell    (size_write_cell),
+    .size_write_field   (size_write_field),
     .open_valid         (open_valid),
     .open_cell          (open_cell),
     .hold_valid         (hold_valid),
@@ -166,6 +172,9 @@ module psc_source_port
     .writer_write    (link_write),
     .writer_cell     (link_write_cell),
     .writer_entry    (link_write_entry),
+    .size_write      (size_write),
+    .size_cell       (size_write_cell),
+    .size_field      (size_write_field),
     .allocate        (allocate),
     .alloc_available (alloc_available),
     .alloc_cell      (alloc_cell),

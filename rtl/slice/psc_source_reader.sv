@@ -131,36 +131,76 @@ module psc_source_reader
   assign head_read_cell = start_head;
 
   // Walk reads, one per cycle in round robin
-  logic [PORT_BITS-1:0] walk_pointer;
-  logic [PORT_BITS-1:0] walk_choice;
-  logic                 walk_any;
+  // The requests come late from the walk checks, so the choice is formed one-hot and the cell is an AND-OR of it.
+  // The mask marks the contexts from the one after the last grant on, and starts as all ones.
+  logic [PORTS-1:0]          walk_mask;
+  logic [PORTS-1:0]          walk_upper;
+  logic [PORTS-1:0]          walk_pick;
+  logic [PORTS-1:0]          walk_onehot;
+  logic [PORT_BITS-1:0]      walk_choice;
+  logic [2:0]                walk_choice_target;
+  logic [FRAME_TAG_BITS-1:0] walk_choice_tag;
+  logic                      walk_any;
 
-  always_comb begin
-    walk_any = 1'b0;
-    walk_choice = walk_pointer;
-    for (int offset = PORTS - 1; offset >= 0; offset--) begin
-      logic [PORT_BITS-1:0] egress;
-      egress = walk_pointer + PORT_BITS'(offset);
-      if (context_walk_request[egress]) begin
-        walk_any = 1'b1;
-        walk_choice = egress;
-      end
+  assign walk_upper = context_walk_request & walk_mask;
+  assign walk_pick = (walk_upper != '0) ? walk_upper : context_walk_request;
+  assign walk_any = context_walk_request != '0;
+
+  // Take each bit of the choice and of its cell as one OR over the contexts, so that it is built as a tree, not a chain
+  logic [CELL_BITS-1:0][PORTS-1:0]      walk_cell_bits;
+  logic [2:0][PORTS-1:0]                walk_target_bits;
+  logic [FRAME_TAG_BITS-1:0][PORTS-1:0] walk_tag_bits;
+  logic [PORT_BITS-1:0][PORTS-1:0]      walk_choice_bits;
+
+  for (genvar egress = 0; egress < PORTS; egress++) begin : g_walk_onehot
+    assign walk_onehot[egress] = walk_pick[egress] & ((walk_pick & PORTS'((1 << egress) - 1)) == '0);
+
+    for (genvar bit_index = 0; bit_index < CELL_BITS; bit_index++) begin : g_cell
+      assign walk_cell_bits[bit_index][egress] = context_walk_cell[egress][bit_index];
+    end
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_target
+      assign walk_target_bits[bit_index][egress] = context_walk_target[egress][bit_index];
+    end
+    for (genvar bit_index = 0; bit_index < FRAME_TAG_BITS; bit_index++) begin : g_tag
+      assign walk_tag_bits[bit_index][egress] = context_walk_tag[egress][bit_index];
+    end
+    for (genvar bit_index = 0; bit_index < PORT_BITS; bit_index++) begin : g_choice
+      assign walk_choice_bits[bit_index][egress] = 1'((egress >> bit_index) & 1);
     end
   end
 
+  for (genvar bit_index = 0; bit_index < CELL_BITS; bit_index++) begin : g_walk_cell
+    assign walk_cell[bit_index] = |(walk_onehot & walk_cell_bits[bit_index]);
+  end
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_walk_target
+    assign walk_choice_target[bit_index] = |(walk_onehot & walk_target_bits[bit_index]);
+  end
+  for (genvar bit_index = 0; bit_index < FRAME_TAG_BITS; bit_index++) begin : g_walk_tag
+    assign walk_choice_tag[bit_index] = |(walk_onehot & walk_tag_bits[bit_index]);
+  end
+  for (genvar bit_index = 0; bit_index < PORT_BITS; bit_index++) begin : g_walk_choice
+    assign walk_choice[bit_index] = |(walk_onehot & walk_choice_bits[bit_index]);
+  end
+
   assign walk_request = walk_any;
-  assign walk_cell = context_walk_cell[walk_choice];
+
+  // Mark the contexts above the chosen one, or all of them after the last
+  logic [PORTS-1:0] walk_mask_next;
+
+  for (genvar egress = 0; egress < PORTS; egress++) begin : g_walk_mask
+    assign walk_mask_next[egress] = walk_onehot[PORTS-1] | ((walk_onehot & PORTS'((1 << egress) - 1)) != '0);
+  end
 
   for (genvar egress = 0; egress < PORTS; egress++) begin : g_walk_granted
-    assign context_walk_granted[egress] = walk_granted & (walk_choice == PORT_BITS'(egress));
+    assign context_walk_granted[egress] = walk_granted & walk_onehot[egress];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_pointer <= '0;
+      walk_mask <= '1;
     end
     else if (walk_granted) begin
-      walk_pointer <= walk_choice + PORT_BITS'(1);
+      walk_mask <= walk_mask_next;
     end
     if (start_valid) begin
       head_egress <= start_egress;
@@ -168,8 +208,8 @@ module psc_source_reader
     end
     if (walk_granted) begin
       walk_egress <= walk_choice;
-      walk_target <= context_walk_target[walk_choice];
-      walk_tag <= context_walk_tag[walk_choice];
+      walk_target <= walk_choice_target;
+      walk_tag <= walk_choice_tag;
     end
   end
 

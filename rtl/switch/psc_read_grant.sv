@@ -137,7 +137,7 @@ module psc_read_grant
   end
 
   // Source state
-  // blocked marks the banks read in both of the last two cycles.
+  // bank_last marks the banks read in the last cycle, blocked those read in both of the last two.
   logic [PORTS-1:0][PORT_BITS-1:0]           pointer;
   logic [PORTS-1:0][PORT_BITS-1:0]           start_pointer;
   logic [PORTS-1:0][3:0]                     bank_last;
@@ -159,6 +159,9 @@ module psc_read_grant
   // Match egresses to the two lanes of each source
   // At most two frames of a source are under way, so they need no search. Two that clash take turns,
   // and a frame start takes a lane only beside a frame under way that it does not clash with.
+  // While a frame is under way at the source, a frame start is also refused a bank read in the last
+  // cycle. A frame under way then meets a bank read in both of the last two cycles only at its second
+  // beat, which a MAC does not wait for.
   logic [PORTS-1:0][PORTS-1:0]                granted_to;
   logic [PORTS-1:0][PORTS-1:0]                going_granted;
   logic [PORTS-1:0][PORTS-1:0]                start_granted;
@@ -173,6 +176,7 @@ module psc_read_grant
       logic [PORTS-1:0]            going;
       logic [PORTS-1:0]            starting;
       logic [PORTS-1:0]            start_candidates;
+      logic                        start_open;
       logic                        going_clash;
 
       order = order_from(pointer[source]);
@@ -193,8 +197,10 @@ module psc_read_grant
       end
       going_granted[source] = going_clash ? pick_one(going, order) : going;
 
+      // Every frame starts in bank 0, so the start rule needs only that bank
+      start_open = (reading[source] == 2'd0) | ((reading[source] != 2'd2) & !bank_last[source][0]);
       for (int egress = 0; egress < PORTS; egress++) begin
-        start_candidates[egress] = starting[egress] & (reading[source] != 2'd2) & !(|(going & clash[egress]));
+        start_candidates[egress] = starting[egress] & start_open & !(|(going & clash[egress]));
       end
       start_granted[source] = pick_one(start_candidates, order);
 
@@ -514,6 +520,13 @@ module psc_read_grant
       for (int source = 0; source < PORTS; source++) begin
         assert ($countones(granted_to[source]) <= LANES)
           else $error("source %0d granted to more than two egresses", source);
+      end
+      for (int egress = 0; egress < PORTS; egress++) begin
+        assert (under_way[egress] | bank_onehot[egress][0])
+          else $error("egress %0d starts a frame outside bank 0", egress);
+        assert (!(eligible[egress] & under_way[egress] & (|(bank_onehot[egress] & blocked[current[egress].source])))
+                | (granted[egress] == BEAT_COUNT_BITS'(1)))
+          else $error("egress %0d under way was refused beat %0d by the bank rule", egress, granted[egress]);
       end
     end
   end
