@@ -99,7 +99,7 @@ $(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(le
 # Abstract and timing views of a partition, one session for each corner
 # Until the partitions are routed, the views come from their placed databases.
 VIEW_STAGE ?= 3_place
-VIEW_CORNERS ?= ss ff
+VIEW_CORNERS ?= ss tt ff
 views: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
 $(BUILD)/%/views/done: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl

@@ -1,10 +1,13 @@
 include = "signoff/psc_slice.limits.toml"
 design = "designs/psc_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/psc_slice/synth.v"
-def = "build/psc_slice/6_final.def"
-gds = "build/psc_slice/6_final.gds"
+synth = "$build/psc_slice/synth.v"
+def = "$build/psc_slice/6_final.def"
+gds = "$build/psc_slice/6_final.gds"
 
 # Streams at the die edge, the top's 560 ps port budget and 80 ps for its pins and gating
 [[timing.port]]
@@ -15,7 +18,17 @@ output_ns = [0.0, 0.64]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Crossings to the other partitions, 250 ps for the sender, 150 ps for the route, 720 ps for the receiver
+# Crossings between a slice and the switch core, across a channel of at most 10 um:
+# 300 ps for the sender, 50 ps for the route, 770 ps for the receiver
+[[timing.port]]
+name = ["offer_*", "insert_*", "release_*", "read_request_*", "read_grant_*", "reader_ready_*", "lane_*", "deliver_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings to the top's own logic, 250 ps for the sender, 150 ps for the route, 720 ps for the receiver
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -1,12 +1,25 @@
 include = "signoff/psc_switch.limits.toml"
 design = "designs/psc_switch.json"
 
-[files]
-synth = "build/psc_switch/synth.v"
-def = "build/psc_switch/6_final.def"
-gds = "build/psc_switch/6_final.gds"
+[vars]
+build = "build"
 
-# Crossings to the other partitions, 250 ps for the sender, 150 ps for the route, 720 ps for the receiver
+[files]
+synth = "$build/psc_switch/synth.v"
+def = "$build/psc_switch/6_final.def"
+gds = "$build/psc_switch/6_final.gds"
+
+# Crossings between a slice and the switch core, across a channel of at most 10 um:
+# 300 ps for the sender, 50 ps for the route, 770 ps for the receiver
+[[timing.port]]
+name = ["offer_*", "insert_*", "release_*", "read_request_*", "read_grant_*", "reader_ready_*", "lane_*", "deliver_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.82]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings to the top's own logic, 250 ps for the sender, 150 ps for the route, 720 ps for the receiver
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -2,10 +2,13 @@ include = "signoff/psc_top.limits.toml"
 design = "designs/psc_top.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/psc_top/synth.v"
-def = "build/psc_top/6_final.def"
-gds = "build/psc_top/6_final.gds"
+synth = "$build/psc_top/synth.v"
+def = "$build/psc_top/6_final.def"
+gds = "$build/psc_top/6_final.gds"
 
 # Scan chains in functional mode, held to the stream budget
 [[timing.port]]
@@ -33,15 +36,15 @@ sdc = ["constraints/psc_top.shift.sdc"]
 # Hardened partitions, from their own routed runs
 [[macro]]
 name = "psc_slice"
-lef = "build/psc_slice/views/psc_slice.lef"
-gds = "build/psc_slice/6_final.gds"
-lib = { slow = "build/psc_slice/views/psc_slice.ss.lib", typical = "build/psc_slice/views/psc_slice.tt.lib", fast = "build/psc_slice/views/psc_slice.ff.lib" }
+lef = "$build/psc_slice/views/psc_slice.lef"
+gds = "$build/psc_slice/6_final.gds"
+lib = { slow = "$build/psc_slice/views/psc_slice.ss.lib", typical = "$build/psc_slice/views/psc_slice.tt.lib", fast = "$build/psc_slice/views/psc_slice.ff.lib" }
 
 [[macro]]
 name = "psc_switch"
-lef = "build/psc_switch/views/psc_switch.lef"
-gds = "build/psc_switch/6_final.gds"
-lib = { slow = "build/psc_switch/views/psc_switch.ss.lib", typical = "build/psc_switch/views/psc_switch.tt.lib", fast = "build/psc_switch/views/psc_switch.ff.lib" }
+lef = "$build/psc_switch/views/psc_switch.lef"
+gds = "$build/psc_switch/6_final.gds"
+lib = { slow = "$build/psc_switch/views/psc_switch.ss.lib", typical = "$build/psc_switch/views/psc_switch.tt.lib", fast = "$build/psc_switch/views/psc_switch.ff.lib" }
 
 # Memories inside the slices, each with the project's own model
 [[macro]]
