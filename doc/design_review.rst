@@ -210,9 +210,11 @@ top-level testbench.
      - A recorded placement of the slice with its final pins and budgets,
        then the slice's sign-off timing and the flat timing across the
        hierarchy
-     - open. The budgets between a slice and the switch core are now
-       820 ps out and 350 ps in. Before the line-rate fixes the placed
-       slice stood at -23.5 ps and the switch core at +43.5 ps.
+     - met at placement. The budgets between a slice and the switch core
+       are now 820 ps out and 350 ps in. Before the line-rate fixes the
+       placed slice stood at -23.5 ps and the switch core at +43.5 ps, and
+       with them at +24.0 ps and +45.3 ps (run record "Integrated placement
+       of every level"). Sign-off timing and flat timing are not run yet.
    * - R17
      - The die of 497.016 x 331.29 um holds slices 120.96 um tall. A slice
        of 219.888 x 123.12 um, which the first synthesis and the present

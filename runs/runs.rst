@@ -60,6 +60,10 @@ Integrated, side port gates           psc_top     placement  +53.3     0        
 Budgets by route length, 48fc824      psc_slice   placement  -23.5     -0.039    not timed  not run   not run  not recorded
 Budgets by route length, 48fc824      psc_switch  placement  +43.5     0         not timed  not run   not run  not recorded
 Budgets by route length, 48fc824      psc_top     placement  -2.1      -0.002    not timed  not run   not run  not recorded
+Line-rate fix as given, trial         psc_slice   placement  -379.2    -46.79    not timed  not run   not run  not recorded
+Line-rate fixes, 10965d7              psc_slice   placement  +24.0     0         not timed  not run   not run  not recorded
+Line-rate fixes, 10965d7              psc_switch  placement  +45.3     0         not timed  not run   not run  not recorded
+Line-rate fixes, 10965d7              psc_top     placement  +36.9     0         not timed  not run   not run  not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
