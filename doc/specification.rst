@@ -123,7 +123,7 @@ word, written through the bit mask. An entry holds the next cell, a last-cell
 flag and the byte count of the last cell. Free cells are chained through the
 same entries, with head and tail registers. After a core reset the writer
 chains all 256 cells into the free list and then raises the port's built
-flag, which opens TREADY. Writing 64 words takes about 70 cycles.
+flag, which opens TREADY. Writing 64 words takes about 66 cycles.
 
 The writer and the readers share the RAM's one read and one write port. The
 read port serves, in this order, the head entry of a frame start, a fetch
@@ -228,7 +228,7 @@ Sequencer
 ~~~~~~~~~
 
 Each egress port has a sequencer, a sorted array of SEQUENCER_DEPTH entries
-(32 planned, allowed from 24 to 48). An entry holds a key {rank, aged, tick,
+(24, allowed from 24 to 48, see `Measured sizes`_). An entry holds a key {rank, aged, tick,
 slot}. Up to two descriptors per cycle arrive as insert A and insert B, and
 each is written into its own 32x46 1R1W descriptor RAM at a free slot. The six
 RAM bits beyond the descriptor are written as 0 and never read.
@@ -237,7 +237,7 @@ Both new keys are inserted in the same cycle as one release from the head, so
 each entry selects its next value among itself, its neighbours and the two
 new keys. A key inserted in cycle *t* can be released in cycle *t*\ +1. This
 is the design's critical loop, and it cannot be pipelined. Each new key is
-compared with all 32 entries, which is 128 comparators per slice, and the
+compared with all 24 entries, which is 96 comparators per slice, and the
 result of every comparison must stay monotonic along the array in every case.
 A break in that order loses one descriptor and duplicates another.
 Work that does not depend on the array, such as the slot, the aged bit and
@@ -388,12 +388,16 @@ goes to every slice, which registers it at its input. CLOCK_CONTROL.FORCE_ON
 is synchronized into core_clk and goes to every partition as
 clock_enable_force.
 
-Each domain has one reset synchronizer with asynchronous assertion and a
+Each domain has a reset synchronizer with asynchronous assertion and a
 two-stage synchronous release, bypassed by test_mode. The synchronized core
 reset goes to every partition, which registers it once more and uses it as
-a synchronous reset. Each ingress TREADY and egress TVALID is gated with the
-synchronized core reset and the slice's built flag, and apb_pready with the
-synchronized APB reset. Because the synchronizers assert asynchronously, a
+a synchronous reset. Two more synchronizers of the core reset, one beside
+the west pins and one beside the east pins, gate the ingress TREADY and
+egress TVALID of their side together with the slice's built flag, and
+apb_pready is gated with the synchronized APB reset. A side's synchronizer
+may release a cycle apart from the partitions' reset, which no port can see,
+because every port stays closed until its slice reports its free list built
+about 66 cycles later. Because the synchronizers assert asynchronously, a
 port closes from the edge at which its reset is asserted.
 
 Memories
@@ -758,6 +762,22 @@ margin. The depth moves only the sequencers (about 190 cells per entry and
 port), so no depth in the accepted range comes near 122,000. SEQUENCER_DEPTH
 is set to 24, the depth that comes nearest. The floorplan sizes in this
 document are redone from the areas of the flow's own synthesis.
+
+The flow's synthesis of commit 10965d7, at SEQUENCER_DEPTH 24, gives the
+counts below (``make synth``). The top's count is its own logic, with the
+partitions as black boxes.
+
+==============  ==========  =========  ======
+Level           Cells       Registers  Copies
+==============  ==========  =========  ======
+psc_slice       53,492      11,349     4
+psc_switch      29,402      3,345      1
+psc_top         14,781      3,768      1
+==============  ==========  =========  ======
+
+The design synthesizes to 4 x 53,492 + 29,402 + 14,781 = 258,151 cells and
+56 SRAMs. Placement adds taps, port buffers and repair (64,237 cells in a
+placed slice).
 
 Functional ECO
 --------------
