@@ -52,7 +52,9 @@ reset.
 Pins and layers
 ---------------
 
-The die is a 1.5:1 rectangle of about 380 x 253 um (a first estimate). The
+The die is a 1.5:1 rectangle of 503.5 x 335.6 um in the placed top of
+commit 10965d7, and it moves slightly with each netlist until the slice's
+height is fixed (design review, R17). The
 streams of ports 0 to 3 are on the west edge and those of ports 4 to 7 on
 the east edge. The APB pins are on the south edge. The macro uses M1 to M7,
 and its supply pins are on M7.
@@ -74,6 +76,9 @@ stitched during layout, which sets their lengths.
 Hand-off views
 --------------
 
-The Makefile builds these views for both revisions of every level: GDS, LEF,
-Liberty, the Verilog netlist, SPEF and the SDC of each mode. They are built
-from the checkout and the installed tools, and none of them is committed.
+The hand-off views of every level are GDS, LEF, Liberty, the Verilog
+netlist, SPEF and the SDC of each mode, built from the checkout and the
+installed tools, and none of them is committed. Today the Makefile builds
+the partitions' LEF and Liberty from their placed databases (``make views``),
+which the top's floorplan uses. The routed views, the GDS and the views of
+the functional change's revision do not exist yet.
