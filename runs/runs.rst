@@ -87,4 +87,7 @@ Each run that decided something has a record of its own:
 - Integrated placement of every level: the insert loop's synthesis margin,
   the port gates on each side of the die and the budgets split by route
   length, which took all three levels within 25 ps of the period.
-- Egress line-rate shortfall: the two causes of the late egress beats.
+- Egress line-rate shortfall: the two causes of the late egress beats and
+  their fixes.
+- Placed-design checks on a broken constraint file: the CI check failing as
+  it should.
