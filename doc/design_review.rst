@@ -31,7 +31,8 @@ top-level testbench.
        first. The throughput figure also counts egress underrun against a
        MAC that sends 14 bytes a cycle.
      - ``test=shared_source``, ``test=workload``
-     - planned
+     - passes: ``test=shared_source`` and ``test=workload``
+       (line_rate_pct 100.00, seeds 1 to 6)
    * - R2
      - With one held offer per port, three ports send 64-byte frames to
        egress 0. Its sequencer fills after 96 cycles, the next descriptor has
@@ -43,7 +44,7 @@ top-level testbench.
        back its sources instead of dropping.
      - ``test=hotspot``: no frame lost, and every free list whole after the
        drain
-     - planned
+     - passes: ``test=hotspot``
    * - R3
      - The concentrator's pointer moved every cycle. With credits returning
        every 6 or 8 cycles it stood at the same places whenever a credit
@@ -55,7 +56,8 @@ top-level testbench.
        concentrator and in the read grants.
      - ``test=hotspot`` with 64-, 92- and 128-byte frames, with an
        assertion that a waiting offer passes within seven passes
-     - planned
+     - passes: ``test=hotspot``. The seven-pass bound is checked at the
+       ports as a bound on the per-source frame counts
    * - R4
      - Two readers that alternate on one source read each bank in
        successive cycles. An in-order write buffer then retires one beat
@@ -66,7 +68,7 @@ top-level testbench.
        is not read. Readers count only the contiguous written prefix of a
        frame.
      - ``test=shared_source``: ingress TREADY never falls
-     - planned
+     - passes: ``test=shared_source``
    * - R5
      - A reader context learned a new frame's head only at its first grant,
        so each frame start cost one or two idle grant cycles. 65-byte frames
@@ -78,7 +80,7 @@ top-level testbench.
        is forwarded to its context. The latency becomes 16 cycles.
      - ``test=short_frames`` with back-to-back 65-byte frames, and
        ``test=latency`` at 20 cycles or less
-     - planned
+     - passes: ``test=short_frames`` and ``test=latency`` (17 cycles)
    * - R6
      - A descriptor held at its source while its egress is paused for 5,000
        ticks entered the array unaged. Compared by a wrapped tick it landed
@@ -92,7 +94,7 @@ top-level testbench.
        tick quickly.
      - ``test=paused_egress`` with TICK_INTERVAL at 1 over several tick
        wraps, and ``test=priority``
-     - planned
+     - passes: ``test=paused_egress``
    * - R7
      - core_rst_n falls mid-frame. TREADY comes from a flop behind a
        synchronizer and a partition register, so it stays high for two more
@@ -105,7 +107,7 @@ top-level testbench.
      - ``test=core_reset`` and ``test=apb_reset``, each with a transfer
        offered on the edge after assertion and an access in the first cycle
        after release
-     - planned
+     - passes: ``test=core_reset`` and ``test=apb_reset``
    * - R8
      - Eight upright banks (133.76 um) and four pin channels of about 12 um
        (about 400 wires each) do not fit a 152 um slice, and the logic band
@@ -116,7 +118,8 @@ top-level testbench.
        middle band for the switch core.
      - The first floorplan and placement, checked by
        scripts/check_floorplan.tcl (``make check-floorplan``)
-     - planned
+     - placed: slice 219.888 x 123.12 um at 56.0%, die 503.5 x 335.6 um,
+       floorplan check passes
    * - R9
      - The ECO's rank map (an inverter and an AND3, about 65 ps at SS) lands
        at the head of the single-cycle insert loop, where the base revision
@@ -126,7 +129,7 @@ top-level testbench.
        bit, the same cells in both revisions. The ECO changes only ties.
      - Placed timing of the slice with the rank table, and the ECO
        revision's sign-off run
-     - planned
+     - met at placement: the slice, rank tables included, places at +24.0 ps
    * - R10
      - The descriptor was formed at beat 0, so its length was zero for every
        legal frame.
@@ -135,7 +138,7 @@ top-level testbench.
        length. Queued descriptors take the length at TLAST, and the egress
        counts mismatches.
      - ``test=length``
-     - planned
+     - passes: ``test=length``
    * - R11
      - The switch core at 54% needs 4,815 um2, not 4,400 um2, and 152 x 114
        um gives a slice 57.3%, not 56%.
@@ -144,7 +147,7 @@ top-level testbench.
        first synthesis.
      - The first synthesis and floorplan, checked by
        ``make check-floorplan``
-     - planned
+     - done: see the specification, section Measured sizes
    * - R12
      - The insert crossing (about 100 ps) fed the single-cycle insert loop
        directly, against the plan's own rule that partition inputs are
@@ -152,14 +155,14 @@ top-level testbench.
      - minor
      - The insert group is registered at the slice input.
      - Placed timing of the sequencer
-     - planned
+     - met at placement: the sequencers have about +72 ps
    * - R13
      - The RAMs' 50 ps hold at FF needs one or two delay cells on each of
        about 1,800 RAM inputs per slice, which the cell budget left out.
      - minor
      - Budgeted at about 10% of a slice.
      - Hold at the fast corner in the slice's sign-off run, not yet run
-     - planned
+     - not run: hold is not timed yet
    * - R14
      - The link RAM load was given as one cell every four cycles, which
        65-byte frames break with a cell every 2.5 to 3 cycles.
@@ -170,7 +173,7 @@ top-level testbench.
        3 / 6.07 = 49%. The writer and the size write take three of the 6.07
        slots, which leaves three for the two free-list appends.
      - ``test=short_frames``
-     - planned
+     - passes: ``test=short_frames`` for seeds 1 to 6
    * - R15
      - The switch core at 54% has no layout that routes. A band of 120 x
        64.8 um at 53.8%, with about the area of the 130 x 59.4 um band and
