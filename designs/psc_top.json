@@ -55,7 +55,8 @@
       "+test=apb_reset",
       "+test=priority",
       "+test=registers",
-      "+test=length"
+      "+test=length",
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps"
   },

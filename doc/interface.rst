@@ -177,7 +177,10 @@ You can rely on these consequences:
   acts only within a rank.
 * The order applies only among descriptors held in the sequencer when the
   egress takes a frame. A descriptor that still waits at its source because
-  the sequencer is full does not compete yet.
+  the sequencer is full does not compete yet. Otherwise a frame's descriptor
+  is held in the sequencer no later than 20 core_clk cycles after its first
+  64 bytes (or all of a shorter frame) have been accepted, unless an older
+  descriptor of the same source still waits ahead of it.
 * The egress holds at most two frames that it has taken but not yet fully
   read from the source: the frame it is sending and the next one. While the
   egress TREADY is low, reading stops once its output buffer and the read

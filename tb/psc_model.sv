@@ -58,6 +58,7 @@ package psc_model;
     longint first_in;
     longint first_out;
     longint second_out;
+    longint cell_in;
     bit line_rate_in;
     bit delivered;
     bit dropped;
@@ -139,6 +140,7 @@ package psc_model;
       record.delivered = 0;
       record.dropped = 0;
       record.first_out = -1;
+      record.cell_in = -1;
       frames[request.id] = record;
       started_frames++;
       order_queue[order_key(request.source, request.class_id, request.egress)].push_back(request.id);
@@ -154,6 +156,8 @@ package psc_model;
       record = frames[id];
       if (cycle > record.first_in + (16 * beat_index + 13) / 14)
         record.line_rate_in = 0;
+      if (record.cell_in < 0 && (beat_index == 3 || last))
+        record.cell_in = cycle;
     endfunction
 
     function void backpressure(int port);
@@ -364,6 +368,46 @@ package psc_model;
         end
       end
       $display("  order checked on %0d pairs of frames at egress %0d, %0d of them by tick", checked, port, by_tick);
+      if (checked == 0)
+        fault($sformatf("egress %0d: no frames to check the order on", port));
+    endfunction
+
+    // Order under traffic. A frame is taken to wait in the sequencer from settle_cycles after its
+    // first cell was accepted. With frames longer than 256 bytes the egress holds only the frame it
+    // sends and the next one, so a frame at least two places behind those whose first beat had left
+    // by a cycle was taken after that cycle. Pairs are checked only where the older frame was
+    // waiting when the younger one was taken, with one tick a cycle.
+    function void check_sequencer_order_live(int port, int settle_cycles, int first_id, int last_id);
+      frame_record early;
+      frame_record late;
+      int started;
+      int checked;
+      checked = 0;
+      for (int i = 0; i < delivered[port].size(); i++) begin
+        early = delivered[port][i];
+        if (early.id < first_id || early.id > last_id)
+          continue;
+        for (int j = i + 1; j < delivered[port].size(); j++) begin
+          late = delivered[port][j];
+          if (late.id < first_id || late.id > last_id)
+            continue;
+          started = 0;
+          while (started < delivered[port].size() &&
+                 delivered[port][started].first_out <= late.cell_in + settle_cycles)
+            started++;
+          if (i < started + 2)
+            continue;
+          checked++;
+          if (rank_of(late.class_id) > rank_of(early.class_id))
+            fault($sformatf("egress %0d: frame %0d (class %0d) left ahead of frame %0d (class %0d)", port, early.id,
+                            early.class_id, late.id, late.class_id));
+          else if (rank_of(late.class_id) == rank_of(early.class_id) && early.first_out - early.first_in < 1022 &&
+                   early.first_in > late.first_in)
+            fault($sformatf("egress %0d: frame %0d (class %0d, in at %0d) left ahead of older frame %0d (in at %0d)",
+                            port, early.id, early.class_id, early.first_in, late.id, late.first_in));
+        end
+      end
+      $display("  order checked on %0d pairs of frames at egress %0d", checked, port);
       if (checked == 0)
         fault($sformatf("egress %0d: no frames to check the order on", port));
     endfunction

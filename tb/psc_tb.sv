@@ -594,7 +594,7 @@ module psc_tb;
     end
     wait_drained("workload", 4000);
     model.check_all_delivered();
-    figure = line_rate_figure("workload", 0);
+    figure = line_rate_figure("workload", 1);
     $display("FIGURE line_rate_pct %0d.%02d", figure / 100, figure % 100);
     for (int p = 0; p < PORTS; p++)
       if (model.worst_reads_at_once[p] > 2)
@@ -916,6 +916,265 @@ module psc_tb;
                                   next_id - 1);
     end
     model.check_all_delivered();
+  endtask
+
+  // Late inserts. Every fifth frame holds its second beat back for 30 to 60 cycles, so its
+  // descriptor enters the sequencer behind several frames with younger ticks and lands in the middle
+  // of the array. All frames of one egress share a class and are longer than 256 bytes, so the
+  // release order after the pause is fixed by tick alone.
+  task automatic load_late(int egress, int sources[4]);
+    int class_id;
+    bit late;
+    class_id = random_range(0, 7);
+    for (int i = 0; i < 24; i++) begin
+      late = i % 5 == 2;
+      send(sources[i % 4], egress, class_id, random_range(257, 320), cycle + 1 + 4 * i, 1,
+           late ? random_range(30, 60) : 0);
+    end
+  endtask
+
+  // Clamped ticks. Three frames of one source wait 1,100 ticks behind a descriptor for a paused
+  // egress whose sequencer is full, so they fill the source's descriptor queue and enter the
+  // sequencer of their own egress aged. Frames of their class from other sources wait there already,
+  // six of them aged and a band of twelve a little younger than 1,024 ticks. By the time a later
+  // frame Z of the source has left, the three are in, and no frame that is still unaged when it
+  // leaves may leave ahead of them. The egress is paused until Z has left, and its first six frames
+  // can have been taken during the pause, so only later places are checked.
+  task automatic clamp_trial(int egress, int blocked, int idle, int source, int filler, int sources[2], int interval,
+                             output int checked);
+    longint start;
+    longint resume;
+    int first_id;
+    int ending_id;
+    int first_band;
+    int behind;
+    int base;
+    int places[3];
+    frame_record late;
+    start = cycle;
+    egress_hold[egress] = 1;
+    egress_hold[blocked] = 1;
+    // 50 frames fill a sequencer of any depth up to 48 and the two frames its egress holds
+    for (int k = 0; k < 50; k++)
+      send(filler, blocked, 0, random_range(257, 270));
+
+    // the blocked descriptor, the three waiting frames and Z
+    send(source, blocked, 0, 257, start + 700, 1);
+    first_id = next_id;
+    for (int k = 0; k < 3; k++)
+      send(source, egress, 2, 300, 0, 1);
+    ending_id = next_id;
+    send(source, idle, 0, 64, 0, 1);
+
+    // six aged frames, then a band of twelve whose age at the resume is 1,020 down to 998 ticks
+    resume = start + 800 + 1100 * interval;
+    for (int i = 0; i < 6; i++)
+      send(sources[i % 2], egress, 2, 64, resume - 1060 * interval + 8 * i, 1);
+    first_band = next_id;
+    for (int i = 0; i < 12; i++)
+      send(sources[i % 2], egress, 2, 64, resume - (1020 - 2 * i) * interval, 1);
+    while (cycle < resume)
+      @(posedge core_clk);
+    egress_hold[blocked] = 0;
+    while (!model.frames.exists(ending_id) || model.frames[ending_id].first_out < 0) begin
+      @(posedge core_clk);
+      if (cycle > resume + 2000) begin
+        model.fault($sformatf("clamp: frame %0d never left egress %0d", ending_id, idle));
+        break;
+      end
+    end
+    egress_hold[egress] = 0;
+    base = model.delivered[egress].size();
+    wait_drained("clamp", 4000);
+
+    // every band frame that left unaged from place 6 on must be behind all three
+    behind = -1;
+    for (int k = 0; k < 3; k++) begin
+      places[k] = -1;
+      for (int i = base; i < model.delivered[egress].size(); i++)
+        if (model.delivered[egress][i].id == first_id + k)
+          places[k] = i - base;
+      if (places[k] > behind)
+        behind = places[k];
+      if (resume - model.frames[first_id + k].first_in < 1100 * interval)
+        model.fault($sformatf("clamp: frame %0d was accepted too late to wait 1,100 ticks", first_id + k));
+    end
+    checked = 0;
+    for (int i = base + 6; i < model.delivered[egress].size(); i++) begin
+      late = model.delivered[egress][i];
+      if (late.id < first_band || late.id >= first_band + 12 || late.first_out - late.first_in > 1022 * interval)
+        continue;
+      checked++;
+      if (i - base < behind)
+        model.fault($sformatf("egress %0d: frame %0d left unaged ahead of a frame that waited 1,100 ticks at source %0d",
+                              egress, late.id, source));
+    end
+    $display("[%0d] clamp: frames from source %0d left egress %0d in places %0d, %0d and %0d, %0d younger frames checked",
+             cycle, source, egress, places[0], places[1], places[2], checked);
+  endtask
+
+  task automatic run_ordering();
+    int odd[4] = '{1, 3, 5, 7};
+    int even[4] = '{0, 2, 4, 6};
+    int first_id;
+    int base_a;
+    int base_b;
+    int egress_a;
+    int egress_b;
+    int source;
+    int first;
+    int second;
+    int sent[2];
+    longint slot_start;
+    int checked[2];
+    power_up();
+    apb_write(ADDRESS_TICK_INTERVAL, 1);
+    expect_read(ADDRESS_TICK_INTERVAL, 1, "TICK_INTERVAL");
+
+    // every egress in turn paused and loaded with late inserts, one tick a cycle
+    for (int round = 0; round < 4; round++) begin
+      egress_a = round;
+      egress_b = round + 4;
+      $display("[%0d] ordering: egresses %0d and %0d paused and loaded with 24 frames each, five of them late",
+               cycle, egress_a, egress_b);
+      egress_hold[egress_a] = 1;
+      egress_hold[egress_b] = 1;
+      wait_cycles(2);
+      first_id = next_id;
+      load_late(egress_a, odd);
+      load_late(egress_b, even);
+      wait_ingress_idle("ordering load", 3000);
+      wait_cycles(60);
+      base_a = model.delivered[egress_a].size();
+      base_b = model.delivered[egress_b].size();
+      $display("[%0d] ordering: resuming", cycle);
+      egress_hold[egress_a] = 0;
+      egress_hold[egress_b] = 0;
+      wait_drained("ordering", 3000);
+
+      // the first two frames were taken before the pause ended
+      model.check_sequencer_order(egress_a, base_a + 2, 1, first_id, next_id - 1);
+      model.check_sequencer_order(egress_b, base_b + 2, 1, first_id, next_id - 1);
+    end
+    model.check_all_delivered();
+
+    // Frames keep arriving while the egresses drain with stalls, so every key passes through every
+    // place of the array and late inserts land among keys that have moved. Each egress is kept
+    // within 22 frames of what it has started to send, so no descriptor waits at its source.
+    for (int round = 0; round < 4; round++) begin
+      egress_a = round;
+      egress_b = round + 4;
+      $display("[%0d] ordering: 40 frames each to egresses %0d and %0d while they drain with stalls, every third late",
+               cycle, egress_a, egress_b);
+      first_id = next_id;
+      egress_stall_percent[egress_a] = 30;
+      egress_stall_percent[egress_b] = 30;
+      sent[0] = 0;
+      sent[1] = 0;
+      base_a = model.delivered[egress_a].size();
+      base_b = model.delivered[egress_b].size();
+      while (sent[0] < 40 || sent[1] < 40) begin
+        for (int side = 0; side < 2; side++) begin
+          source = side == 0 ? odd[sent[0] % 4] : even[sent[1] % 4];
+          if (sent[side] < 40 && drivers[source].requests.size() == 0 &&
+              sent[side] - (model.delivered[side == 0 ? egress_a : egress_b].size() - (side == 0 ? base_a : base_b)) < 22) begin
+            send(source, side == 0 ? egress_a : egress_b, round, random_range(257, 320), -1, 1,
+                 sent[side] % 3 == 1 ? random_range(40, 90) : 0);
+            sent[side]++;
+          end
+        end
+        @(posedge core_clk);
+      end
+      wait_drained("ordering, draining", 4000);
+      egress_stall_percent[egress_a] = 0;
+      egress_stall_percent[egress_b] = 0;
+      model.check_sequencer_order_live(egress_a, 20, first_id, next_id - 1);
+      model.check_sequencer_order_live(egress_b, 20, first_id, next_id - 1);
+    end
+    model.check_all_delivered();
+
+    // Two egresses read stored frames of two and six beats from one source, so bank 1 is read in
+    // most cycles. Frames of two beats then arrive at full speed, and bank 1 must hold two of their
+    // beats at once.
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] ordering: sources %0d, %0d, %0d and %0d store frames of two and six beats for two egresses each",
+               cycle, round, 2 + round, 4 + round, 6 + round);
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + round;
+        first = (source + 1) % PORTS;
+        second = (source + 2) % PORTS;
+        egress_hold[first] = 1;
+        egress_hold[second] = 1;
+        for (int k = 0; k < 36; k++)
+          send(source, k % 2 == 0 ? first : second, random_range(0, 7),
+               k % 6 == 5 ? random_range(81, 96) : random_range(17, 32));
+      end
+      wait_ingress_idle("ordering, stored frames", 3000);
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + round;
+        first = (source + 1) % PORTS;
+        second = (source + 2) % PORTS;
+        egress_hold[first] = 0;
+        egress_hold[second] = 0;
+        for (int k = 0; k < 60; k++)
+          send(source, k % 2 == 0 ? first : second, random_range(0, 7), random_range(17, 32), -1, 1);
+      end
+      wait_drained("ordering, stored frames", 4000);
+    end
+    model.check_all_delivered();
+
+    // Back-to-back frames of one to four cells from every source to one egress at full speed. Each
+    // next frame starts while the one before it is read, and every beat must meet the line-rate
+    // guarantee.
+    model.late_is_fault = 1;
+    for (int shift = 0; shift < PORTS; shift++) begin
+      $display("[%0d] ordering: every source sends a burst to egress source + %0d at full speed", cycle, shift);
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 8; k++)
+          send(p, (p + shift) % PORTS, random_range(0, 7), random_range(64, 256), k == 0 ? cycle + 1 + p : 0, 1);
+      wait_drained("ordering, bursts", 3000);
+    end
+
+    // The same bursts stored behind paused egresses first, so that each next frame is wholly in the
+    // banks when its egress turns to it. The pause ends before any frame starts to leave.
+    for (int shift = 0; shift < PORTS; shift++) begin
+      $display("[%0d] ordering: every source stores a burst for egress source + %0d, then the egresses resume", cycle,
+               shift);
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 6; k++)
+          send(p, (p + shift) % PORTS, 3, random_range(65, 200), -1, 1);
+      wait_ingress_idle("ordering, stored bursts", 2000);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 0;
+      wait_drained("ordering, stored bursts", 3000);
+    end
+    model.late_is_fault = 0;
+    model.check_all_delivered();
+
+    // Clamped ticks at four phases of the tick, 21 ticks apart modulo 64, on sources 2 and 6. Each
+    // trial moves the waiting frames one place on in the descriptor queue of their source.
+    apb_write(ADDRESS_TICK_INTERVAL, 8);
+    expect_read(ADDRESS_TICK_INTERVAL, 8, "TICK_INTERVAL");
+    wait_cycles(40);
+    slot_start = cycle;
+    for (int trial = 0; trial < 4; trial++) begin
+      while (cycle < slot_start + trial * 8 * (64 * 21 + 21))
+        @(posedge core_clk);
+      $display("[%0d] ordering: clamp trial %0d, frames from sources 2 and 6 wait 1,100 ticks at eight cycles a tick",
+               cycle, trial);
+      fork
+        clamp_trial(0, 1, 3, 2, 1, '{0, 3}, 8, checked[0]);
+        clamp_trial(4, 5, 7, 6, 5, '{4, 7}, 8, checked[1]);
+      join
+      if (checked[0] == 0 || checked[1] == 0)
+        model.fault("clamp: no younger frame left in a place that can be checked");
+    end
+    model.check_all_delivered();
+    check_counters("ordering");
   endtask
 
   // a paused egress across several tick wraps
@@ -1415,7 +1674,7 @@ module psc_tb;
       egress_tready[p] = 1'b1;
     end
     #0.001;
-    cycle_limit = test_name == "paused_egress" ? 40000 : 30000;
+    cycle_limit = test_name == "paused_egress" ? 40000 : test_name == "ordering" ? 70000 : 30000;
     $display("[0] %s: seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
     // judge no output before the resets have acted
     repeat (3) @(posedge apb_clk);
@@ -1433,6 +1692,7 @@ module psc_tb;
       "priority": run_priority();
       "registers": run_registers();
       "length": run_length();
+      "ordering": run_ordering();
       default: model.fault($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
