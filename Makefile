@@ -63,42 +63,75 @@ endef
 
 FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
+# Scripts and settings of a level up to placement, and after it
+early_scripts = $(filter-out flow/$(1)/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
+late_scripts = $(call early_scripts,$(1)) flow/$(1)/route_settings.tcl
+
 # Layout, one step a target, run by the router on the scripts in flow/
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_route.odb)
-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
-$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl) constraints/%.func.sdc FORCE
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMMON) $$(call early_scripts,$$*) constraints/%.func.sdc FORCE
 	$(content_record)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/floorplan.tcl,$(@D)/2_floorplan.log)
 
-$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $$(wildcard flow/$$*/*.tcl) FORCE
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $$(call early_scripts,$$*) FORCE
 	$(content_record)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/place.tcl,$(@D)/3_place.log)
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+	$(content_record)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/cts.tcl,$(@D)/4_cts.log)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
+$(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+	$(content_record)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/route.tcl,$(@D)/5_route.log)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
+$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_route.odb flow/final.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+	$(content_record)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/final.tcl,$(@D)/6_final.log)
+
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb
+	test -f $@
+
+# GDS of each level, with the cells' layouts merged in and the partitions'
+# own GDS at the top. The memories have no layout and stay black boxes.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach memory,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM)/lef/$(memory).lef)
+gds_cells = $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+partition_layouts = $(if $(filter psc_top,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds))
+partition_abstracts = $(if $(filter psc_top,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream_gds.py $$(call partition_layouts,$$*)
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(foreach lef,$(gds_lefs) $(call partition_abstracts,$*),--lef $(lef)) \
+		$(foreach gds,$(gds_cells) $(call partition_layouts,$*),--gds $(gds)) \
+		--empty fakeram --empty fakeregfile --out $@
 
 # The switch core faces the slice's pins, and the top is floorplanned around
 # the partitions' abstracts and timing views
 $(BUILD)/psc_switch/2_floorplan.inputs: $(BUILD)/psc_slice/2_floorplan.odb
 $(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
-# Abstract and timing views of a partition, one session for each corner
-# Until the partitions are routed, the views come from their placed databases.
-VIEW_STAGE ?= 3_place
+# Abstract and timing views of a partition, one session for each corner, from
+# the routed database. The continuous integration, which routes nothing, takes
+# them from the placed one (VIEW_STAGE=3_place).
+VIEW_STAGE ?= 6_final
 VIEW_CORNERS ?= ss tt ff
 views: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
@@ -108,12 +141,9 @@ $(BUILD)/%/views/done: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl
 	done
 	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
 
-# Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF, SDC
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/handoff/done)
-
-$(BUILD)/%/handoff/done: $(BUILD)/%/6_final.odb flow/handoff.tcl
-	$(call layout_environment,$*) $(call LAYOUT,flow/handoff.tcl,$(@D).log)
-	touch $@
+# Hand-off views: the GDS of every level, and the partitions' abstracts and
+# timing views for the top
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) views
 
 # Checks of the placed design that the continuous integration holds it to
 $(BUILD)/%/place.checked: $(BUILD)/%/3_place.odb scripts/check_placed.tcl
@@ -149,7 +179,7 @@ ci:
 	.ci/run
 
 # Full sign-off of every level, partitions first
-signoff: final views handoff
+signoff: handoff
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS); done
 
 clean:

@@ -1,0 +1,70 @@
+# GDS merge of a routed level
+
+import argparse
+import sys
+
+try:
+    import klayout.db as db
+except ImportError:
+    import pya as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
+parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--gds", action="append", default=[], help="layouts of cells and partitions")
+parser.add_argument("--empty", action="append", default=[], help="masters that have no layout (black boxes)")
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+# Read the DEF with the technology's layer map and the given LEF files
+technology = db.Technology()
+technology.load(arguments.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+print(f"stream_gds: reading {arguments.def_file}")
+layout.read(arguments.def_file, options)
+top = layout.cell(arguments.top)
+if top is None:
+    sys.exit(f"stream_gds: no cell {arguments.top} in {arguments.def_file}")
+used = {layout.cell(index).name for index in top.called_cells()}
+
+# Replace each abstract with its layout. A cell read again overwrites the
+# abstract, together with the cells below it.
+found = set()
+for path in arguments.gds:
+    library = db.Layout()
+    library.read(path)
+    names = {cell.name for cell in library.each_cell()}
+    found |= names & used
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    print(f"stream_gds: merging {path} ({len(names & used)} cells used)")
+    layout.read(path, gds_options)
+
+# Empty the black boxes, and stop on any other cell left without a layout
+missing = []
+for name in sorted(used - found):
+    cell = layout.cell(name)
+    if any(name.startswith(prefix) for prefix in arguments.empty):
+        cell.clear()
+        print(f"stream_gds: {name} left empty, it has no layout")
+    elif name.startswith("VIA") or "_VIA" in name or name.startswith("via"):
+        continue
+    else:
+        missing.append(name)
+if missing:
+    sys.exit(f"stream_gds: no layout for {len(missing)} cells: {' '.join(missing[:20])}")
+
+# Drop the library cells that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+if len(layout.top_cells()) != 1:
+    sys.exit(f"stream_gds: {len(layout.top_cells())} top cells remain")
+
+layout.write(arguments.out)
+print(f"stream_gds: wrote {arguments.out}, {layout.cells()} cells")
