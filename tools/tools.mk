@@ -14,3 +14,6 @@ VERILATOR_COMMAND = poppy verilate
 
 # Equivalence of a netlist with its RTL: level, build folder, netlist, sources
 EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) $(THREADS) "$(VTS)" $(4)
+
+# Four-state simulation, for the scan shift and reset checks
+FOUR_STATE_SIMULATOR = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
