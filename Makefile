@@ -184,3 +184,6 @@ signoff: handoff
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# The project's own scan shift and reset checks
+include scripts/checks.mk
