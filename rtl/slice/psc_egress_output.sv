@@ -175,22 +175,30 @@ module psc_egress_output
   logic       output_clock;
   logic [3:0] output_bytes;
 
+  // The gate is also opened in reset, so that the synchronous reset reaches TLAST, TKEEP and TUSER.
   cell_icg u_output_icg (
     .clk         (clk),
-    .enable      (loaded | clock_enable_force),
+    .enable      (loaded | !rst_n | clock_enable_force),
     .test_enable (test_mode),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    if (loaded) begin
-      tdata <= next_beat.data;
+    if (!rst_n) begin
+      tlast <= 1'b0;
+      tkeep <= '0;
+      tuser <= '0;
+    end
+    else if (loaded) begin
       tlast <= next_beat.last;
-      output_bytes <= next_beat.bytes;
       for (int byte_index = 0; byte_index < BEAT_BYTES; byte_index++) begin
         tkeep[byte_index] <= 4'(byte_index) <= next_beat.bytes;
       end
       tuser <= {frame[frame_load].class_id, frame[frame_load].source};
+    end
+    if (loaded) begin
+      tdata <= next_beat.data;
+      output_bytes <= next_beat.bytes;
     end
   end
 
