@@ -242,7 +242,7 @@ top-level testbench.
        cycle and holds beat 8 back. When the next frame's first beat follows
        beat 8 directly, the two-entry ingress buffer is full and TREADY falls
        for one cycle after that first beat. The interface specification
-       says that TREADY falls within a frame of 64 bytes or more only for an
+       said that TREADY falls within a frame of 64 bytes or more only for an
        empty free list, and BACKPRESSURE_CYCLES counts one cycle per such
        frame. Frames that arrive at line rate leave a gap of at least one
        cycle and are not affected.
@@ -250,9 +250,12 @@ top-level testbench.
      - Add the case to the list of reasons for a low TREADY in the interface
        specification. Line rate is kept, because the next frame's second
        beat is then accepted two edges after its first.
-     - A directed run of back-to-back 129-byte frames with TVALID held high,
-       which checks TREADY against the listed reasons
-     - open
+     - ``test=short_frames``, whose held-beats phase sends 24 frames of 129
+       to 144 bytes back to back into sources 0 and 4 and allows a low
+       TREADY only in the cycle that the interface specification names
+     - fixed in the interface specification, and ``test=short_frames``
+       passes: TREADY is low for one cycle in each of the 23 frames that
+       follow such a frame, and at no other cycle of the phase
    * - R19
      - An egress B that has fallen behind on 65-byte frames from source S
        reads them back to back while egress A reads a stored 9,216-byte
@@ -275,6 +278,59 @@ top-level testbench.
        from S wait, then lets A read a stored 9,216-byte frame from S while S
        goes on sending to B at line rate, and checks S's TREADY
      - open
+   * - R20
+     - Ports 0 and 1 each store 255 cells of class 0 frames for the other's
+       paused egress and then take a class 7 frame for their own egress
+       into the last free cell. Both egresses are released. No deadlock
+       follows, but the interface specification said that a paused source
+       stores 256 cells before its TREADY falls. A frame that goes on past
+       its last free cell cannot finish that cell, because the cell's link
+       entry must name the next one. With one free cell the class 7 frame's
+       first cell stays incomplete, so its descriptor is not offered until
+       cells come free.
+     - minor
+     - The interface specification, section Storage at an ingress port,
+       states which beats take a cell, that TREADY falls before them while
+       no cell is free, and what a paused source can store.
+     - ``test=hotspot``, whose last-cells phase leaves 1, 2 and 3 cells free
+       and watches the progress of every egress after the release
+     - fixed in the interface specification, and ``test=hotspot`` passes:
+       the class 7 frames stop after 3, 7 and 11 beats, and every frame
+       leaves after the release
+   * - R21
+     - The slice's logic band cannot hold the slice's logic and also take
+       its stream wires. In this floorplan the logic and every east-west
+       wire share the street under the bank row, with the 612 stream pins on
+       its west edge. The banks block M1 to M4 and
+       M5 runs vertically, so the street has only M2 and M4 for horizontal
+       wires, and a global route of the slice at 56% uses 104% of M2 and 98%
+       of M4 there.
+     - serious
+     - None yet. It needs a change of the slice floorplan, which has not
+       been made.
+     - A global and detailed route of the slice at its final floorplan
+     - open
+   * - R22
+     - Egress 0 reads a 9,216-byte frame, and a class 0 frame for egress 0
+       waits. Ten cycles after the first frame starts, a class 7 frame for
+       egress 0 is accepted. The specification said only that the egress
+       takes a descriptor when it has no next frame, which leaves open
+       whether the class 7 frame overtakes the waiting class 0 frame. The
+       design takes the next frame as soon as the egress has none, so the
+       class 7 frame waits behind the current frame and the next one, even
+       when that frame reached the sequencer about 8 cycles before it.
+     - minor
+     - The interface specification, section Order of frames at an egress
+       port, states when the egress takes its next frame, and that a frame
+       of any class inserted later waits behind the frame being read and
+       the next frame, up to about 1,320 cycles behind two 9,216-byte
+       frames.
+     - ``test=priority``, whose late-class-7 phase requires the class 7
+       frame ahead of the second waiting class 0 frame, and behind the
+       first one where that frame was in the sequencer more than 20 cycles
+       before it
+     - fixed in the interface specification, and ``test=priority`` passes:
+       the class 7 frame leaves third at egresses 0 and 4
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -318,3 +374,18 @@ backlog drains while it takes 65-byte frames at one beat per cycle (at most
 two entries used). A bound of 0.875 beats per cycle for two frames under way
 that clash was not shown, and the spill queue was not checked against the
 RTL.
+
+A second review of the plan worked five cases through it, and R20 to R22
+are its findings. Two of its cases do not occur in this design. A held beat
+is not overwritten when two successive beats go to one bank, because each
+bank has two hold registers and the bank rules of the read grants let the
+writer retire them (the specification, section Sizes and margins). The
+held-beats phase of ``test=short_frames`` wrote 65-byte, 129- to 144-byte
+and long frames back to back into sources 0 and 4 while three egresses read
+each source, and no payload byte was lost. It found the low TREADY of R18
+instead. Three frames of one source are never read at once on its two
+lanes, because a third egress waits for its next frame until one of the two
+frames under way has been read (the specification, section Read grants).
+The three-readers phase of ``test=shared_source`` releases three egresses
+with a stored 4,000-byte frame each from one source in the same cycle, and
+every beat of the three frames met the line-rate guarantee.

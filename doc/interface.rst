@@ -96,22 +96,56 @@ a register, and it is low only for the following reasons:
 * The next beat would be the first beat of a frame, and the port's descriptor
   queue (four frames) is full. This is how a congested egress holds back its
   sources.
-* The port's free list of 256 cells of 64 bytes is empty, or its last free
-  cells are still on their way back to the free list. This is the only
-  reason why TREADY can fall within a frame of 64 bytes or more.
+* The next beat needs a cell, and the port has no free cell left or its
+  last free cells are still on their way back to the free list (see
+  `Storage at an ingress port`_). Apart from the next reason, this is the
+  only reason why TREADY can fall within a frame of 64 bytes or more.
+* A frame of 129 to 144 bytes (nine beats) has its last two beats accepted
+  on successive edges, and the next frame's first beat is accepted on the
+  edge after them. TREADY is then low for exactly one cycle, the one after
+  that first beat, so the second beat of the next frame is accepted two
+  edges after its first. BACKPRESSURE_CYCLES counts that cycle when the
+  second beat is offered in it. The core writes the size of a frame's
+  second cell into the head cell's link entry one cycle after the second
+  cell's own entry, and the ninth beat, which ends a cell, waits for that
+  write. Such frames are still accepted faster than line rate (10 cycles
+  against 10.6 to 11.7 on the wire), and the next frame still arrives at
+  line rate as defined under `Frames on an egress port`_. Frames that come
+  from the line at line rate have at least one idle cycle between them and
+  are not affected.
 * Frames shorter than 64 bytes arrive faster than line rate and find both
   held beats of their bank still waiting for the bank. Such frames are
   outside the line-rate guarantee.
 
-Each port stores its frames in 256 cells of 64 bytes (16,384 bytes). A cell
-is freed once its last beat has been read for the egress, and every cell is
-free again when all frames have left. A source whose egress is paused can
-therefore store 256 cells of frames before its TREADY falls, or fewer frames
-if its descriptor queue or the egress's sequencer fills first.
-
 Every frame accepted at an ingress port leaves its egress port exactly once,
 intact, unless a core reset intervenes. The core never drops a frame because
 an egress is congested. It holds back the ingress ports instead.
+
+Storage at an ingress port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port stores its frames in 256 cells of 64 bytes (16,384 bytes). A frame
+takes a cell at its first beat, and one more at the fourth beat of every cell
+that is not its last, because that cell's link entry must name the next
+cell. A cell is freed once its last beat has been read for the egress, and
+every cell is free again when all frames have left.
+
+While no cell is free, TREADY is low before every beat that could take one,
+which is the first beat of a frame and the fourth beat of a cell (beats 3, 7,
+11 and so on of the frame). TREADY is set before the core sees that beat's
+TLAST, so it also falls before a fourth beat that would end the frame.
+
+A source whose egress is paused therefore stores frames until a beat finds
+no free cell, or until its descriptor queue or the egress's sequencer is
+full. It fills all 256 cells only if a frame ends within the first three
+beats of the last free cell. Otherwise the frame that reaches the last free
+cell is accepted up to the third beat of that cell, and the rest of it waits
+until cells are freed. A new frame that finds *k* free cells, with none freed
+meanwhile, is accepted up to beat 4\ *k* - 2. With one free cell that is
+three beats, so the frame's first cell is not complete and its descriptor is
+not offered to the egress until cells come free. Note that an egress reads
+ahead while its TREADY is low (see `Order of frames at an egress port`_), so
+a paused egress can free a few cells of the frame that it has taken.
 
 Frames on an egress port
 ------------------------
@@ -144,8 +178,13 @@ Order of frames at an egress port
 
 Each egress port has a sequencer, which holds the descriptors of up to
 SEQUENCER_DEPTH frames that wait for that egress (32 planned, and set between
-24 and 48 by the first synthesis). When the egress takes its next frame, it
-takes the first of the waiting descriptors in this order:
+24 and 48 by the first synthesis). The egress reads at most two frames from
+their sources at once, the frame that it is reading and one next frame. It
+takes a next frame as soon as it has none. That is when the last beat of the
+frame that it is reading has been read and the next frame takes its place, or
+in the cycle after a descriptor enters the sequencer of an egress without a
+next frame. It takes the first of the descriptors held in the sequencer at
+that moment, in this order:
 
 1. Higher rank first. In the base revision the rank is the class.
 2. Within a rank, aged descriptors first. A descriptor is aged once its age
@@ -179,14 +218,18 @@ You can rely on these consequences:
   egress takes a frame. A descriptor that still waits at its source because
   the sequencer is full does not compete yet. Otherwise a frame's descriptor
   is held in the sequencer no later than 20 core_clk cycles after its first
-  64 bytes (or all of a shorter frame) have been accepted, unless an older
-  descriptor of the same source still waits ahead of it.
-* The egress holds at most two frames that it has taken but not yet fully
-  read from the source: the frame it is sending and the next one. While the
-  egress TREADY is low, reading stops once its output buffer and the read
-  pipeline are full, which is never more than 16 beats. If every frame is
-  longer than 256 bytes, at most two frames therefore leave ahead of the
-  order above after a pause, and every later frame follows it.
+  64 bytes (or all of a shorter frame) have been accepted, and never before,
+  unless an older descriptor of the same source still waits ahead of it.
+* A frame whose descriptor enters the sequencer after the egress has taken
+  its next frame waits behind the frame being read and that next frame,
+  whatever its class. A class 7 frame that arrives while the egress reads a
+  9,216-byte frame can therefore wait behind two such frames, about 1,320
+  cycles, even when the next frame reached the sequencer only a few cycles
+  before it.
+* While the egress TREADY is low, reading stops once its output buffer and
+  the read pipeline are full, which is never more than 16 beats. If every
+  frame is longer than 256 bytes, at most two frames therefore leave ahead of
+  the order above after a pause, and every later frame follows it.
 
 Contention
 ----------

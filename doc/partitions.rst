@@ -189,25 +189,25 @@ First beat
 The table follows the first beat of a frame through the core without
 contention. Edge 0 accepts the first beat at the ingress.
 
-=====  ===========  ===================================================
-Edge   Level        Step
-=====  ===========  ===================================================
-0      slice        beat 0 accepted into the ingress register
-1 to 3 slice        beats 0 to 2 written to banks 0 to 2
-4      slice        beat 3 and the head cell's link entry written, offer
-5      switch core  concentrator passes the offer into insert A
-6      slice        insert registered at the slice input
-7      slice        sorted insert
-8      slice        head released (sequencer read)
-9      slice        read request registered
-10     switch core  request registered as the egress's current frame
-11     switch core  start registered
-12     switch core  first grant registered
-13     slice        bank read
-14     slice        lane register
-15     switch core  crossbar register
-16     slice        egress output register, beat 0 presented with TVALID
-=====  ===========  ===================================================
+======  ===========  ===================================================
+Edge    Level        Step
+======  ===========  ===================================================
+0       slice        beat 0 accepted into the ingress register
+1 to 3  slice        beats 0 to 2 written to banks 0 to 2
+4       slice        beat 3 and the head cell's link entry written, offer
+5       switch core  concentrator passes the offer into insert A
+6       slice        insert registered at the slice input
+7       slice        sorted insert
+8       slice        head released (sequencer read)
+9       slice        read request registered
+10      switch core  request registered as the egress's current frame
+11      switch core  start registered
+12      switch core  first grant registered
+13      slice        bank read
+14      slice        lane register
+15      switch core  crossbar register
+16      slice        egress output register, beat 0 presented with TVALID
+======  ===========  ===================================================
 
 The latency, counted in edges from the accepting edge to the edge at which
 the egress presents the beat, is therefore 16.

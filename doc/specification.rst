@@ -108,12 +108,20 @@ latency. Each bank writes its held beat in any cycle in which no read uses
 it, so writes can retire out of order. When a cell is finished, the writer
 writes its link entry.
 
+Beats pass from the pins through a two-entry ingress buffer. TREADY is a
+register, and it is low in every cycle that starts with two beats in the
+buffer. A cell is reserved when the beat that needs it is accepted, which is
+the first beat of a frame or the fourth beat of a cell that is not the
+frame's last. TREADY falls before either kind of beat while no cell is left
+unreserved. It is set before that beat's TLAST is seen, so it also falls
+before a fourth beat that ends the frame.
+
 Descriptors wait in an ingress queue of four entries, in order. TREADY falls
-at a frame's first beat while the queue is full, and whenever the free list
-is empty. A descriptor is offered to the switch core from the head of the
-queue and is accepted exactly once. While it waits, its tick is clamped so
-that its age never exceeds 1,024 ticks. If the frame ends while its
-descriptor is still in the queue, the descriptor takes the frame's length.
+at a frame's first beat while the queue is full. A descriptor is offered to
+the switch core from the head of the queue and is accepted exactly once. While
+it waits, its tick is clamped so that its age never exceeds 1,024 ticks. If
+the frame ends while its descriptor is still in the queue, the descriptor
+takes the frame's length.
 
 Link RAM and free list
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -148,11 +156,16 @@ Head entry bits [6:0]  Meaning
 
 While the size write is pending, the writer holds back any beat that would
 finish a cell, so the size write always lands in the cycle after the second
-cell's entry. It lands before the writer starts the next frame. A slow frame
-may have had its head cell read and freed by then. That cell is then either
-on the free list, where only the next field is used, or an open cell of the
-same frame, whose entry is written whole when the cell is finished, so no
-reader sees the stale bits.
+cell's entry. It lands before the writer starts the next frame. For a frame of
+129 to 144 bytes the beat held back is its ninth and last beat. When that beat
+and the next frame's first beat arrive on the two edges after beat 7, both sit
+in the ingress buffer, and TREADY is low for the one cycle after the first
+beat (Itapua-PSC design review, finding R18). The interface specification
+lists this case among the reasons for a low TREADY. A slow frame may have had
+its head cell read and freed by then. That cell is then either on the free
+list, where only the next field is used, or an open cell of the same frame,
+whose entry is written whole when the cell is finished, so no reader sees the
+stale bits.
 
 Payload banks
 ~~~~~~~~~~~~~
@@ -274,9 +287,15 @@ Egress output
 An output FIFO takes the delivered beats and drives the egress port through
 an output register, with TKEEP from the byte count, TLAST, and TUSER {class,
 source}. Every FIFO entry freed is returned to the switch core as a credit.
-The FIFO has eight entries, derived under `Sizes and margins`_. The egress
-holds the frame it is reading and one next frame, and it takes a new
-descriptor from the sequencer only when it has no next frame.
+The FIFO has eight entries, derived under `Sizes and margins`_.
+
+The egress holds the frame it is reading and one next frame, and it takes a
+new descriptor from the sequencer as soon as it has no next frame. That is
+once the last beat of the frame being read has been granted and the next frame
+moves up, or in the cycle after a descriptor is inserted while the egress has
+no next frame. The choice is made among the descriptors in the array at that
+moment, so a frame of any class that is inserted later waits behind both
+frames. Behind two 9,216-byte frames that is about 1,320 cycles.
 
 Switch core
 -----------

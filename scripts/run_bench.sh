@@ -9,13 +9,14 @@ jobs=${JOBS:-3}
 
 # VERILATE may name another command that takes Verilator's options
 verilate=${VERILATE:-verilator}
-design=designs/psc_top.json
-build=build/bench/run
+design=${BENCH_DESIGN:-designs/psc_top.json}
+build=${BENCH_BUILD:-build/bench/run}
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --seed) seed="+seed=$2"; shift 2 ;;
     --jobs) jobs="$2"; shift 2 ;;
+    --build) build="$2"; shift 2 ;;
     *) break ;;
   esac
 done

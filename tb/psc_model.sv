@@ -58,6 +58,7 @@ package psc_model;
     longint first_in;
     longint first_out;
     longint second_out;
+    longint last_out;
     longint cell_in;
     bit line_rate_in;
     bit delivered;
@@ -92,6 +93,7 @@ package psc_model;
     int dropped_frames;
     int late_frames;
     bit late_is_fault;
+    bit strict_readers;
     int reads_at_once[PORTS];
     int worst_reads_at_once[PORTS];
 
@@ -104,6 +106,7 @@ package psc_model;
       dropped_frames = 0;
       late_frames = 0;
       late_is_fault = 0;
+      strict_readers = 0;
       for (int p = 0; p < PORTS; p++) begin
         lines[p] = new();
         in_frame[p] = 0;
@@ -140,6 +143,7 @@ package psc_model;
       record.delivered = 0;
       record.dropped = 0;
       record.first_out = -1;
+      record.last_out = -1;
       record.cell_in = -1;
       frames[request.id] = record;
       started_frames++;
@@ -231,8 +235,9 @@ package psc_model;
             if (reads_at_once[record.source] > worst_reads_at_once[record.source])
               worst_reads_at_once[record.source] = reads_at_once[record.source];
 
-            // The line-rate guarantee covers at most two egresses reading one source.
-            if (reads_at_once[record.source] > 2)
+            // The line-rate guarantee covers at most two egresses reading one source. With
+            // strict_readers set, the core itself must hold a third egress back, so no frame is excused.
+            if (reads_at_once[record.source] > 2 && !strict_readers)
               for (int e = 0; e < PORTS; e++)
                 if (in_frame[e] && current_known[e] && current[e].source == record.source)
                   guarantee_holds[e] = 0;
@@ -290,6 +295,7 @@ package psc_model;
         in_frame[port] = 0;
         if (current_known[port]) begin
           record = current[port];
+          record.last_out = cycle;
           if (!record.delivered && !record.dropped) begin
             delivered_frames++;
             reads_at_once[record.source]--;

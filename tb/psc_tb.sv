@@ -179,6 +179,12 @@ module psc_tb;
   logic [5:0] stall_user[PORTS];
   longint first_ready[PORTS];
   longint backpressure_phase[PORTS];
+  longint backpressure_allowed[PORTS];
+  longint backpressure_first[PORTS];
+  longint last_accept[PORTS];
+  longint size_hold_end[PORTS];
+  longint size_hold_start[PORTS];
+  longint last_taken[PORTS];
 
   bit record_history;
   longint history_cycle[$];
@@ -222,6 +228,7 @@ module psc_tb;
     bit ready;
     bit taken;
     bit valid;
+    bit size_hold;
 
     cycle = cycle + 1;
 
@@ -235,11 +242,27 @@ module psc_tb;
       if (ready && first_ready[p] < 0)
         first_ready[p] = cycle;
       taken = drivers[p].valid && ready;
+
+      // A frame of 129 to 144 bytes whose last two beats and the next frame's first beat are taken on
+      // successive edges may hold TREADY low for the one cycle after that first beat, and nowhere else.
+      size_hold = size_hold_start[p] == cycle - 1;
       if (counting && drivers[p].valid && !ready) begin
         model.backpressure(p);
-        backpressure_phase[p]++;
+        if (size_hold)
+          backpressure_allowed[p]++;
+        else begin
+          if (backpressure_phase[p] == 0)
+            backpressure_first[p] = cycle;
+          backpressure_phase[p]++;
+        end
       end
       if (taken) begin
+        if (drivers[p].last && drivers[p].current.length >= 129 && drivers[p].current.length <= 144 &&
+            last_accept[p] == cycle - 1)
+          size_hold_end[p] = cycle;
+        if (drivers[p].beat == 0 && size_hold_end[p] == cycle - 1)
+          size_hold_start[p] = cycle;
+        last_accept[p] = cycle;
         if (drivers[p].beat == 0)
           model.ingress_first(drivers[p].current, cycle);
         model.ingress_beat(p, drivers[p].current.id, drivers[p].beat, cycle, drivers[p].keep, drivers[p].last);
@@ -275,6 +298,8 @@ module psc_tb;
         ready_held[p] = 0;
       if (checking && valid && egress_tready[p] === 1'b1)
         model.egress_beat(p, cycle, egress_tdata[p], egress_tkeep[p], egress_tlast[p], egress_tuser[p], ready_held[p]);
+      if (valid && egress_tready[p] === 1'b1)
+        last_taken[p] = cycle;
 
       stall_pending[p] = valid && egress_tready[p] !== 1'b1;
       stall_data[p] = egress_tdata[p];
@@ -484,8 +509,10 @@ module psc_tb;
   endtask
 
   function automatic void clear_phase_counts();
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       backpressure_phase[p] = 0;
+      backpressure_allowed[p] = 0;
+    end
   endfunction
 
   // power-up
@@ -734,6 +761,7 @@ module psc_tb;
       wait_drained($sformatf("two readers, short frames %0d", round), 6000);
     end
     model.check_all_delivered();
+    run_three_readers();
   endtask
 
   // three or four sources to one egress
@@ -838,6 +866,7 @@ module psc_tb;
     wait_drained("hotspot backlog", 6000);
     model.check_all_delivered();
     check_counters("hotspot");
+    run_last_cells();
   endtask
 
   // back-to-back 65-byte frames
@@ -854,6 +883,7 @@ module psc_tb;
     wait_drained("short frames", 4000);
     model.check_all_delivered();
     void'(line_rate_figure("short frames", 1));
+    run_held_beats();
   endtask
 
   // Order after a pause. A paused egress is loaded in eight slots of three frames. The first frame
@@ -916,6 +946,7 @@ module psc_tb;
                                   next_id - 1);
     end
     model.check_all_delivered();
+    run_late_class7();
   endtask
 
   // Late inserts. Every fifth frame holds its second beat back for 30 to 60 cycles, so its
@@ -1636,6 +1667,389 @@ module psc_tb;
     $display("  note: a length mismatch cannot be made from the ports, so LENGTH_MISMATCHES is only seen at 0");
   endtask
 
+  // Back-to-back frames written into one source while three egresses read its stored frames, so
+  // that reads of bank 0 fall between the writer's beats for that bank. Sources 0 and 4 each take
+  // rounds of 65-byte, 129- to 144-byte and long frames at one beat a cycle.
+  task automatic run_held_beats();
+    int sources[2] = '{0, 4};
+    int low[3] = '{65, 129, 1000};
+    int high[3] = '{65, 144, 2000};
+    int count[3] = '{36, 24, 6};
+    int source;
+    int reader;
+    $display("[%0d] held beats: start after %0d faults, sources 0 and 4 written at one beat a cycle while read by three egresses each",
+             cycle, model.faults);
+    model.late_is_fault = 1;
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] held beats: stored frames, then %0d frames of %0d to %0d bytes back to back", cycle,
+               count[round], low[round], high[round]);
+
+      // store a backlog behind three paused egresses
+      for (int i = 0; i < 2; i++)
+        for (int k = 1; k <= 3; k++)
+          egress_hold[sources[i] + k] = 1;
+      for (int i = 0; i < 2; i++)
+        for (int k = 0; k < 18; k++)
+          send(sources[i], sources[i] + 1 + k % 3, random_range(0, 7), k % 6 == 5 ? 1500 : random_range(65, 200), -1, 1);
+      wait_ingress_idle("held beats, backlog", 3000);
+      wait_cycles(20);
+      clear_phase_counts();
+
+      // release the readers and write the burst in the same cycle
+      for (int i = 0; i < 2; i++) begin
+        source = sources[i];
+        for (int k = 1; k <= 3; k++)
+          egress_hold[source + k] = 0;
+        for (int k = 0; k < count[round]; k++) begin
+          reader = source + 1 + k % 3;
+          send(source, reader, random_range(0, 7), random_range(low[round], high[round]), k == 0 ? cycle + 1 : 0, 1);
+        end
+      end
+      wait_drained($sformatf("held beats, round %0d", round), 4000);
+      for (int i = 0; i < 2; i++) begin
+        $display("  ingress %0d: TREADY low for %0d cycles after a 129- to 144-byte frame, %0d cycles otherwise",
+                 sources[i], backpressure_allowed[sources[i]], backpressure_phase[sources[i]]);
+        if (backpressure_phase[sources[i]] != 0)
+          model.fault($sformatf("held beats: ingress %0d held TREADY low %0d cycles in round %0d, first at cycle %0d",
+                                sources[i], backpressure_phase[sources[i]], round, backpressure_first[sources[i]]));
+      end
+    end
+    model.check_all_delivered();
+    $display("[%0d] held beats: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // Three egresses freed in one cycle, each with a stored 4,000-byte frame from one source. Only two
+  // frames of a source may be under way, so the third waits, and every beat of all three must still
+  // meet the line-rate guarantee.
+  task automatic run_three_readers();
+    int sources[2] = '{0, 4};
+    int first_id[2];
+    frame_record record;
+    $display("[%0d] three readers: start after %0d faults, sources 0 and 4 each hold a 4,000-byte frame for three paused egresses",
+             cycle, model.faults);
+    model.late_is_fault = 1;
+    model.strict_readers = 1;
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 1;
+    wait_cycles(2);
+    for (int i = 0; i < 2; i++) begin
+      first_id[i] = next_id;
+      for (int k = 1; k <= 3; k++)
+        send(sources[i], (sources[i] + k) % PORTS, 2, 4000, cycle + 1, 1);
+    end
+    wait_ingress_idle("three readers, fill", 3000);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    $display("[%0d] three readers: all three egresses of each source released", cycle);
+    wait_drained("three readers", 4000);
+    for (int i = 0; i < 2; i++)
+      for (int k = 0; k < 3; k++) begin
+        record = model.frames[first_id[i] + k];
+        $display("  source %0d: frame %0d to egress %0d out from %0d to %0d", sources[i], record.id, record.egress,
+                 record.first_out, record.last_out);
+      end
+    model.check_all_delivered();
+    model.strict_readers = 0;
+    $display("[%0d] three readers: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // Reset the core and bring it back, to go on after a stalled phase.
+  task automatic restart_core(string what);
+    logic [31:0] data;
+    int polls;
+    @(posedge core_clk);
+    #(period_ns * 0.2);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stall_pending[p] = 0;
+      egress_hold[p] = 0;
+    end
+    counting = 0;
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      drivers[p].abort();
+    wait_cycles(10);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    counting = 1;
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, data);
+      polls++;
+    end while (data !== 32'h0000ff00 && polls < 40);
+    $display("[%0d] %s: core reset to go on, STATUS %08h", cycle, what, data);
+  endtask
+
+  // Ports a and a + 1 each fill all but k cells with class 0 frames for the other's paused egress,
+  // then take a 1,500-byte class 7 frame for their own egress, whose first cells take the last free
+  // ones. Each paused egress first takes a 512-byte frame from an outside source, so that it reads
+  // ahead only from that frame and the fill stays exact. Pairs (0, 1) and (4, 5) take k = 1 and 2,
+  // then k = 3 and 1. The last trial puts a 256-byte and a 64-byte frame first, so the class 7
+  // frame follows short frames instead of 4,096-byte ones.
+  task automatic run_last_cells();
+    int pairs[2] = '{0, 4};
+    int free_cells[2][2] = '{'{1, 2}, '{3, 1}};
+    int first_id[PORTS];
+    int last_id[PORTS];
+    int class7_id[PORTS];
+    int blocker_id;
+    int port;
+    int other;
+    int held;
+    int accepted;
+    int cells;
+    bit stuck[2];
+    bit done[2];
+    longint done_cycle[2];
+    longint released;
+    longint quiet;
+    $display("[%0d] last cells: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 1;
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] last cells: ports 0 and 1 leave %0d cells free, ports 4 and 5 leave %0d, trial %0d", cycle,
+               free_cells[round][0], free_cells[round][1], round);
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 1;
+      wait_cycles(2);
+
+      // a 512-byte frame from an outside source first at each paused egress
+      for (int i = 0; i < 2; i++)
+        for (int side = 0; side < 2; side++)
+          send(pairs[i] + 2 + side, pairs[i] + side, 0, 512, -1, 1);
+      blocker_id = next_id - 1;
+      while (!(model.frames.exists(blocker_id) && model.frames[blocker_id].cell_in >= 0))
+        @(posedge core_clk);
+      wait_cycles(40);
+      clear_phase_counts();
+
+      // class 0 frames for the other port's egress, all but the last k cells
+      for (int i = 0; i < 2; i++)
+        for (int side = 0; side < 2; side++) begin
+          port = pairs[i] + side;
+          other = pairs[i] + 1 - side;
+          held = 256 - free_cells[round][i];
+          first_id[port] = next_id;
+          if (round == 1 && i == 1) begin
+            send(port, other, 0, 256, -1, 1);
+            send(port, other, 0, 64, -1, 1);
+            send(port, other, 0, 9216, -1, 1);
+            send(port, other, 0, 64 * (held - 149), -1, 1);
+          end
+          else begin
+            for (int k = 0; k < 3; k++)
+              send(port, other, 0, 4096, -1, 1);
+            send(port, other, 0, 64 * (held - 192), -1, 1);
+          end
+          last_id[port] = next_id - 1;
+        end
+      wait_ingress_idle("last cells, fill", 3000);
+      for (int p = 0; p < PORTS; p++)
+        if (backpressure_phase[p] != 0)
+          model.fault($sformatf("last cells: ingress %0d held TREADY low %0d cycles while storing its frames", p,
+                                backpressure_phase[p]));
+
+      // With no cell left, TREADY is low before a first beat and before the fourth beat of a cell, even
+      // one that would end the frame, so each class 7 frame stops after the third beat of its last cell.
+      for (int i = 0; i < 2; i++)
+        for (int side = 0; side < 2; side++) begin
+          port = pairs[i] + side;
+          class7_id[port] = next_id;
+          send(port, port, 7, 1500, -1, 1);
+        end
+      wait_cycles(150);
+      for (int i = 0; i < 2; i++)
+        for (int side = 0; side < 2; side++) begin
+          port = pairs[i] + side;
+          cells = free_cells[round][i];
+          accepted = drivers[port].active ? drivers[port].beat : 94;
+          $display("  ingress %0d: %0d beats of the class 7 frame taken with %0d cells free", port, accepted, cells);
+          if (accepted < 4 * cells - 1)
+            model.fault($sformatf("last cells: ingress %0d took %0d beats with %0d cells free, TREADY fell early", port,
+                                  accepted, cells));
+          if (accepted > 4 * cells - 1)
+            model.fault($sformatf("last cells: ingress %0d took %0d beats with %0d cells free, expected %0d", port,
+                                  accepted, cells, 4 * cells - 1));
+        end
+
+      // release every egress in one cycle and watch each pair for progress
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 0;
+      released = cycle;
+      $display("[%0d] last cells: every egress released", cycle);
+      for (int i = 0; i < 2; i++) begin
+        stuck[i] = 0;
+        done[i] = 0;
+      end
+      while (!((done[0] || stuck[0]) && (done[1] || stuck[1]))) begin
+        @(posedge core_clk);
+        for (int i = 0; i < 2; i++) begin
+          if (done[i] || stuck[i])
+            continue;
+          done[i] = 1;
+          for (int side = 0; side < 2; side++) begin
+            port = pairs[i] + side;
+            for (int id = first_id[port]; id <= last_id[port]; id++)
+              done[i] &= model.frames.exists(id) && model.frames[id].delivered;
+            done[i] &= model.frames.exists(class7_id[port]) && model.frames[class7_id[port]].delivered;
+          end
+          done_cycle[i] = cycle;
+          quiet = cycle - released;
+          for (int side = 0; side < 2; side++)
+            if (cycle - last_taken[pairs[i] + side] < quiet)
+              quiet = cycle - last_taken[pairs[i] + side];
+          if (!done[i] && quiet > 1000) begin
+            stuck[i] = 1;
+            model.fault($sformatf("last cells: egresses %0d and %0d sent nothing for 1,000 cycles, since cycle %0d",
+                                  pairs[i], pairs[i] + 1, cycle - quiet));
+            for (int side = 0; side < 2; side++) begin
+              port = pairs[i] + side;
+              for (int id = first_id[port]; id <= last_id[port] + 1; id++) begin
+                other = id > last_id[port] ? class7_id[port] : id;
+                if (!model.frames.exists(other))
+                  $display("  frame %0d from source %0d never started", other, port);
+                else if (!model.frames[other].delivered)
+                  $display("  frame %0d from source %0d to egress %0d not out, first beat out at %0d", other, port,
+                           model.frames[other].egress, model.frames[other].first_out);
+              end
+            end
+          end
+        end
+      end
+      for (int i = 0; i < 2; i++)
+        if (done[i])
+          $display("  ports %0d and %0d: class 7 frames out from %0d and %0d, every frame out by %0d", pairs[i],
+                   pairs[i] + 1, model.frames[class7_id[pairs[i]]].first_out,
+                   model.frames[class7_id[pairs[i] + 1]].first_out, done_cycle[i]);
+      if (stuck[0] || stuck[1])
+        restart_core("last cells");
+      else
+        wait_drained("last cells", 2000);
+      model.check_all_delivered();
+    end
+    $display("[%0d] last cells: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // A class 7 frame C arrives while the egress reads a 9,216-byte frame A and class 0 frames B1 and
+  // B2 wait. The egress takes its next frame as soon as it has none, so C must leave ahead of B2.
+  // Of B1 and C, the one that reaches the sequencer first while A is read becomes the next frame. A
+  // descriptor reaches the sequencer within 20 cycles of its first cell and never before it, so
+  // their order is fixed only when their first cells were taken more than 20 cycles apart.
+  // Egress 0 takes A and B1 from source 0 during a pause, which fixes B1 ahead of C. Egress 4 takes
+  // A from source 4 cut through, with B1 from source 6 arriving about 8 cycles ahead of C, so C may
+  // leave on either side of B1 there.
+  task automatic run_late_class7();
+    int egress[2] = '{0, 4};
+    int base[2];
+    int a_id[2];
+    int b1_id[2] = '{-1, -1};
+    int b2_id[2] = '{-1, -1};
+    int c_id[2] = '{-1, -1};
+    int place_a;
+    int place_b1;
+    int place_b2;
+    int place_c;
+    int id;
+    longint b1_cell;
+    longint c_cell;
+    string order;
+    longint start;
+    $display("[%0d] late class 7: start after %0d faults", cycle, model.faults);
+    apb_write(ADDRESS_TICK_INTERVAL, 16);
+    for (int i = 0; i < 2; i++)
+      base[i] = model.delivered[egress[i]].size();
+
+    // egress 0 paused while source 0 stores A and starts B1, and source 2 sends B2
+    egress_hold[0] = 1;
+    wait_cycles(2);
+    a_id[0] = next_id;
+    send(0, 0, 0, 9216, -1, 1);
+    b1_id[0] = next_id;
+    send(0, 0, 0, 9216, -1, 1);
+    b2_id[0] = next_id;
+    start = cycle;
+    while (!model.frames.exists(b1_id[0]) && cycle - start < 2000)
+      @(posedge core_clk);
+    send(2, 0, 0, 600, model.frames.exists(b1_id[0]) ? model.frames[b1_id[0]].first_in + 40 : cycle + 1, 1);
+    while (!(model.frames.exists(b2_id[0]) && model.frames[b2_id[0]].cell_in >= 0) && cycle - start < 2000)
+      @(posedge core_clk);
+    wait_cycles(30);
+
+    // egress 4 reads A cut through from source 4
+    a_id[1] = next_id;
+    send(4, 4, 0, 9216, cycle + 1);
+    $display("[%0d] late class 7: egress 0 resumes, egress 4 starts to receive its frame A", cycle);
+    egress_hold[0] = 0;
+
+    // C ten cycles after A starts at each egress, B1 and B2 for egress 4 in between
+    start = cycle;
+    while ((c_id[0] < 0 || c_id[1] < 0) && cycle - start < 2000) begin
+      @(posedge core_clk);
+      if (c_id[0] < 0 && model.frames[a_id[0]].first_out >= 0) begin
+        c_id[0] = next_id;
+        send(1, 0, 7, 1500, model.frames[a_id[0]].first_out + 10, 1);
+      end
+      if (c_id[1] < 0 && model.frames.exists(a_id[1]) && model.frames[a_id[1]].first_out >= 0) begin
+        b1_id[1] = next_id;
+        send(6, 4, 0, 9216, cycle + 1, 1);
+        b2_id[1] = next_id;
+        send(7, 4, 0, 600, cycle + 40, 1);
+        c_id[1] = next_id;
+        send(5, 4, 7, 1500, model.frames[a_id[1]].first_out + 10, 1);
+      end
+    end
+    wait_drained("late class 7", 4000);
+    model.check_all_delivered();
+
+    // places at each egress from the start of the phase
+    for (int i = 0; i < 2; i++) begin
+      if (c_id[i] < 0 || !model.frames.exists(b1_id[i]) || !model.frames.exists(b2_id[i]) ||
+          !model.frames.exists(c_id[i])) begin
+        model.fault($sformatf("late class 7: the frames for egress %0d were not all sent", egress[i]));
+        continue;
+      end
+      place_a = -1;
+      place_b1 = -1;
+      place_b2 = -1;
+      place_c = -1;
+      for (int n = base[i]; n < model.delivered[egress[i]].size(); n++) begin
+        id = model.delivered[egress[i]][n].id;
+        if (id == a_id[i])
+          place_a = n - base[i];
+        if (id == b1_id[i])
+          place_b1 = n - base[i];
+        if (id == b2_id[i])
+          place_b2 = n - base[i];
+        if (id == c_id[i])
+          place_c = n - base[i];
+      end
+      b1_cell = model.frames[b1_id[i]].cell_in;
+      c_cell = model.frames[c_id[i]].cell_in;
+      $display("  egress %0d: A in at %0d, out at %0d; B1 in at %0d, its cell at %0d; B2 in at %0d; C in at %0d, its cell at %0d",
+               egress[i], model.frames[a_id[i]].first_in, model.frames[a_id[i]].first_out,
+               model.frames[b1_id[i]].first_in, b1_cell, model.frames[b2_id[i]].first_in,
+               model.frames[c_id[i]].first_in, c_cell);
+      order = c_cell > b1_cell + 20 || b1_cell > c_cell + 20 ? "fixed" : "free";
+      $display("  egress %0d: places A %0d, B1 %0d, B2 %0d, C %0d, order of B1 and C %s", egress[i], place_a, place_b1,
+               place_b2, place_c, order);
+      if (c_cell > b1_cell + 20 && place_c < place_b1)
+        model.fault($sformatf("late class 7: egress %0d sent class 7 frame %0d ahead of frame %0d, its next frame since before %0d",
+                              egress[i], c_id[i], b1_id[i], c_cell));
+      if (b1_cell > c_cell + 20 && place_c > place_b1)
+        model.fault($sformatf("late class 7: egress %0d sent class 0 frame %0d ahead of class 7 frame %0d, which came first",
+                              egress[i], b1_id[i], c_id[i]));
+      if (place_a != 0)
+        model.fault($sformatf("late class 7: egress %0d sent frame A in place %0d, expected first", egress[i], place_a));
+      if (place_b2 < place_b1)
+        model.fault($sformatf("late class 7: egress %0d sent B2 ahead of the older B1 of its class", egress[i]));
+      if (place_c > place_b2)
+        model.fault($sformatf("late class 7: egress %0d sent class 7 frame %0d behind class 0 frame %0d, %0d frames taken ahead of it",
+                              egress[i], c_id[i], b2_id[i], place_c));
+    end
+    $display("[%0d] late class 7: end, %0d faults so far", cycle, model.faults);
+  endtask
+
   // test selection
   initial begin
     core_rst_n = 1'b0;
@@ -1666,6 +2080,11 @@ module psc_tb;
       ready_held[p] = 1;
       first_ready[p] = -1;
       backpressure_phase[p] = 0;
+      backpressure_allowed[p] = 0;
+      last_accept[p] = -10;
+      size_hold_end[p] = -10;
+      size_hold_start[p] = -10;
+      last_taken[p] = 0;
       ingress_tvalid[p] = 1'b0;
       ingress_tdata[p] = '0;
       ingress_tkeep[p] = '0;
