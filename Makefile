@@ -63,15 +63,17 @@ endef
 
 FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-# Scripts and settings of a level up to placement, and after it
-early_scripts = $(filter-out flow/$(1)/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
-late_scripts = $(call early_scripts,$(1)) flow/$(1)/route_settings.tcl
+# Scripts and settings of a level up to placement, of its clock tree, and
+# of routing and after
+early_scripts = $(filter-out flow/$(1)/cts_settings.tcl flow/$(1)/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
+tree_scripts = $(call early_scripts,$(1)) flow/$(1)/cts_settings.tcl
+late_scripts = $(call tree_scripts,$(1)) flow/$(1)/route_settings.tcl
 
 # Layout, one step a target, run by the router on the scripts in flow/
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_route.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
 $(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMMON) $$(call early_scripts,$$*) constraints/%.func.sdc FORCE
@@ -86,7 +88,7 @@ $(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMM
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/place.tcl,$(@D)/3_place.log)
 
-$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(call tree_scripts,$$*) FORCE
 	$(content_record)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
@@ -98,7 +100,13 @@ $(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/route.tcl,$(@D)/5_route.log)
 
-$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_route.odb flow/final.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc FORCE
+	$(content_record)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.inputs
+	$(call layout_environment,$*) $(call LAYOUT,flow/eco.tcl,$(@D)/5_eco.log)
+
+$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_eco.odb flow/final.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
 	$(content_record)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs

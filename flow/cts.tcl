@@ -5,7 +5,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set stage_corners {ss ff}
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
-source $flow_dir/$level/route_settings.tcl
+source $flow_dir/$level/cts_settings.tcl
 
 # Read the placement and its constraints
 read_db $build/3_place.odb

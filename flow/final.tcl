@@ -4,17 +4,18 @@ set flow_dir [file dirname [file normalize [info script]]]
 set stage_corners {ss ff}
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/cts_settings.tcl
 source $flow_dir/$level/route_settings.tcl
 
 # Read the routed design
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Fill the rows. Plain fillers only, because decap cells placed after
 # routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement
 
@@ -26,9 +27,7 @@ write_verilog $build/6_final.v
 # Extract and report timing at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-  write_spef -corner $corner $build/6_final.$corner.spef
-}
+write_spef $build/6_final.spef
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $build/reports/final_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set stage_corners {ss ff}
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/cts_settings.tcl
 source $flow_dir/$level/route_settings.tcl
 
 # Read the clock tree stage and time against its tree
@@ -51,10 +52,13 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -droute_end_iter $route_iterations -droute_time_limit $route_seconds -verbose 1
 
-# Save the stage
+# Save the stage, then extract for the timing ECO
 write_db $build/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc.rpt]]]]
 }
-puts "route: done, $markers violations left"
+puts [format "route: done, %d violations left, setup WNS %.1f ps, hold WNS %.1f ps" $markers [worst_slack -max] [worst_slack -min]]

@@ -1,7 +1,9 @@
 # Switch core settings
 
 # Floorplan
-set utilization_target 0.54
+# The band is sized for 40%, not the starting 54%, because at 54% its
+# global route needs 103% of the tracks on M2 to M6 (design review, R15).
+set utilization_target 0.40
 set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
@@ -24,5 +26,5 @@ set clock_layers M4-M6
 # Placement
 # Spread the cells close to the utilization, since routing demand, not
 # cell area, limits the band
-set place_density 0.58
+set place_density 0.44
 set scan_chains {0 core_clk 1 core_clk}

@@ -1,0 +1,41 @@
+# Timing ECO on the routed design
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_corners {ss ff}
+source $flow_dir/common.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/cts_settings.tcl
+source $flow_dir/$level/route_settings.tcl
+
+# Read the routed design and time it on extracted wires
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+load_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the wires' parasitics from the routing stage's extraction, since
+# extracting here would drop the router's patches
+read_spef $build/5_route.spef
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair hold, then setup, on the extracted wires. Only the new and resized
+# cells move, and their nets are routed again.
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+puts "eco: detailed route of the changed nets"
+detailed_route -output_drc $build/reports/eco_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -droute_end_iter $route_iterations -droute_time_limit $route_seconds -verbose 1
+
+# Save the stage and report on fresh extraction
+write_db $build/5_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts [format "eco: done, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
