@@ -16,13 +16,53 @@ load_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Take the wires' parasitics from the routing stage's extraction, since
-# extracting here would drop the router's patches
+# extracting here would drop the router's patches. Routes with shorts have
+# none, and then the ECO is left out and the routed design passes on as it is.
+if {![file exists $build/5_route.spef]} {
+  puts "eco: skipped, the routing stage has no extraction because its routes have faults"
+  write_db $build/5_eco.odb
+  exit
+}
 read_spef $build/5_route.spef
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Buffer every port that timing repair has left without one. A port that
+# meets logic directly loads or drives that logic with the outside's wire.
+global_route -start_incremental
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set buffered 0
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set load [lindex $iterms 0]
+    set buffered [expr {[llength $iterms] == 1 && [string match "BUF*" [[[$load getInst] getMaster] getName]]}]
+  } else {
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+  }
+  if {$buffered || [llength $iterms] == 0} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered again"
+
 # Repair hold, then setup, on the extracted wires. Only the new and resized
 # cells move, and their nets are routed again.
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0
 detailed_placement
@@ -38,4 +78,6 @@ detailed_route -output_drc $build/reports/eco_drc.rpt \
 write_db $build/5_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+read_spef $build/5_eco.spef
 puts [format "eco: done, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]

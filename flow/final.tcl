@@ -26,8 +26,13 @@ write_verilog $build/6_final.v
 
 # Extract and report timing at both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+file delete -force $build/6_final.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "final: no extraction, the routes have faults, so the figures below have no wire parasitics: $message"
+} else {
+  write_spef $build/6_final.spef
+  read_spef $build/6_final.spef
+}
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $build/reports/final_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt

@@ -54,9 +54,14 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
 
 # Save the stage, then extract for the timing ECO
 write_db $build/5_route.odb
+file delete -force $build/5_route.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: no extraction, the routes have faults: $message"
+} else {
+  write_spef $build/5_route.spef
+  read_spef $build/5_route.spef
+}
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc.rpt]]]]

@@ -15,19 +15,24 @@ file mkdir $build/views
 # Read the layout and its constraints. These leave the clock port's driver
 # out while views are written, because the model would count it into every arc.
 set ::writing_views 1
+set ::clock_tree_built [expr {![regexp {^[23]_} $stage]}]
 read_db $build/$stage.odb
 read_sdc $constraints
 load_rc
 
-# Take the wires from the placement until the partition is routed, and the
-# clock from its tree once there is one
+# Take the wires from the placement until the partition is routed, and from
+# the final stage's extraction once it is. A routed design with faults has no
+# extraction, and its views then rest on placement estimates.
 if {![regexp {^[23]_} $stage]} {
   set_propagated_clock [all_clocks]
 }
-if {[regexp {^[234]_} $stage]} {
-  estimate_parasitics -placement
+if {[regexp {^6_} $stage] && [file exists $build/6_final.spef]} {
+  read_spef $build/6_final.spef
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  if {[regexp {^6_} $stage]} {
+    puts "views: $level has no extraction, the views take placement estimates"
+  }
+  estimate_parasitics -placement
 }
 
 # Write the timing model of this corner
