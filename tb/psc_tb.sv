@@ -761,7 +761,50 @@ module psc_tb;
       wait_drained($sformatf("two readers, short frames %0d", round), 6000);
     end
     model.check_all_delivered();
+    run_cut_beside_stored();
     run_three_readers();
+  endtask
+
+  // One egress drains stored frames of a source while another cuts through frames that the source
+  // takes at one beat a cycle. The stored reads collide with the writer's banks, so its beats wait
+  // in the hold registers, and the cut-through reader must still find each cell as soon as it is
+  // written. Sources s take the stored reader s + 1 and the cut-through reader s + 3, four sources
+  // at a time.
+  task automatic run_cut_beside_stored();
+    int groups[2][4] = '{'{0, 1, 4, 5}, '{2, 3, 6, 7}};
+    int source;
+    $display("[%0d] cut beside stored: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 1;
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0d] cut beside stored: sources %0d, %0d, %0d and %0d, round %0d", cycle, groups[round % 2][0],
+               groups[round % 2][1], groups[round % 2][2], groups[round % 2][3], round);
+      for (int i = 0; i < 4; i++)
+        egress_hold[(groups[round % 2][i] + 1) % PORTS] = 1;
+      for (int i = 0; i < 4; i++)
+        for (int k = 0; k < 6; k++)
+          send(groups[round % 2][i], (groups[round % 2][i] + 1) % PORTS, random_range(0, 7), random_range(300, 1500),
+               -1, 1);
+      wait_ingress_idle("cut beside stored, backlog", 3000);
+      wait_cycles(20);
+      clear_phase_counts();
+
+      // release the stored reader and start the cut-through frames in the same cycle
+      for (int i = 0; i < 4; i++) begin
+        source = groups[round % 2][i];
+        egress_hold[(source + 1) % PORTS] = 0;
+        for (int k = 0; k < 4; k++)
+          send(source, (source + 3) % PORTS, random_range(0, 7), random_range(500, 2500), k == 0 ? cycle + 1 : 0, 1);
+      end
+      wait_drained($sformatf("cut beside stored, round %0d", round), 4000);
+      for (int i = 0; i < 4; i++) begin
+        source = groups[round % 2][i];
+        if (backpressure_phase[source] != 0)
+          model.fault($sformatf("cut beside stored: ingress %0d held TREADY low %0d cycles in round %0d", source,
+                                backpressure_phase[source], round));
+      end
+    end
+    model.check_all_delivered();
+    $display("[%0d] cut beside stored: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // three or four sources to one egress
@@ -1668,50 +1711,55 @@ module psc_tb;
   endtask
 
   // Back-to-back frames written into one source while three egresses read its stored frames, so
-  // that reads of bank 0 fall between the writer's beats for that bank. Sources 0 and 4 each take
-  // rounds of 65-byte, 129- to 144-byte and long frames at one beat a cycle.
+  // that reads of bank 0 fall between the writer's beats for that bank. Sources 0 and 4, then 1
+  // and 5, each take rounds of 65-byte, 129- to 144-byte and long frames at one beat a cycle.
   task automatic run_held_beats();
-    int sources[2] = '{0, 4};
+    int pairs[2][2] = '{'{0, 4}, '{1, 5}};
     int low[3] = '{65, 129, 1000};
     int high[3] = '{65, 144, 2000};
     int count[3] = '{36, 24, 6};
+    int sources[2];
     int source;
     int reader;
-    $display("[%0d] held beats: start after %0d faults, sources 0 and 4 written at one beat a cycle while read by three egresses each",
-             cycle, model.faults);
     model.late_is_fault = 1;
-    for (int round = 0; round < 3; round++) begin
-      $display("[%0d] held beats: stored frames, then %0d frames of %0d to %0d bytes back to back", cycle,
-               count[round], low[round], high[round]);
+    for (int pair = 0; pair < 2; pair++) begin
+      sources = pairs[pair];
+      $display("[%0d] held beats: start after %0d faults, sources %0d and %0d written at one beat a cycle while read by three egresses each",
+               cycle, model.faults, sources[0], sources[1]);
+      for (int round = 0; round < 3; round++) begin
+        $display("[%0d] held beats: stored frames, then %0d frames of %0d to %0d bytes back to back", cycle,
+                 count[round], low[round], high[round]);
 
-      // store a backlog behind three paused egresses
-      for (int i = 0; i < 2; i++)
-        for (int k = 1; k <= 3; k++)
-          egress_hold[sources[i] + k] = 1;
-      for (int i = 0; i < 2; i++)
-        for (int k = 0; k < 18; k++)
-          send(sources[i], sources[i] + 1 + k % 3, random_range(0, 7), k % 6 == 5 ? 1500 : random_range(65, 200), -1, 1);
-      wait_ingress_idle("held beats, backlog", 3000);
-      wait_cycles(20);
-      clear_phase_counts();
+        // store a backlog behind three paused egresses
+        for (int i = 0; i < 2; i++)
+          for (int k = 1; k <= 3; k++)
+            egress_hold[(sources[i] + k) % PORTS] = 1;
+        for (int i = 0; i < 2; i++)
+          for (int k = 0; k < 18; k++)
+            send(sources[i], (sources[i] + 1 + k % 3) % PORTS, random_range(0, 7),
+                 k % 6 == 5 ? 1500 : random_range(65, 200), -1, 1);
+        wait_ingress_idle("held beats, backlog", 3000);
+        wait_cycles(20);
+        clear_phase_counts();
 
-      // release the readers and write the burst in the same cycle
-      for (int i = 0; i < 2; i++) begin
-        source = sources[i];
-        for (int k = 1; k <= 3; k++)
-          egress_hold[source + k] = 0;
-        for (int k = 0; k < count[round]; k++) begin
-          reader = source + 1 + k % 3;
-          send(source, reader, random_range(0, 7), random_range(low[round], high[round]), k == 0 ? cycle + 1 : 0, 1);
+        // release the readers and write the burst in the same cycle
+        for (int i = 0; i < 2; i++) begin
+          source = sources[i];
+          for (int k = 1; k <= 3; k++)
+            egress_hold[(source + k) % PORTS] = 0;
+          for (int k = 0; k < count[round]; k++) begin
+            reader = (source + 1 + k % 3) % PORTS;
+            send(source, reader, random_range(0, 7), random_range(low[round], high[round]), k == 0 ? cycle + 1 : 0, 1);
+          end
         end
-      end
-      wait_drained($sformatf("held beats, round %0d", round), 4000);
-      for (int i = 0; i < 2; i++) begin
-        $display("  ingress %0d: TREADY low for %0d cycles after a 129- to 144-byte frame, %0d cycles otherwise",
-                 sources[i], backpressure_allowed[sources[i]], backpressure_phase[sources[i]]);
-        if (backpressure_phase[sources[i]] != 0)
-          model.fault($sformatf("held beats: ingress %0d held TREADY low %0d cycles in round %0d, first at cycle %0d",
-                                sources[i], backpressure_phase[sources[i]], round, backpressure_first[sources[i]]));
+        wait_drained($sformatf("held beats, round %0d", round), 4000);
+        for (int i = 0; i < 2; i++) begin
+          $display("  ingress %0d: TREADY low for %0d cycles after a 129- to 144-byte frame, %0d cycles otherwise",
+                   sources[i], backpressure_allowed[sources[i]], backpressure_phase[sources[i]]);
+          if (backpressure_phase[sources[i]] != 0)
+            model.fault($sformatf("held beats: ingress %0d held TREADY low %0d cycles in round %0d, first at cycle %0d",
+                                  sources[i], backpressure_phase[sources[i]], round, backpressure_first[sources[i]]));
+        end
       end
     end
     model.check_all_delivered();
