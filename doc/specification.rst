@@ -137,8 +137,10 @@ The writer and the readers share the RAM's one read and one write port. The
 read port serves, in this order, the head entry of a frame start, a fetch
 from the free list when the writer is short of cells, and the contexts'
 walks. The write port serves the build, then the writer, then the size of a
-second cell (below), then the tail of the free list. The load is derived
-under `Sizes and margins`_.
+second cell (below), then the tail of the free list. Freed cells that wait
+for the tail go back to the writer first, and the writer waits when too
+many of them pile up (see Spill queue under `Sizes and margins`_, where the
+load is also derived).
 
 The entry of a frame's head cell also carries the size of the frame's second
 cell, so that a frame start learns both cells from one read. Bits 6 to 0 of
@@ -630,11 +632,27 @@ Link RAM load
   =============  =====  ======  =====  ======
 
   The read port is busy in at most 3 / 6.07 = 49% of cycles and the write
-  port in at most 5 / 6.07 = 82%, both with 65-byte frames. The writer and
-  the size write are never delayed by the free list, and the free list's
-  appends wait in a queue of four. At 65-byte frames the writer and the size
-  write take three slots in 6.07 cycles, which leaves three for the two
-  appends.
+  port in at most 5 / 6.07 = 82%, both with 65-byte frames.
+
+Spill queue
+  A freed cell goes straight to the writer's prefetch queue of four when
+  that queue has room. Otherwise it waits in a spill queue of eight, and
+  cells move from the spill queue back to the prefetch queue before any is
+  fetched from the free list. Only the cells that the writer does not take
+  back are appended to the free list, so the appends keep up as long as the
+  frees and size writes together take less than the whole write port. Over
+  any stretch of cycles, the spill queue grows by at most the frees plus the
+  size writes less the cycles, plus one or two cells still open in the
+  writer. A port writes 65-byte frames at one beat per cycle with a size
+  write every five cycles, and two readers of frames of 65 bytes or more
+  free at most 0.8 cells per cycle, so the queue does not grow. It grows
+  only while stored frames of about 40 bytes or less are read out faster
+  than the port writes. From six cells on, the writer holds back every beat
+  that would finish a cell, in the same way as for a pending size write, so
+  every free cycle of the write port takes an append and the queue never
+  overflows. TREADY can then fall, which is counted with the short frames
+  outside the line-rate guarantee. In the short-frame runs with seeds 2,
+  4 and 6 the spill queue held at most three cells.
 
 Output FIFO and credit loop
   A grant registered in cycle 11 brings its beat into the FIFO in cycle 15.

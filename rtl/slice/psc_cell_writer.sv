@@ -28,6 +28,7 @@ module psc_cell_writer
   input  logic [CELL_BITS-1:0]           alloc_cell,
   output logic                           allocate,
   input  logic                           cell_freed,
+  input  logic                           spill_high,
 
   input  logic [3:0]                     bank_read,
   output logic [3:0]                     bank_write,
@@ -207,9 +208,9 @@ module psc_cell_writer
   end
 
   assign needs_cell = head.first | (position_at[3] & !head.last);
-  // Hold back a beat that finishes a cell while the size of a second cell waits for the write port
+  // Hold back a beat that finishes a cell while the size of a second cell or a backlog of freed cells waits for the write port
   assign place_ready = (buffer_used != '0) & (!needs_cell | alloc_available)
-                     & !(size_write & (head.last | position_at[3]));
+                     & !((size_write | spill_high) & (head.last | position_at[3]));
   assign hold_blocked = |(position_at & both_held & bank_read);
   assign place = place_ready & !hold_blocked;
   assign allocate = place & needs_cell;

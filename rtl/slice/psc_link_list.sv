@@ -21,6 +21,7 @@ module psc_link_list
 
   input  logic                         free,
   input  logic [CELL_BITS-1:0]         free_cell,
+  output logic                         spill_high,
 
   input  logic                         head_read,
   input  logic [CELL_BITS-1:0]         head_read_cell,
@@ -34,7 +35,7 @@ module psc_link_list
 );
 
   localparam int PREFETCH = 4;
-  localparam int SPILL = 4;
+  localparam int SPILL = 8;
 
   // Build the free list after reset, four entries per word
   logic [6:0] build_word;
@@ -95,12 +96,17 @@ module psc_link_list
 
   // Freed cells that wait for the tail of the free list
   logic [CELL_BITS-1:0] spill [SPILL];
-  logic [2:0]           spill_used;
-  logic [1:0]           spill_first;
+  logic [3:0]           spill_used;
+  logic [2:0]           spill_first;
+  logic [2:0]           spill_newest;
   logic                 spill_push;
   logic                 spill_pop;
+  logic                 spill_move;
 
   assign spill_push = free & !prefetch_room;
+  assign spill_newest = spill_first + 3'(spill_used) - 3'd1;
+  // The writer holds back its link writes from this level on, so that the appends catch up before the queue is full
+  assign spill_high = spill_used >= 4'(SPILL - 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,11 +114,11 @@ module psc_link_list
       spill_first <= '0;
     end
     else begin
-      spill_used <= spill_used + 3'(spill_push) - 3'(spill_pop);
-      spill_first <= spill_first + 2'(spill_pop);
+      spill_used <= spill_used + 4'(spill_push) - 4'(spill_pop) - 4'(spill_move);
+      spill_first <= spill_first + 3'(spill_pop);
     end
     if (spill_push) begin
-      spill[2'(spill_first + 2'(spill_used))] <= free_cell;
+      spill[3'(spill_first + 3'(spill_used))] <= free_cell;
     end
   end
 
@@ -152,7 +158,7 @@ module psc_link_list
   assign fetch_urgent = prefetch_used < 3'd2;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_fetch_able
-    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free & room_if[outcome];
+    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free & room_if[outcome] & (spill_used == '0);
   end
 
   assign fetch_able = fetch_able_if[allocate];
@@ -236,8 +242,12 @@ module psc_link_list
     end
   end
 
-  assign prefetch_push = free ? prefetch_room : fetch;
-  assign prefetch_push_cell = free ? free_cell : chain_head_now;
+  // Refill the prefetch queue from the spill queue before the free list
+  // The move takes the newest spilled cell and the append the oldest, so both can go in one cycle. A freed cell
+  // that goes straight back to the writer costs no link RAM write, which keeps the appends below the rate of frees.
+  assign spill_move = !free & prefetch_room & ((spill_used > 4'd1) | ((spill_used == 4'd1) & !spill_pop));
+  assign prefetch_push = free ? prefetch_room : (fetch | spill_move);
+  assign prefetch_push_cell = free ? free_cell : (spill_move ? spill[spill_newest] : chain_head_now);
 
   // Link RAM
   logic [63:0] read_word;
@@ -278,7 +288,7 @@ module psc_link_list
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(spill_push & (spill_used == 3'(SPILL))))
+      assert (!(spill_push & (spill_used == 4'(SPILL))))
         else $error("freed cell lost, spill queue full");
       assert (!(allocate & !alloc_available))
         else $error("cell allocated from an empty prefetch queue");

@@ -79,6 +79,7 @@ module psc_source_port
   logic [HOLD_SLOTS-1:0]            hold_load_placed;
 
   logic                             link_built;
+  logic                             spill_high;
 
   psc_cell_writer u_writer (
     .clk                (clk),
@@ -103,6 +104,7 @@ module psc_source_port
     .alloc_cell         (alloc_cell),
     .allocate           (allocate),
     .cell_freed         (free),
+    .spill_high         (spill_high),
     .bank_read          (bank_read),
     .bank_write         (bank_write),
     .bank_write_cell    (bank_write_cell),
@@ -180,6 +182,7 @@ module psc_source_port
     .alloc_cell      (alloc_cell),
     .free            (free),
     .free_cell       (free_cell),
+    .spill_high      (spill_high),
     .head_read       (head_read),
     .head_read_cell  (head_read_cell),
     .walk_request    (walk_request),
