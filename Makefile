@@ -131,6 +131,9 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream_gds.py $$(call partit
 		$(foreach gds,$(gds_cells) $(call partition_layouts,$*),--gds $(gds)) \
 		--empty fakeram --empty fakeregfile --out $@
 
+# The slice and the top put their macros' pins on tracks
+$(BUILD)/psc_slice/2_floorplan.inputs $(BUILD)/psc_top/2_floorplan.inputs: flow/tracks.tcl
+
 # The switch core faces the slice's pins, and the top is floorplanned around
 # the partitions' abstracts and timing views
 $(BUILD)/psc_switch/2_floorplan.inputs: $(BUILD)/psc_slice/2_floorplan.odb

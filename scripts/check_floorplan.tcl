@@ -125,7 +125,7 @@ proc expected_side {name} {
   global level switch_port_patterns
   switch $level {
     psc_slice {
-      return [expr {[regexp {^(ingress|egress)} $name] ? "west" : "south"}]
+      return [expr {[regexp {^(ingress|egress)} $name] ? "north" : "south"}]
     }
     psc_switch {
       foreach pattern $switch_port_patterns {

@@ -65,3 +65,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# Offers
+[[allow]]
+what = "unread_input"
+names = ["offer_descriptor[29]", "offer_descriptor[30]", "offer_descriptor[31]", "offer_descriptor[69]", "offer_descriptor[70]", "offer_descriptor[71]", "offer_descriptor[109]", "offer_descriptor[110]", "offer_descriptor[111]", "offer_descriptor[149]", "offer_descriptor[150]", "offer_descriptor[151]", "offer_descriptor[189]", "offer_descriptor[190]", "offer_descriptor[191]", "offer_descriptor[229]", "offer_descriptor[230]", "offer_descriptor[231]", "offer_descriptor[269]", "offer_descriptor[270]", "offer_descriptor[271]", "offer_descriptor[309]", "offer_descriptor[310]", "offer_descriptor[311]"]
+reason = "bits 31 to 29 of each offer's descriptor hold its source, which the concentrators take from the port that the offer arrives on and write into the inserted descriptor"

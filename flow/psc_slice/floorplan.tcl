@@ -1,5 +1,7 @@
 # Port slice floorplan
 
+source $flow_dir/tracks.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [design_areas] standard_cell_area macro_area
@@ -33,13 +35,13 @@ set link_height [expr {[$link_master getHeight] / double($dbu)}]
 set descriptor_width [expr {[$descriptor_master getWidth] / double($dbu)}]
 set descriptor_height [expr {[$descriptor_master getHeight] / double($dbu)}]
 
-# Size the slice. Its width is set for a die of 1.5 to 1, and the banks' pin
-# channels take what the bank row and the two memory columns leave. Its
-# height is the bank row over a street for the east-west wires, or more where
-# the utilization target asks for it.
+# Size the slice. Its width is set for a die of 1.5 to 1, and the bank row
+# spans all of it, since the link and descriptor RAMs stand in the street.
+# Its height is the bank row over a street for the east-west wires, or more
+# where the utilization target asks for it.
 set site_width 0.054
-set column_width [round_up [expr {$link_width + $column_channel}] [expr {2 * $site_width}]]
-set pair_pitch [expr {floor(($slice_width - 2 * $column_width) / 4 / (2 * $site_width)) * 2 * $site_width}]
+set column_width 0.0
+set pair_pitch [expr {floor($slice_width / 4 / (2 * $site_width)) * 2 * $site_width}]
 set bank_channel [expr {$pair_pitch - 2 * $bank_width}]
 if {$bank_channel < $bank_channel_least} {
   error "floorplan: a slice $slice_width um wide leaves bank channels of $bank_channel um"
@@ -70,30 +72,52 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
   }
 }
 
-# Stack each port's descriptor and link RAMs at its own end of the slice,
-# just above the street, with their pins facing a channel beside the bank row.
-# Port 0's stack stands at the west end, port 1's at the east end, so that
-# each port's memories face its own banks and logic. The link RAM goes at the
-# bottom, next to the street, because its read address closes a loop through
-# the writer and the grants in the street within one cycle.
+# Stand each port's link and descriptor RAMs in the street at its own end of
+# the slice, under the end of the bank row, and leave the bank row the whole
+# width. The two descriptor RAMs stand one above the other at the slice's
+# edge and the link RAM beside them, their pins facing a channel between
+# them that opens to the street below the link RAM. Port 0's memories stand
+# at the west end, port 1's at the east end.
+set row_pair 0.54
+set memory_top [expr {$core_height - $bank_height - 2 * $macro_gap}]
+set link_x [round_up [expr {$descriptor_width + $column_channel}] [expr {2 * $site_width}]]
 foreach port {0 1} {
-  set stack [list [lindex $links $port] [lindex $descriptors [expr {2 * $port}]] [lindex $descriptors [expr {2 * $port + 1}]]]
-  set y [round_up [expr {$street_height + $macro_gap}] 2.16]
-  foreach memory $stack {
-    set master [[$block findInst $memory] getMaster]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    if {$port == 0} {
-      place_macro -macro_name $memory -location [list [expr {$link_width - $width}] $y] -orientation MY -exact
-    } else {
-      place_macro -macro_name $memory -location [list [expr {$core_width - $link_width}] $y] -orientation R0 -exact
+  set y [expr {floor(($memory_top - $descriptor_height) / $row_pair) * $row_pair}]
+  foreach memory [list [lindex $descriptors [expr {2 * $port}]] [lindex $descriptors [expr {2 * $port + 1}]]] {
+    if {$y < 0} {
+      error "floorplan: the descriptor RAMs of port $port reach below the street"
     }
-    set y [round_up [expr {$y + $height + $macro_gap}] 2.16]
+    if {$port == 0} {
+      place_macro -macro_name $memory -location [list 0 $y] -orientation MY -exact
+    } else {
+      place_macro -macro_name $memory -location [list [expr {$core_width - $descriptor_width}] $y] -orientation R0 -exact
+    }
+    set y [expr {floor(($y - $macro_gap - $descriptor_height) / $row_pair) * $row_pair}]
   }
-  if {$y > $core_height} {
-    error "floorplan: the memory stack of port $port reaches $y um, above the slice"
+  set y [expr {floor(($memory_top - $link_height) / $row_pair) * $row_pair}]
+  if {$port == 0} {
+    place_macro -macro_name [lindex $links $port] -location [list $link_x $y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [lindex $links $port] -location [list [expr {$core_width - $link_x - $link_width}] $y] -orientation MY -exact
   }
 }
+# Move each memory to the nearest origin that puts its pins on the tracks
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MX MY R180}} {
+    error "floorplan: [$inst getName] stands in $orientation"
+  }
+  set box [$inst getBBox]
+  lassign [on_track_origin $master $orientation [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] x y
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

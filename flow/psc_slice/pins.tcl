@@ -1,23 +1,62 @@
 # Port slice pins
 
-# Place the stream pins on the west edge beside the street, one to an M4
-# track from the top of the street down, since the street is just tall
-# enough for them
-set stream_ports [lsort -dictionary [lmap port [get_ports {ingress* egress*}] {get_full_name $port}]]
-set track [expr {int(($core_height - $bank_height - $row_halo_y - 0.012) / 0.048)}]
-foreach port $stream_ports {
-  if {$track < 1} {
-    error "floorplan: the street has no M4 track left for $port"
+# Place each port's stream pins on the north edge above its own banks, on
+# M5, so that its stream wires run down over the banks, where M5 is free,
+# and not along the street. The pins stand two tracks apart, off the tracks
+# under and beside the M5 supply straps, and away from the bank channels,
+# whose M5 carries the banks' own wires.
+set strap_tracks {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend strap_tracks [expr {int(floor(([$box xMin] / double($dbu) - 0.012) / 0.048)) - 2}] \
+          [expr {int(ceil(([$box xMax] / double($dbu) - 0.012) / 0.048)) + 2}]
+      }
+    }
   }
-  place_pin -pin_name $port -layer M4 -location [list 0.042 [expr {0.012 + $track * 0.048}]] -force_to_die_boundary
-  incr track -1
 }
-puts "floorplan: [llength $stream_ports] stream pins on the west edge"
+set stream_count 0
+foreach port_index {0 1} {
+  set free_tracks {}
+  foreach bank [lrange $banks [expr {4 * $port_index}] [expr {4 * $port_index + 3}]] {
+    set box [[$block findInst $bank] getBBox]
+    set low [expr {int(ceil(([$box xMin] / double($dbu) + 0.5 - 0.012) / 0.048))}]
+    set high [expr {int(floor(([$box xMax] / double($dbu) - 0.5 - 0.012) / 0.048))}]
+    for {set track $low} {$track <= $high} {incr track 2} {
+      set clear 1
+      foreach {strap_low strap_high} $strap_tracks {
+        if {$track >= $strap_low && $track <= $strap_high} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend free_tracks $track
+      }
+    }
+  }
+  set ports [lsort -dictionary [lmap port [get_ports "ingress${port_index}_* egress${port_index}_*"] {get_full_name $port}]]
+  if {[llength $ports] > [llength $free_tracks]} {
+    error "floorplan: [llength $free_tracks] M5 tracks over port $port_index's banks for [llength $ports] stream pins"
+  }
+  set step [expr {double([llength $free_tracks]) / [llength $ports]}]
+  foreach port $ports index [lsearch -all $ports *] {
+    set track [lindex $free_tracks [expr {int($index * $step)}]]
+    place_pin -pin_name $port -layer M5 -location [list [expr {0.012 + $track * 0.048}] [expr {$core_height - 0.042}]] -force_to_die_boundary
+    incr stream_count
+  }
+}
+set stream_ports [lsort -dictionary [lmap port [get_ports {ingress* egress*}] {get_full_name $port}]]
+puts "floorplan: $stream_count stream pins on the north edge over the banks"
 
-# Send the ports to the switch core out on the stretch of the south edge
-# that faces it, port 0 on its west half and port 1 on its east half. Each
-# bus holds port 0 in its low half, so the bit number tells the port.
-# Control and status from and to the top's own logic take the rest of the edge.
+# Send each port's ports to the switch core out on the south edge under
+# that port's own bank pairs and logic, port 0 west of the middle of the bank
+# row and port 1 east of it. The top carries them on to the switch core on
+# M6 over the slice and in the middle band, where the slice has no tracks to
+# spare. Each bus holds port 0 in its low half, so the bit number tells the
+# port. Control and status from and to the top's own logic take the west end,
+# which faces the top's logic at the band's end.
 array unset bus_width
 foreach port [get_ports *] {
   if {[regexp {^(.+)\[(\d+)\]$} [get_full_name $port] -> bus bit]} {
@@ -44,10 +83,14 @@ foreach port [get_ports *] {
     lappend control_ports $port
   }
 }
-set facing_middle [expr {($slice_facing_switch + $core_width) / 2}]
-set_io_pin_constraint -pin_names [lindex $port_ports 0] -region bottom:$slice_facing_switch-$facing_middle
-set_io_pin_constraint -pin_names [lindex $port_ports 1] -region bottom:$facing_middle-$core_width
-set_io_pin_constraint -pin_names $control_ports -region bottom:0-[expr {$slice_facing_switch - 1}]
+# Control takes the foot of the channel between port 0's link and descriptor RAMs
+set control_start [expr {$descriptor_width + 0.5}]
+set control_end [expr {$link_x - 0.5}]
+set port_boundary [expr {$column_width + 2 * $pair_pitch}]
+set_io_pin_constraint -pin_names [lindex $port_ports 0] -region bottom:$link_x-$port_boundary
+set port_end [expr {$core_width - $descriptor_width - 0.5}]
+set_io_pin_constraint -pin_names [lindex $port_ports 1] -region bottom:$port_boundary-$port_end
+set_io_pin_constraint -pin_names $control_ports -region bottom:$control_start-$control_end
 
 # Keep the flops that drive the pins to the switch core and to the top in a
 # strip along the south edge, under the stretch of their own pins. These pins
@@ -81,9 +124,9 @@ proc driving_flop {port_name} {
 
 set row_height 0.27
 set strips [list \
-  control 0 $slice_facing_switch $control_ports \
-  port0 $slice_facing_switch $facing_middle [lindex $port_ports 0] \
-  port1 $facing_middle $core_width [lindex $port_ports 1]]
+  control $control_start $control_end $control_ports \
+  port0 $link_x $port_boundary [lindex $port_ports 0] \
+  port1 $port_boundary $port_end [lindex $port_ports 1]]
 foreach {name left right ports} $strips {
   set flops {}
   foreach port $ports {

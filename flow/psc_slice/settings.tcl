@@ -10,7 +10,9 @@ set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
 set pin_layer_horizontal M4
-set pin_layer_vertical {M3 M5}
+# Pins on the north and south edges use M5 alone, because a copy mirrored
+# east to west keeps them on the top's tracks only with a single layer.
+set pin_layer_vertical M5
 set port_strip_least 2.7
 set port_strip_density 0.5
 

@@ -20,6 +20,53 @@ foreach {match name layer x} [regexp -all -inline {\n    - (\S+) \+ NET[^;]*?\+ 
 }
 puts "floorplan: [array size slice_pin_x] slice pins read from $slice_def"
 
+# Order each slice's facing pins bit by bit, the lanes and delivered beats of
+# bit i side by side, then the other groups by name. The crossbar takes bit
+# i of every lane into one select, so this keeps its wires short. The slice
+# spreads these pins under each port's logic in an order of its own, and the
+# top carries them across over the slices, where it has room to reorder.
+set facing_names {}
+foreach name [array names slice_pin_x] {
+  foreach pattern $switch_port_patterns {
+    if {[string match $pattern $name]} {
+      lappend facing_names $name
+      break
+    }
+  }
+}
+proc facing_key {name} {
+  regexp {^(.+)\[(\d+)\]$} $name -> bus bit
+  if {![info exists bit]} {
+    return [list 2 0 $name]
+  }
+  switch $bus {
+    lane_data {
+      return [list 0 [expr {$bit % 128}] [format "a%d" [expr {$bit / 128}]]]
+    }
+    deliver_data {
+      return [list 0 [expr {$bit % 128}] [format "b%d" [expr {$bit / 128}]]]
+    }
+  }
+  return [list 1 0 [format "%s %04d" $bus $bit]]
+}
+set keyed [lmap name $facing_names {list [facing_key $name] $name}]
+set keyed [lsort -index 0 -command {apply {{a b} {
+  foreach x $a y $b {
+    set order [expr {[string is integer -strict $x] && [string is integer -strict $y] ? ($x < $y ? -1 : ($x > $y ? 1 : 0)) : [string compare $x $y]}]
+    if {$order != 0} {
+      return $order
+    }
+  }
+  return 0
+}}} $keyed]
+set facing_count [llength $keyed]
+foreach entry $keyed rank [lsearch -all $keyed *] {
+  set name [lindex $entry 1]
+  set slice_pin_x($name) [expr {$slice_facing_switch + ($rank + 0.5) / $facing_count * ($slice_core_width - $slice_facing_switch)}]
+  set slice_pin_layer($name) [expr {$rank % 2 ? "M5" : "M3"}]
+}
+puts "floorplan: $facing_count facing pins ordered bit by bit"
+
 # Each bus of the switch core holds the slice's bus four times, slice n in
 # the n-th quarter. Slices 0 and 2 face the north edge, 1 and 3 the south;
 # slices 2 and 3 are mirrored, so their pins run the other way.

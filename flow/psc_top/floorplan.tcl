@@ -1,5 +1,7 @@
 # Top floorplan
 
+source $flow_dir/tracks.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [design_areas] standard_cell_area macro_area
@@ -18,8 +20,10 @@ set switch_h [expr {[$switch_master getHeight] / double($dbu)}]
 # M5 tracks, mirrored or not, and the partitions are centred in the die.
 set grid_x 0.432
 set grid_y 2.16
-set channel_x [expr {floor($partition_channel / $grid_x) * $grid_x}]
-set channel_y [expr {floor($partition_channel / 0.048) * 0.048}]
+# The channels start 1 um under the limit, because each partition may move
+# by up to 0.432 um to put its pins on tracks.
+set channel_x [expr {floor(($partition_channel - 1.0) / $grid_x) * $grid_x}]
+set channel_y [expr {floor(($partition_channel - 1.0) / 0.048) * 0.048}]
 set inner_w [expr {2 * $slice_w + $channel_x}]
 set inner_h [expr {2 * $slice_h + 2 * $channel_y + $switch_h}]
 set die_w [expr {$inner_w + 2 * $die_margin_least}]
@@ -41,20 +45,25 @@ initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the slices in the corners, each with its bank row on the die edge
-# and its stream pins on the west or east edge
+# and its stream pins on the west or east edge, then the switch core in the
+# middle of the band, across from the slices' facing pins
 set south_y $margin_y
 set north_y [expr {$margin_y + $slice_h + 2 * $channel_y + $switch_h}]
 set west_x $margin_x
 set east_x [expr {$margin_x + $slice_w + $channel_x}]
-place_macro -macro_name u_slice0 -location [list $west_x $north_y] -orientation R0 -exact
-place_macro -macro_name u_slice2 -location [list $east_x $north_y] -orientation MY -exact
-place_macro -macro_name u_slice1 -location [list $west_x $south_y] -orientation MX -exact
-place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation R180 -exact
+set switch_x [expr {$west_x + $slice_w + $channel_x / 2 - $switch_w / 2}]
+set switch_y [expr {$south_y + $slice_h + $channel_y}]
+foreach {name master x y orientation} [list \
+    u_slice0 $slice_master $west_x $north_y R0 \
+    u_slice2 $slice_master $east_x $north_y MY \
+    u_slice1 $slice_master $west_x $south_y MX \
+    u_slice3 $slice_master $east_x $south_y R180 \
+    u_switch $switch_master $switch_x $switch_y R0] {
+  lassign [on_track_origin $master $orientation $x $y] x y
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts [format "floorplan: %s at %.3f, %.3f um, %s" $name $x $y $orientation]
+}
 
-# Place the switch core in the middle of the band, across from the slices'
-# facing pins
-set switch_x [expr {round(($west_x + $slice_w + $channel_x / 2 - $switch_w / 2) / 0.048) * 0.048}]
-place_macro -macro_name u_switch -location [list $switch_x [expr {$south_y + $slice_h + $channel_y}]] -orientation R0 -exact
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

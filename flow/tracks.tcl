@@ -1,0 +1,71 @@
+# Macro origins on the routing tracks
+
+# Move a macro from its nominal origin to the nearest one at which all
+# its pins lie on the level's routing tracks in the given orientation. A pin
+# off its track has no access point for the router. The search steps by
+# 6 nm, the finest step of the kit's track offsets, over one common period
+# of the track pitches.
+proc on_track_origin {master orientation x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set flip_x [expr {$orientation in {MY R180}}]
+  set flip_y [expr {$orientation in {MX R180}}]
+
+  # Collect each pin's centre with its layer's track offset and pitch
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set grid [[ord::get_db_block] findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set local [expr {$flip_x ? $width - $cx : $cx}]
+          lassign [$grid getGridPatternX 0] origin count step
+          lappend pins x $local $origin $step
+        } else {
+          set local [expr {$flip_y ? $height - $cy : $cy}]
+          lassign [$grid getGridPatternY 0] origin count step
+          lappend pins y $local $origin $step
+        }
+      }
+    }
+  }
+
+  # Search each axis for the least shift that puts every pin on a track
+  set result {}
+  foreach axis {x y} nominal [list $x $y] {
+    set base [expr {round($nominal * $dbu)}]
+    set best ""
+    for {set shift 0} {$shift <= 432} {incr shift 6} {
+      foreach candidate [list [expr {$base + $shift}] [expr {$base - $shift}]] {
+        set off 0
+        foreach {pin_axis local origin step} $pins {
+          if {$pin_axis eq $axis && ($candidate + $local - $origin) % $step != 0} {
+            incr off
+          }
+        }
+        if {$off == 0} {
+          set best $candidate
+          break
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "floorplan: no origin near $nominal puts every pin of [$master getName] on a track in $orientation along $axis"
+    }
+    lappend result [expr {double($best) / $dbu}]
+  }
+  return $result
+}
