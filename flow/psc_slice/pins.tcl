@@ -153,3 +153,52 @@ foreach {name left right ports} $strips {
   puts [format "floorplan: %d port flops of %s kept in a strip %.1f to %.1f um, %.2f um tall" \
     [llength $flops] $name $left $right $height]
 }
+
+# Keep each port's stream flops at the tops of the channels beside its own
+# banks, under its stream pins. The pins stand over the banks, where no cell
+# can go, so a flop in the street would take a 90 um wire within the 360 ps
+# that the stream budget leaves.
+foreach port_index {0 1} {
+  set writer "g_port\[$port_index\].u_source.u_writer."
+  set egress "g_port\[$port_index\].u_egress."
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $writer $name] == 0} {
+      set rest [string range $name [string length $writer] end]
+      if {[string match "buffer_entry*" $rest] || [string match "tready*" $rest]} {
+        lappend flops $inst
+      }
+    } elseif {[string first $egress $name] == 0} {
+      if {[regexp {^(tdata|tkeep|tlast|tuser|tvalid)} [string range $name [string length $egress] end]]} {
+        lappend flops $inst
+      }
+    }
+  }
+  set area 0.0
+  foreach flop $flops {
+    set master [$flop getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set region [odb::dbRegion_create $block "stream_flops_$port_index"]
+  set boxes {}
+  foreach pair [list [expr {2 * $port_index}] [expr {2 * $port_index + 1}]] {
+    set left [[$block findInst [lindex $banks [expr {2 * $pair}]]] getBBox]
+    set right [[$block findInst [lindex $banks [expr {2 * $pair + 1}]]] getBBox]
+    lappend boxes [expr {[$left xMax] / double($dbu) + $row_halo_x + 0.1}] [expr {[$right xMin] / double($dbu) - $row_halo_x - 0.1}]
+  }
+  set width 0.0
+  foreach {low high} $boxes {
+    set width [expr {$width + $high - $low}]
+  }
+  set height [round_up [expr {$area / $stream_strip_density / $width}] $row_height]
+  foreach {low high} $boxes {
+    odb::dbBox_create $region [expr {round($low * $dbu)}] [expr {round(($core_height - $height) * $dbu)}] \
+      [expr {round($high * $dbu)}] [expr {round($core_height * $dbu)}]
+  }
+  foreach flop $flops {
+    $region addInst $flop
+  }
+  puts [format "floorplan: %d stream flops of port %d kept in the tops of its channels, %.2f um tall" \
+    [llength $flops] $port_index $height]
+}

@@ -15,6 +15,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set port_strip_least 2.7
 set port_strip_density 0.5
+set stream_strip_density 0.35
 
 # Power grid
 set grid_top_layer M5
