@@ -190,7 +190,11 @@ top-level testbench.
        architecture and need a decision.
      - A detailed route of the switch core at its final floorplan, and the
        switch core's sign-off run
-     - open
+     - not met: the switch core is laid out at 40% in a band of 130 x
+       79.92 um, which routed in detail with no violation. At 54% its global
+       route needed 102.8% of the tracks (run record "Switch core routed at
+       40%"). The customer's starting utilization of 54% is therefore
+       missed
    * - R16
      - With its pins to the switch core in the inner 60 um, the slice
        misses setup after placement by 26.6 ps on 18 endpoints. Nine of
@@ -306,10 +310,15 @@ top-level testbench.
        wires, and a global route of the slice at 56% uses 104% of M2 and 98%
        of M4 there.
      - serious
-     - None yet. It needs a change of the slice floorplan, which has not
-       been made.
+     - Each port's stream pins stand on the north edge over its own banks,
+       its pins to the switch core on the south edge under its own logic,
+       and the link and descriptor RAMs at the ends of the street, so that
+       the bank row spans the slice. The rest needs a lane select local to
+       each bank pair, or relief on utilization or layers.
      - A global and detailed route of the slice at its final floorplan
-     - open
+     - open: the partial fix cut the gcell edges over at global route from
+       145,713 to 36,751, but about 30% of the slice still asks for more
+       than detailed routing can fill (run record "Slice street and pins")
    * - R22
      - Egress 0 reads a 9,216-byte frame, and a class 0 frame for egress 0
        waits. Ten cycles after the first frame starts, a class 7 frame for
@@ -331,6 +340,47 @@ top-level testbench.
        before it
      - fixed in the interface specification, and ``test=priority`` passes:
        the class 7 frame leaves third at egresses 0 and 4
+   * - R23
+     - With seed 4 of ``test=short_frames`` the link list's spill queue of
+       four overflowed and a freed cell was lost. The free list went on
+       fetching from its chain while freed cells waited in the spill queue,
+       so the queue did not drain.
+     - serious
+     - Refill the writer's prefetch queue from the spill queue before the
+       free list's chain, deepen the spill queue to eight, and hold back a
+       writer beat that would finish a cell while six or more entries are
+       used.
+     - ``test=short_frames`` with seeds 2, 4 and 6
+     - fixed: no cell is lost, and the spill queue holds at most three
+       entries, so no run has exercised the hold-back at six
+   * - R24
+     - Two egresses read back-to-back 65-byte frames from one source. The
+       read banks repeat as {0, 3}, {0, 1}, {2}, which both bank rules of
+       the read grants allow, so bank 0 is read in two cycles of three. The
+       writer then gets bank 0 in a third of the cycles, against the 0.4
+       writes a cycle that 65-byte frames at one beat per cycle need, and
+       ingress TREADY falls for 4 to 10 cycles (seeds 2 and 4), for a reason
+       that the interface specification does not list. The specification,
+       section Sizes and margins, Bank conflicts, said that the writer never
+       waits at any rate up to one beat per cycle. At line rate (6.07 cycles
+       a frame) bank 0 needs 0.33 writes a cycle, which just fits.
+     - minor
+     - Not made yet. Either the read grants take a stricter rule for bank
+       0, or the interface specification puts 65-byte frames faster than
+       line rate outside its guarantee. The specification now states that
+       its bank result holds at line rate.
+     - ``test=short_frames`` with seeds 2 and 4
+     - open
+   * - R25
+     - The read grants allow one cell end per source per cycle, because the
+       link list takes one freed cell a cycle. An egress that loses this
+       clash twice within one 7-beat frame takes a beat one cycle after the
+       MAC needs it (seeds 6, 7 and 8).
+     - serious
+     - A link list that takes two freed cells a cycle, and the clash rule
+       dropped from the read grants.
+     - ``test=short_frames`` with seeds 6 to 8
+     - open
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -389,3 +439,6 @@ frames under way has been read (the specification, section Read grants).
 The three-readers phase of ``test=shared_source`` releases three egresses
 with a stored 4,000-byte frame each from one source in the same cycle, and
 every beat of the three frames met the line-rate guarantee.
+
+Runs of ``test=short_frames`` with seeds other than the default found R23
+to R25.

@@ -478,44 +478,73 @@ RAMs block M1 to M4 in the same way.
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is 219.888 x 123.12 um. Its eight banks stand upright in mirrored
-pairs along the edge that lies on the die boundary, port 0 in the two
-western pairs and port 1 in the two eastern pairs. The pins of a pair face a
-common channel of 13.32 um, which also holds the pair's hold and read
-registers. Each port's link RAM and two descriptor RAMs stand upright in a
-stack at the port's own end of the slice, with their pins facing an 8 um
-channel beside the bank row. The link RAM is placed at the bottom of its
-stack, next to the street, because its read address closes a loop through
-the cell writer and the grants within one cycle. The street is the strip
-under the bank row, and it carries every east-west wire of the slice.
+The slice is 219.888 x 123.12 um, which the present netlist fills to 56.6%
+against the target of 56%, because the height is rounded to the 2.16 um
+grid (see Slice under `Sizes and margins`_). Its eight banks span the whole
+slice in one row along the edge that lies on the die boundary. They stand
+upright in four mirrored pairs, port 0 in the two western pairs and port 1
+in the two eastern pairs. The pins of a pair face a common channel of
+21.53 um, which also holds the pair's hold and read registers. The street is
+the strip under the bank row. It carries every east-west wire of the slice,
+because the banks block M1 to M4 and M5 runs vertically.
+
+Each port's link RAM and two descriptor RAMs stand upright at its own end of
+the street. The descriptor RAMs stand one above the other at the slice's
+edge, and the link RAM stands beside them, with their pins facing a channel
+that opens to the street. The link RAM is therefore next to the cell
+writer's logic. Its read address closes a loop through the cell writer and
+the grants within one cycle, and that loop remains the slice's critical
+path. In the placement of this floorplan the slice's worst path runs from a
+reader context to the link RAM's read address, at -69 ps.
 
 The small RAMs must not be turned on their side. Their supply stripes then
 run parallel to the slice's M5 straps, and the grid gets no vias to them
 (run record "Slice memories in stacks at the slice's ends").
 
+Each port's 306 stream pins stand on the north edge over its own four banks,
+on M5, two tracks apart and off the tracks of the supply straps. Over a bank
+only M5 is free, and it runs vertically, so the stream wires run down over
+the banks and not along the street. Each port's pins to the switch core
+stand on the south edge under its own logic, and the control and status
+pins at the west end of that edge. Every pin on the north and south edges is
+on M5 alone. A copy mirrored east to west keeps its pins on the top's tracks
+only with a single layer, because the M3 and M5 tracks have offsets that no
+origin matches at once. Each macro is moved to the nearest origin that puts
+its pins on tracks (flow/tracks.tcl).
+
 The positions below are in the slice's own coordinates, with the die
 boundary on the north edge.
 
-=======================  ==============================================  ==============================================
-Item                     Position                                        Run record
-=======================  ==============================================  ==============================================
-Bank row                 x 16.42 to 203.47 um, y 39.12 to 123.12 um      "Slice memories in stacks at the slice's ends"
-Memory stacks            x 0 to 16.42 um and 203.47 to 219.89 um, y      "Slice memories in stacks at the slice's ends"
-                         34.56 to 101.04 um, link RAM at the bottom      and "Slice source port timing"
-Street                   y 0 to 39.12 um                                 "Slice memories in stacks at the slice's ends"
-Stream pins              west edge in the street, M4, one to a track     "Slice memories in stacks at the slice's ends"
-Pins to the switch core  south edge, x 160 to 219.89 um, M3 and M5 two   "Switch core as a tall band at the slices'
-                         tracks apart, port 0 on the outer half          inner ends" and "Slice pins by port, and the
-                                                                         insert loop"
-Control and status pins  south edge, x 0 to 160 um                       none, set by the slice's pin script
-Output flops             strips along the south edge under their own     "Slice source port timing"
-                         pins, about 10 um tall for each port
-=======================  ==============================================  ==============================================
+=======================  ===================================================  ==========================
+Item                     Position                                             Run record
+=======================  ===================================================  ==========================
+Bank row                 x 0 to 219.89 um, y 39.12 to 123.12 um, banks at     "Slice street and pins"
+                         x 0, 38.252, 54.972 and 93.224 um (port 0) and
+                         109.944, 148.196, 164.916 and 203.168 um (port 1)
+Street                   y 0 to 39.12 um                                      "Slice street and pins"
+Descriptor RAMs          port 0 at x 0 um (MY), port 1 at x 213.808 um        "Slice street and pins"
+                         (R0), both at y 1.632 and 19.968 um
+Link RAMs                port 0 at x 14.148 um (R0), port 1 at x 197.38 um    "Slice street and pins"
+                         (MY), both at y 8.64 um
+Stream pins              north edge over the port's own four banks, M5, two   "Slice street and pins"
+                         tracks apart, off the supply-strap tracks
+Pins to the switch core  south edge, M5, port 0 at x 14.1 to 109.9 um,        "Slice street and pins"
+                         port 1 at x 109.9 to 213.3 um
+Control and status pins  south edge, M5, x 6.6 to 13.6 um                     "Slice street and pins"
+Output flops             strips along the south edge under their own          "Slice source port timing"
+                         pins, about 3 um tall for each port
+Stream flops             top 12.15 um of the two channels inside the          "Slice street and pins"
+                         port's bank pairs, at 35% density
+=======================  ===================================================  ==========================
 
-The output flops to the switch core are held in placement regions under
-their pins, because the 300 ps that the output budget leaves after the
-clock edge covers only a short wire. No other cell can enter a region, so
-each strip is sized to its flops at 50% density.
+Two groups of flops are held in placement regions. The output flops to the
+switch core stand in strips along the south edge under their pins, because
+the 300 ps that the output budget leaves after the clock edge covers only a
+short wire. Each port's stream flops (the ingress buffer entries, the TREADY
+flop and the egress output register) stand at the tops of the channels
+beside its banks, under its stream pins. A flop in the street would need a
+90 um wire within the 360 ps that the stream budget leaves. No other cell
+can enter a region, so each region is sized to its flops at a low density.
 
 Die arrangement
 ~~~~~~~~~~~~~~~
@@ -532,19 +561,40 @@ u_slice3   R180         south-east    east (ports 6 and 7)
 =========  ===========  ============  ======================
 
 Each slice has its bank row against the north or south die edge. The switch
-core is a band of 130.032 x 59.4 um, centred between the slice rows at the
-slices' inner ends. Its north and south edges face the inner 60 um of all
-four slices across channels of 9.984 um, and the two slices of a row are
-9.936 um apart. The top's own logic fills the band on both sides of the
-switch core. The die and its margins are derived under `Sizes and
-margins`_.
+core is a band of 130.032 x 79.92 um at 40%, centred between the slice rows
+at the slices' inner ends. Its utilization misses the starting 54% (see
+Itapua-PSC design review, finding R15, and run record "Switch core routed at
+40%"). Its north and south edges face the inner 60 um of all four slices.
+The top's own logic fills the band on both sides of the switch core.
 
-Each die stream pin is placed level with its slice's pin, on the same M4
-track. The APB, clocks, resets and test controls enter on the south edge
-within 40 um of the middle, through the channel between u_slice1 and
-u_slice3, and the scan pins are placed beside the band on the side of their
-chain (run record "Top arrangement"). The two reset synchronizers that gate
-the ports of the west and east sides are placed beside those ports' pins.
+The channels start at 8.64 um between the two slices of a row and at
+8.976 um between the slice rows and the band. The top then moves each
+partition by up to 0.432 um to the nearest origin that puts all its pins on
+the top's tracks, so every channel ends at 10 um or less. The last floorplan
+trial of the top with these partition sizes gave a die of 531.36 x
+354.24 um, which is 1.5 to 1. The die and its margins are derived under
+`Sizes and margins`_.
+
+Each die stream pin is placed on the slice's west or east die edge, within
+the slice's height, and the top carries the stream over the slice on M6 and
+M7 to the slice's pin on its north or south edge. No buffer can stand on the
+way, because the top places no cells over a slice. The slice's
+stream budget is therefore 760 ps, which is the 560 ps at the top's port
+plus 200 ps for the top's wires, pins and reset gating. The placed top
+showed arrivals of up to 907 ps at the slice pins, so the top's stream paths
+are expected to miss where their wires are longest (run record "Slice street
+and pins").
+
+The switch core's facing pins are ordered bit by bit for its own logic, with
+the lane and delivered bits of one index side by side and the layers
+alternating between M3 and M5. They no longer follow the order of the
+slices' pins, and the top reorders the wires over the slices.
+
+The APB, clocks, resets and test controls enter on the south edge within
+40 um of the middle, through the channel between u_slice1 and u_slice3, and
+the scan pins are placed beside the band on the side of their chain (run
+record "Top arrangement"). The two reset synchronizers that gate the ports
+of the west and east sides are placed beside those ports' pins.
 
 Power grid and layers
 ---------------------
@@ -562,6 +612,44 @@ The static IR-drop limit of 2% per rail is split between the levels,
 because a partition's drop adds to the drop of the top grid that feeds it.
 The analysis takes 5 mW for every 256x128 macro and 2 mW for every 1R1W
 macro. SLVT cells are held to 28% of all cells, and LVT is not limited.
+
+Clock trees and routing
+-----------------------
+
+Every level builds its clock tree, routes and closes timing with the same
+stages. Before the tree is built, the memories' clock pins are taken off
+the clock net, and after it each one is hung on the nearest leaf net that
+drives register clock pins. Otherwise the memories get a tree of their own,
+clocked ahead of the registers, and hold repair pads every path into them.
+The tree is built from LVT buffers, with a BUFx16f at the root and BUFx4,
+BUFx8 and BUFx12 below it. Sinks are clustered 24 at a time within 40 um,
+the skew is bounded at 40 ps, and clock wires are estimated on M5.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean clock arrival at the registers. Setup is then repaired
+at SS with a margin of 20 ps, kept for routing, and hold at FF with a margin
+of 10 ps, because the flat timing of the blocks read 4 to 6 ps worse than
+the blocks alone.
+
+Global routing keeps back 30% of M2 and 15% of every layer above it for
+pin access and rails, which the global router does not see. Timing is
+repaired on the global routes, and detailed routing is then bounded by a
+number of iterations and a time limit, so that a route that cannot close
+still ends. The routing layers of each level are those of the table in
+`Power grid and layers`_.
+
+A timing ECO stage follows routing. It reads the routing stage's
+extraction, because extracting again would drop the router's patches. It
+buffers every port that repair left without a buffer, repairs hold with a
+5 ps margin and then setup, and routes the changed nets again. When the
+routes have shorts there is no extraction, and the routed design passes on
+without the ECO.
+
+The final stage fills the rows with fillers of all three thresholds. Decap
+cells are left out, because decap placed after routing can break spacing
+to the wires. The design is then extracted, and the GDS is merged from the
+DEF with the cells' layouts. The memories have no layout and stay black
+boxes in the GDS.
 
 Sizes and margins
 -----------------
@@ -605,15 +693,24 @@ Bank conflicts
 
   An exhaustive search over every sequence of arrivals and reads that these
   limits allow, with the two hold registers as state, found no cycle in which
-  the writer waits, for any bank. The search is a short model of one bank
-  that was run while the rule was designed. It is not kept in this
-  repository, and the testbench's assertions on the writer stand for it. The start rule is needed for this. Without
-  it, two egresses that read back-to-back 65-byte frames from one source can
-  each start a frame in the cycle after the other ends one in bank 0. Bank 0
-  is then read in two of every three cycles, and 65-byte frames written at
-  one beat per cycle fill both of its hold registers within about 20 cycles.
-  Frames shorter than 64 bytes that arrive faster than line rate can still
-  make the writer wait for a bank.
+  the writer waits, for any bank. That result holds only for frames that
+  arrive at line rate, as the pattern below shows. The search is a short
+  model of one bank that was run while the rule was designed. It is not kept
+  in this repository, and the testbench's assertions on the writer stand for
+  it. The start rule is needed for this. Without it, two egresses that read
+  back-to-back 65-byte frames from one source can each start a frame in the
+  cycle after the other ends one in bank 0. Bank 0 is then read in two of
+  every three cycles, and 65-byte frames written at one beat per cycle fill
+  both of its hold registers within about 20 cycles.
+
+  Even with the start rule, the two bank rules allow two egresses that read
+  back-to-back 65-byte frames from one source to read its banks in the
+  repeating pattern {0, 3}, {0, 1}, {2}, which gives the writer bank 0 in one
+  cycle of three. At line rate, a 65-byte frame in 6.07 cycles needs 2 / 6.07
+  = 0.33 writes a cycle in bank 0, which just fits. Written at one beat per
+  cycle it needs 0.4, and TREADY falls for 4 to 10 cycles (Itapua-PSC design
+  review, finding R24). Frames shorter than 64 bytes that arrive faster than
+  line rate can also make the writer wait for a bank.
 
 Link RAM load
   The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
@@ -690,73 +787,78 @@ Slice
   The first synthesis gave 55,310 cells and 8,384 um2 with scan (run record
   "Slice memories in stacks at the slice's ends"). The width of 219.888 um
   was chosen for a die of 1.5:1 around the first, long band (run record
-  "Top arrangement"), and it is kept. Each memory column takes 16.416 um (an
-  8.36 um link RAM and an 8 um channel, rounded to two sites), and the four
-  bank pairs share the rest at a pitch of 46.764 um, which leaves bank
-  channels of 46.764 - 2 x 16.72 = 13.32 um. At 56% the height is
-  (12,113 + 8,384 / 0.56) / 219.888 = 123.17 um, taken as 123.12 um on the
-  2.16 um grid. The street under the bank row is then 39.1 um tall. It must
-  not fall under 32 um, because the 612 stream pins need 612 x 0.048 =
-  29.4 um of the west edge below the memory stack. A stack holds 28 + 16.8
-  + 16.8 um of RAM with gaps of 1.08 um and stands from 34.56 to 101.04 um.
-  The netlists of the present RTL (52,300 to 53,100 cells) placed at 56.1%
-  to 56.7% (run record "Slice source port timing"). Note that the height is
-  rounded to the nearest step of 2.16 um, so a netlist under about
-  8,244 um2 of cells gives a slice 120.96 um tall, and the die follows it.
+  "Top arrangement"), and it is kept. The bank row spans the whole width, so
+  the four bank pairs stand at a pitch of 219.888 / 4 = 54.972 um, which is a
+  whole number of double sites, and the bank channels are 54.972 - 2 x
+  16.72 = 21.53 um. At 56% the height is (12,113 + A / 0.56) / 219.888 for A
+  um2 of cells. The present netlist has 8,464 um2, which gives 123.82 um,
+  taken as 123.12 um on the 2.16 um grid, where it fills 56.6%. The street
+  under the bank row is then 39.12 um tall. It holds each port's two
+  descriptor RAMs one above the other (2 x 16.8 um with a gap of 1.08 um)
+  and 2.16 um of gap under the banks, so it must not fall under about 37 um,
+  which is a slice 120.96 um tall. Note that the height is rounded to the
+  nearest step of 2.16 um, so a few hundred cells more or less can move it
+  by one step, and the die follows it.
 
 Output flop strips
   A port has 403 output flops to the switch core. Under a 72 um stretch of
   pins their strip was 4.3 um tall (run record "Slice source port timing").
-  Under the 30 um that each port has in the inner 60 um, the same area at
-  50% density makes it about 10 um tall.
+  Under port 0's 95.8 um and port 1's 103.4 um of pins, the same area at 50%
+  density gives strips of 3.24 and 2.97 um.
+
+Stream flop regions
+  A port has 443 stream flops. The two channels inside its bank pairs are
+  each about 19.3 um wide once a halo of 1.1 um is left on each side, and the
+  flops at 35% density fill their top 12.15 um.
 
 Switch core
   The reshaped RTL synthesizes to 29,693 cells before scan and about
-  4,200 um2 with scan, which at 54% needs 7,750 um2 (run record "Switch
-  core as a tall band at the slices' inner ends"). A band along the whole
-  middle (300 x 28.1 um) overflowed 428,312 gcell edges in global routing,
-  because every lane bit ran most of the band's width on a horizontal layer
-  (run record "Switch core band and its congestion"). At a fixed area the
-  horizontal usage grows as the square of the band's width and the vertical
-  usage falls as its square. The trials at 158 um (97% and 64%) and 126 um
-  (82% and 70%) put the two equal near 126 x (70 / 82)^(1/4) = 121 um, at
-  about 76%. Pins one track apart could not be reached in detailed routing,
-  so the width is set by the pins instead. A slice's 1,302 facing pins on
-  M3 and M5 at two tracks apart (24.3 pins per um) take 53.6 um, and about
-  60 um with the strap keep-outs. The band is therefore 2 x 60 + 10 =
-  130 um wide and 7,750 / 130.032 = 59.4 um tall, which is 54.2%. Note that
-  no band near 54% has been routed in detail. A band of 120 x 64.8 um at
-  53.8% did not close, and only 120 x 89.6 um at 38.9% came close, with
-  409 violations at the pins (Itapua-PSC design review, finding R15).
+  4,200 um2 with scan (run record "Switch core as a tall band at the slices'
+  inner ends"). A band along the whole middle (300 x 28.1 um) overflowed
+  428,312 gcell edges in global routing, because every lane bit ran most of
+  the band's width on a horizontal layer (run record "Switch core band and
+  its congestion"). At a fixed area the horizontal usage grows as the square
+  of the band's width and the vertical usage falls as its square. The trials
+  at 158 um (97% and 64%) and 126 um (82% and 70%) put the two equal near
+  126 x (70 / 82)^(1/4) = 121 um, at about 76%. Pins one track apart could
+  not be reached in detailed routing, so the width is set by the pins
+  instead. A slice's 1,302 facing pins on M3 and M5 at two tracks apart
+  (24.3 pins per um) take 53.6 um, and about 60 um with the strap keep-outs.
+  The band is therefore 2 x 60 + 10 = 130 um wide.
+
+  At 54% the band was 130 x 59.4 um, and its global route needed 102.8% of
+  the tracks of M2 to M6, over in both directions (run record "Switch core
+  routed at 40%"). The band is therefore sized for 40%. The present netlist
+  has 4,162 um2 of cells with scan, which needs 4,162 / 0.40 / 130.032 =
+  80.0 um, taken as 79.92 um on the 2.16 um grid. This band routed in detail
+  with no violation. It misses the starting utilization of 54% (Itapua-PSC
+  design review, finding R15).
 
 Die
-  Two slices side by side with their 9.936 um channel are 2 x 219.888 +
-  9.936 = 449.71 um wide. Two slice rows, two channels of 9.984 um and the
-  band are 2 x 123.12 + 2 x 9.984 + 59.4 = 325.61 um tall. The channels are
-  the 10 um limit rounded down to the 0.432 um placement grid across and
-  to the M4 pitch between the rows. With a margin of at least 5 um the
-  height is 335.61 um, and the 1.5:1 ratio then sets the width at
-  503.496 um. The slices stand 26.8 um from the west and east edges and
-  4.32 um from the north and south edges. The band leaves 159.8 um on each
-  side of the switch core for the top's own logic (2,645 um2 after
-  placement).
-
-  The run record "Top around the tall switch band" gives 503 x 336 um for
-  slices 123.1 um tall, and its placed top used trial slices 116.64 um tall
-  in a die of 484.056 x 322.65 um. Slices 120.96 um tall, which netlists
-  under about 8,244 um2 give, make the die 497.016 x 331.29 um, and the
-  latest top placement used that die. The die must be taken again from the
-  final slice (Itapua-PSC design review, finding R17).
+  Two slices side by side with their 8.64 um channel are 2 x 219.888 +
+  8.64 = 448.42 um wide. Two slice rows, two channels of 8.976 um and the
+  band are 2 x 123.12 + 2 x 8.976 + 79.92 = 344.11 um tall. The channels are
+  the 10 um limit less 1 um, rounded down to the 0.432 um placement grid
+  across and to the M4 pitch between the rows. The 1 um leaves room for the
+  move of up to 0.432 um that puts each partition's pins on the top's
+  tracks. With a margin of at least 5 um the height is 354.24 um on the row
+  grid, and the 1.5:1 ratio then sets the width at 531.36 um. The slices
+  stand 41.47 um from the west and east edges and 4.32 um from the north and
+  south edges, before the moves onto the tracks. The band leaves about
+  159.2 um on each side of the switch core for the top's own logic, which
+  took 2,645 um2 after its last placement. A slice one step of 2.16 um
+  taller or shorter moves the die by about 6.5 x 4.3 um (Itapua-PSC design
+  review, finding R17).
 
 Pins
   Each port has 153 stream pins in and 153 out, so a slice has 612 stream
-  pins, one to an M4 track in the street on its west edge. The groups to
-  the switch core come to 1,302 pins per slice (806 outputs and 496 inputs,
-  from the document "Partition interfaces", section Signal groups). At two
-  tracks apart on M3 and M5 they fit 24.3 to the um, so they stand in the
-  inner 60 um of the south edge. The switch core has 4 x 1,302 = 5,208
-  facing pins, 2,604 on each of its north and south edges, placed across
-  from the slices' pins on the same layer.
+  pins, each port's 306 on M5 over its own four banks. The groups to the
+  switch core come to 1,302 pins per slice (806 outputs and 496 inputs, from
+  the document "Partition interfaces", section Signal groups). On M5 alone,
+  a port's 651 pins under about 96 to 103 um of the south edge take one M5
+  track in three. The switch core has 4 x 1,302 = 5,208 facing pins, 2,604
+  on each of its north and south edges, two tracks apart on M3 and M5 in the
+  60 um that faces each slice.
 
 IR drop
   The macros draw 8 x 5 + 6 x 2 = 52 mW per slice and 208 mW in all. The top
