@@ -134,9 +134,9 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream_gds.py $$(call partit
 # The slice and the top put their macros' pins on tracks
 $(BUILD)/psc_slice/2_floorplan.inputs $(BUILD)/psc_top/2_floorplan.inputs: flow/tracks.tcl
 
-# The switch core faces the slice's pins, and the top is floorplanned around
+# The switch core places its facing pins by its pin plan, and the top is floorplanned around
 # the partitions' abstracts and timing views
-$(BUILD)/psc_switch/2_floorplan.inputs: $(BUILD)/psc_slice/2_floorplan.odb
+$(BUILD)/psc_switch/2_floorplan.inputs: flow/psc_switch/pin_plan.tsv
 $(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
 # Abstract and timing views of a partition, one session for each corner, from
