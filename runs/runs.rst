@@ -1,14 +1,16 @@
 Runs
 ====
 
-Every run below but the first stopped after placement, so setup is timed with ideal
-clocks at SS (0.63 V, 100 C) with 5% derates and 35 ps of uncertainty, and
-hold is not timed yet. Overflow is the count of gcell edges over capacity in
-a trial global route, where one was run. Area is the standard-cell area after
-placement, taps left out. The netlists are those of the first synthesis
-(55,310 cells in a slice, 34,234 in the switch core). The slice runs before
-the final one share one copy of the constraints, with 400 ps input and
-870 ps output budgets at the partition ports.
+Runs up to the line-rate fixes stopped after placement, so their setup is
+timed with ideal clocks at SS (0.63 V, 100 C) with 5% derates and 35 ps of
+uncertainty, and hold is not timed. Later runs name the stage they reached:
+global (global route), route (detailed route) or final (after the timing
+ECO, on extracted wires, hold at FF). Overflow is the count of gcell edges
+over capacity in a global route, where one was run, and DRC the router's
+violations left. Area is the standard-cell area of the stage, taps left out.
+The earliest runs used the netlists of the first synthesis (55,310 cells in a
+slice, 34,234 in the switch core), with 400 ps input and 870 ps output
+budgets at the slice's partition ports.
 
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 Run                                   Level       Reached    WNS (ps)  TNS (ns)  Hold       Overflow  DRC      Area (um2)
@@ -64,6 +66,11 @@ Line-rate fix as given, trial         psc_slice   placement  -379.2    -46.79   
 Line-rate fixes, 10965d7              psc_slice   placement  +24.0     0         not timed  not run   not run  not recorded
 Line-rate fixes, 10965d7              psc_switch  placement  +45.3     0         not timed  not run   not run  not recorded
 Line-rate fixes, 10965d7              psc_top     placement  +36.9     0         not timed  not run   not run  not recorded
+First pass, band at 54%               psc_switch  global     -104.6    not run   not timed  116,413   not run  4,918
+Band at 40%, 90f4a8d                  psc_switch  final      +10.4     0         +14.7      7,779     0        5,046
+First pass, slice at 56%              psc_slice   route      -235.0    not run   not timed  163,943   428,159  9,138
+Slice pins and small RAMs, trial      psc_slice   global     +11.4     0         not timed  36,751    not run  not recorded
+Switch pins bit by bit                psc_switch  route      -32.6     not run   +11.4      18,644    21,992   not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -91,3 +98,8 @@ Each run that decided something has a record of its own:
   their fixes.
 - Placed-design checks on a broken constraint file: the CI check failing as
   it should.
+- Switch core routed at 40%: why the band is sized for 40% and not the
+  starting 54%.
+- Slice street and pins: the slice's first route, the pin and memory moves
+  that cut its congestion by three quarters, and the pin and budget rules
+  that the mirrored slices and the streams over the slices set.
