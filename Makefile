@@ -198,3 +198,6 @@ clean:
 
 # The project's own scan shift and reset checks
 include scripts/checks.mk
+
+# Flat timing across the hierarchy and the targets that sign-off does not measure
+include scripts/timing.mk
