@@ -54,7 +54,7 @@ file mkdir $output
 set levels {psc_top TOP psc_slice SLICE psc_switch SWITCH}
 foreach {level key} $levels {
   if {$parasitics eq "spef"} {
-    set signoff_out [setting SIGNOFF_OUT_$key $build/signoff-$level]
+    set signoff_out [setting SIGNOFF_OUT_$key $build/signoff/$level]
     set netlist($level) [setting NETLIST_$key $signoff_out/layout/final.v]
     set spef($level) [setting SPEF_$key $signoff_out/parasitics/$tag.spef]
   } else {
