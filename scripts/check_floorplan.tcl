@@ -18,12 +18,35 @@ set target [dict get $targets $level]
 set utilization_tolerance 1.5
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
+# Read the open items of this check from the pending list. A listed item
+# that misses is reported as open and does not fail the check, and one that
+# passes fails it, because its row must then be removed.
+array unset open_items
+set pending_file $project/signoff/pending
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp "^$level:floorplan:(\\S+)" $line -> item]} {
+      set open_items($item) 1
+    }
+  }
+  close $file
+}
+
 set passed 0
 set failed 0
+set open 0
 proc verdict {name ok detail} {
-  if {$ok} {
+  set listed [info exists ::open_items($name)]
+  if {$ok && !$listed} {
     incr ::passed
     puts "check_floorplan: pass $name: $detail"
+  } elseif {$ok} {
+    incr ::failed
+    puts "check_floorplan: FAIL $name: $detail, but signoff/pending lists it as open"
+  } elseif {$listed} {
+    incr ::open
+    puts "check_floorplan: OPEN $name: $detail (signoff/pending)"
   } else {
     incr ::failed
     puts "check_floorplan: FAIL $name: $detail"
@@ -339,5 +362,5 @@ foreach {chain clock} $scan_chains {
 }
 verdict scan_coverage [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on a chain"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $open open, $failed failed"
 exit [expr {$failed > 0}]
