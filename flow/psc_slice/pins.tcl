@@ -155,7 +155,8 @@ foreach {name left right ports} $strips {
 }
 
 # Keep each port's stream flops at the tops of the channels beside its own
-# banks, under its stream pins. The pins stand over the banks, where no cell
+# banks, under its stream pins, together with the ingress buffer's clock
+# gates, which TVALID enables. The pins stand over the banks, where no cell
 # can go, so a flop in the street would take a 90 um wire within the 360 ps
 # that the stream budget leaves.
 foreach port_index {0 1} {
@@ -166,7 +167,7 @@ foreach port_index {0 1} {
     set name [string map {\\ {}} [$inst getName]]
     if {[string first $writer $name] == 0} {
       set rest [string range $name [string length $writer] end]
-      if {[string match "buffer_entry*" $rest] || [string match "tready*" $rest]} {
+      if {[string match "g_buffer*" $rest] || [string match "tready*" $rest]} {
         lappend flops $inst
       }
     } elseif {[string first $egress $name] == 0} {

@@ -84,12 +84,15 @@ module psc_cell_writer
   logic [1:0]  buffer_used;
   logic        buffer_read;
   logic        buffer_write;
-  beat_t       buffer_entry [2];
+  beat_t [1:0] buffer_entries;
   logic [1:0]  buffer_clock;
   beat_t       head;
   logic        place;
 
+  // Keep each entry a register of its own, because the two are clocked by different gates
   for (genvar index = 0; index < 2; index++) begin : g_buffer
+    beat_t buffer_entry;
+
     cell_icg u_icg (
       .clk         (clk),
       .enable      ((accept & (buffer_write == 1'(index))) | clock_enable_force),
@@ -99,9 +102,11 @@ module psc_cell_writer
 
     always_ff @(posedge buffer_clock[index]) begin
       if (accept & (buffer_write == 1'(index))) begin
-        buffer_entry[index] <= '{first: pin_first, last: tlast, keep: tkeep, data: tdata};
+        buffer_entry <= '{first: pin_first, last: tlast, keep: tkeep, data: tdata};
       end
     end
+
+    assign buffer_entries[index] = buffer_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +122,7 @@ module psc_cell_writer
     end
   end
 
-  assign head = buffer_entry[buffer_read];
+  assign head = buffer_entries[buffer_read];
 
   // Cells held back by the free list
   // A cell is reserved when the beat that needs it is accepted, so the count is exact at the pins.

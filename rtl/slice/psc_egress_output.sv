@@ -111,7 +111,7 @@ module psc_egress_output
   end
 
   // Output FIFO
-  beat_t      fifo [OUTPUT_FIFO_DEPTH];
+  beat_t [OUTPUT_FIFO_DEPTH-1:0] fifo;
   logic [2:0] fifo_read;
   logic [2:0] fifo_write;
   logic [3:0] fifo_used;
@@ -134,8 +134,10 @@ module psc_egress_output
   assign loaded = load & ((fifo_used != '0) | deliver_valid);
   assign next_beat = (fifo_used != '0) ? fifo[fifo_read] : incoming;
 
+  // Keep each entry a register of its own, because every entry has its own clock gate
   for (genvar index = 0; index < OUTPUT_FIFO_DEPTH; index++) begin : g_fifo
-    logic write_here;
+    logic  write_here;
+    beat_t entry;
 
     assign write_here = fifo_push & (fifo_write == 3'(index));
 
@@ -148,9 +150,11 @@ module psc_egress_output
 
     always_ff @(posedge fifo_clock[index]) begin
       if (write_here) begin
-        fifo[index] <= incoming;
+        entry <= incoming;
       end
     end
+
+    assign fifo[index] = entry;
   end
 
   always_ff @(posedge clk) begin
