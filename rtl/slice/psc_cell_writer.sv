@@ -5,6 +5,7 @@ module psc_cell_writer
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           reset_in_n,
   input  logic                           test_mode,
   input  logic                           clock_enable_force,
   input  logic                           built,
@@ -412,7 +413,7 @@ module psc_cell_writer
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (!(accept & (buffer_used == 2'd2)))
         else $error("ingress beat accepted into a full buffer");
     end

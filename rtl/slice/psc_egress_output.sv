@@ -5,6 +5,7 @@ module psc_egress_output
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         reset_in_n,
   input  logic                         test_mode,
   input  logic                         clock_enable_force,
 
@@ -249,7 +250,7 @@ module psc_egress_output
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (!(fifo_push & (fifo_used == 4'(OUTPUT_FIFO_DEPTH))))
         else $error("egress FIFO overrun");
     end

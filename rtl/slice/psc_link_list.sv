@@ -5,6 +5,7 @@ module psc_link_list
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         reset_in_n,
   output logic                         built,
   output logic                         built_status,
 
@@ -287,7 +288,7 @@ module psc_link_list
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (!(spill_push & (spill_used == 4'(SPILL))))
         else $error("freed cell lost, spill queue full");
       assert (!(allocate & !alloc_available))

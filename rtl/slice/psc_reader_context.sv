@@ -5,6 +5,7 @@ module psc_reader_context
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           reset_in_n,
 
   input  logic                           start,
   input  logic [CELL_BITS-1:0]           start_head,
@@ -330,7 +331,7 @@ module psc_reader_context
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (!(start & current.active & !released & upcoming.active))
         else $error("reader context got a third frame");
       assert (!(grant & !current.active))

@@ -5,6 +5,7 @@ module psc_sequencer
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       reset_in_n,
   input  logic                       test_mode,
   input  logic                       clock_enable_force,
   input  logic [TICK_BITS-1:0]       arrival_tick,
@@ -118,26 +119,28 @@ module psc_sequencer
     .SLOTS        (RAM_WORDS),
     .ADDRESS_BITS (ADDRESS_BITS)
   ) u_free_a (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .allocate  (insert_a_valid),
-    .free      (free_a),
-    .free_slot (entry[0].slot),
-    .slot      (slot_a),
-    .available (slot_a_available)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_in_n (reset_in_n),
+    .allocate   (insert_a_valid),
+    .free       (free_a),
+    .free_slot  (entry[0].slot),
+    .slot       (slot_a),
+    .available  (slot_a_available)
   );
 
   psc_sequencer_free_list #(
     .SLOTS        (RAM_WORDS),
     .ADDRESS_BITS (ADDRESS_BITS)
   ) u_free_b (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .allocate  (insert_b_valid),
-    .free      (free_b),
-    .free_slot (entry[0].slot),
-    .slot      (slot_b),
-    .available (slot_b_available)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_in_n (reset_in_n),
+    .allocate   (insert_b_valid),
+    .free       (free_b),
+    .free_slot  (entry[0].slot),
+    .slot       (slot_b),
+    .available  (slot_b_available)
   );
 
   // Form the new keys, aged at this tick for the compare and at the next for storage
@@ -365,36 +368,36 @@ module psc_sequencer
   end
 
   for (genvar index = 0; index + 1 < DEPTH; index++) begin : order_check
-    sorted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    sorted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
       entry[index + 1].valid |-> entry[index].valid && !goes_ahead(entry[index + 1], entry[index]))
       else $error("sequencer entries %0d and %0d out of order", index, index + 1);
   end
 
   for (genvar place = 0; place < DEPTH; place++) begin : select_check
-    one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
       $onehot0({select_next[place], select_same[place], select_back_one[place], select_back_two[place], select_a[place], select_b[place]}))
       else $error("sequencer place %0d selects more than one source", place);
   end
 
-  comparisons_monotonic: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  comparisons_monotonic: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     (ahead_a[DEPTH-1:0] & ~ahead_a[DEPTH:1]) == '0 && (ahead_b[DEPTH-1:0] & ~ahead_b[DEPTH:1]) == '0)
     else $error("sequencer comparisons not monotonic: A %b, B %b", ahead_a, ahead_b);
-  count_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  count_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     occupancy == 6'($countones(entry_valid)))
     else $error("sequencer holds %0d entries, counted %0d", $countones(entry_valid), occupancy);
-  within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     occupancy <= 6'(DEPTH))
     else $error("sequencer occupancy %0d above depth", occupancy);
-  no_insert_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_insert_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     7'(occupancy) + 7'(insert_a_valid) + 7'(insert_b_valid) <= 7'(DEPTH))
     else $error("sequencer insert into a full array");
-  release_when_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_when_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     release_head |-> head_valid)
     else $error("sequencer release with no entry");
-  ram_a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ram_a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     insert_a_valid |-> slot_a_available)
     else $error("sequencer insert A with descriptor RAM A full");
-  ram_b_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ram_b_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1)
     insert_b_valid |-> slot_b_available)
     else $error("sequencer insert B with descriptor RAM B full");
 

@@ -6,6 +6,7 @@ module psc_sequencer_free_list #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    reset_in_n,
   input  logic                    allocate,
   input  logic                    free,
   input  logic [ADDRESS_BITS-1:0] free_slot,
@@ -60,9 +61,9 @@ module psc_sequencer_free_list #(
   end
 
   // Check slot use
-  allocate_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> available)
+  allocate_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1) allocate |-> available)
     else $error("descriptor RAM allocated with no free slot");
-  free_when_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free |-> !free_mask[free_slot])
+  free_when_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_in_n !== 1'b1) free |-> !free_mask[free_slot])
     else $error("descriptor RAM slot %0d freed twice", free_slot);
 
 endmodule

@@ -85,6 +85,8 @@ module psc_slice
   assign scan_out = '0;
 
   // Reset and arrival tick, registered at the boundary
+  // The units' checks are also held off by core_rst_n as it arrives, because rst_n
+  // takes a random value before the first edge when a simulation starts from a random state.
   logic                 rst_n;
   logic [TICK_BITS-1:0] tick_now;
 
@@ -154,6 +156,7 @@ module psc_slice
     psc_source_port u_source (
       .clk                (core_clk),
       .rst_n              (rst_n),
+      .reset_in_n         (core_rst_n),
       .test_mode          (test_mode),
       .clock_enable_force (clock_enable_force),
       .tick_now           (tick_now),
@@ -215,6 +218,7 @@ module psc_slice
     psc_sequencer u_sequencer (
       .clk                 (core_clk),
       .rst_n               (rst_n),
+      .reset_in_n          (core_rst_n),
       .test_mode           (test_mode),
       .clock_enable_force  (clock_enable_force),
       .arrival_tick        (tick_now),
@@ -233,6 +237,7 @@ module psc_slice
     psc_egress_output u_egress (
       .clk                   (core_clk),
       .rst_n                 (rst_n),
+      .reset_in_n            (core_rst_n),
       .test_mode             (test_mode),
       .clock_enable_force    (clock_enable_force),
       .head_valid            (head_valid),

@@ -5,6 +5,7 @@ module psc_source_port
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  reset_in_n,
   input  logic                                  test_mode,
   input  logic                                  clock_enable_force,
   input  logic [TICK_BITS-1:0]                  tick_now,
@@ -84,6 +85,7 @@ module psc_source_port
   psc_cell_writer u_writer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .reset_in_n         (reset_in_n),
     .test_mode          (test_mode),
     .clock_enable_force (clock_enable_force),
     .built              (link_built),
@@ -169,6 +171,7 @@ module psc_source_port
   psc_link_list u_link (
     .clk             (clk),
     .rst_n           (rst_n),
+    .reset_in_n      (reset_in_n),
     .built           (link_built),
     .built_status    (built),
     .writer_write    (link_write),
@@ -197,6 +200,7 @@ module psc_source_port
   psc_source_reader u_reader (
     .clk                (clk),
     .rst_n              (rst_n),
+    .reset_in_n         (reset_in_n),
     .test_mode          (test_mode),
     .clock_enable_force (clock_enable_force),
     .grant_valid        (grant_valid),

@@ -5,6 +5,7 @@ module psc_source_reader
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  reset_in_n,
   input  logic                                  test_mode,
   input  logic                                  clock_enable_force,
 
@@ -97,6 +98,7 @@ module psc_source_reader
     psc_reader_context u_context (
       .clk             (clk),
       .rst_n           (rst_n),
+      .reset_in_n      (reset_in_n),
       .start           (context_start[egress]),
       .start_head      (start_head),
       .start_tag       (start_tag),
@@ -296,7 +298,7 @@ module psc_source_reader
 
     // Checks
     always_ff @(posedge clk) begin
-      if (rst_n & grant_valid[lane]) begin
+      if (rst_n & reset_in_n & grant_valid[lane]) begin
         assert (context_known[egress] | context_capture_head[egress])
           else $error("lane %0d reads egress %0d without its link entry", lane, egress);
       end
@@ -304,7 +306,7 @@ module psc_source_reader
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0] == grant_bank[1])))
         else $error("two reads of one bank");
       assert (!(grant_valid[0] & grant_valid[1] & grant_cell_end[0] & grant_cell_end[1]))

@@ -7,6 +7,7 @@ module psc_concentrator
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  reset_in_n,
 
   input  logic [PORTS-1:0]                      offer_new,
   input  logic [PORTS-1:0][PORT_BITS-1:0]       offer_egress,
@@ -153,7 +154,7 @@ module psc_concentrator
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       assert (credits <= CREDIT_BITS'(SEQUENCER_DEPTH))
         else $error("egress %0d holds %0d sequencer credits", EGRESS, credits);
     end

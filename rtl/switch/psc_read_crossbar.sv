@@ -5,6 +5,7 @@ module psc_read_crossbar
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   reset_in_n,
   input  logic                                   test_mode,
   input  logic                                   clock_enable_force,
 
@@ -93,7 +94,7 @@ module psc_read_crossbar
 
     // Checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n & reset_in_n) begin
         assert ($onehot0(select_lane[egress]))
           else $error("egress %0d selects two lanes", egress);
       end

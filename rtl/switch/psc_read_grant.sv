@@ -5,6 +5,7 @@ module psc_read_grant
 (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
+  input  logic                                                 reset_in_n,
 
   input  logic [PORTS-1:0]                                     request_valid,
   input  logic [PORTS-1:0][PORT_BITS-1:0]                      request_source,
@@ -509,7 +510,7 @@ module psc_read_grant
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_in_n) begin
       for (int egress = 0; egress < PORTS; egress++) begin
         assert (!(request_valid[egress] & current_next[egress].valid & upcoming[egress].valid
                   & !(won[egress] & frame_end[egress])))

@@ -56,6 +56,8 @@ module psc_switch
 
   // Reset, and the inputs that need no logic ahead of their flops
   // Requests and reports go straight into the grant state, which registers them.
+  // The units' checks are also held off by core_rst_n as it arrives, because rst_n
+  // takes a random value before the first edge when a simulation starts from a random state.
   logic                                            rst_n;
   logic [PORTS-1:0]                                release_held;
   logic [PORTS-1:0][PORT_BITS-1:0]                 request_source;
@@ -126,6 +128,7 @@ module psc_switch
     ) u_concentrator (
       .clk                 (core_clk),
       .rst_n               (rst_n),
+      .reset_in_n          (core_rst_n),
       .offer_new           (offer_new),
       .offer_egress        (offer_egress_split),
       .offer_descriptor    (offer_descriptor_split),
@@ -155,6 +158,7 @@ module psc_switch
   psc_read_grant u_grant (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .reset_in_n      (core_rst_n),
     .request_valid   (read_request_valid),
     .request_source  (request_source),
     .request_head    (request_head),
@@ -192,6 +196,7 @@ module psc_switch
   psc_read_crossbar u_crossbar (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .reset_in_n         (core_rst_n),
     .test_mode          (test_mode),
     .clock_enable_force (clock_enable_force),
     .grant_select       (grant_select),

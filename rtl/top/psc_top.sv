@@ -567,8 +567,9 @@ module psc_top
   // Check that no slice reports its free list built within eight cycles of the release
   // The port gates rely on this margin, because their synchronizers may release a cycle apart.
   // The check waits for the release, since a netlist starts from any state and
-  // clears the built flags only at the first clock edges in reset.
-  built_after_release: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  // clears the built flags only at the first clock edges in reset. It also waits for the pin,
+  // because the synchronizer asserts only on a falling edge, which a random start may not give.
+  built_after_release: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || !core_rst_n)
     (port_built != '0) |-> $past(core_rst_sync_n, 8))
     else $error("a free list reports built within eight cycles of the core reset release");
 
