@@ -2100,6 +2100,11 @@ module psc_tb;
 
   // test selection
   initial begin
+    // Assert both resets with a falling edge before the first clock edge, so
+    // that the reset synchronizers clear at once from any starting state.
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    #0.1;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     scan_en = 1'b0;
