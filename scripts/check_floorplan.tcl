@@ -26,7 +26,7 @@ set pending_file $project/signoff/pending
 if {[file exists $pending_file]} {
   set file [open $pending_file]
   while {[gets $file line] >= 0} {
-    if {[regexp "^$level:floorplan:(\\S+)" $line -> item]} {
+    if {[regexp "^floorplan:$level:(\\S+)" $line -> item]} {
       set open_items($item) 1
     }
   }
