@@ -381,6 +381,21 @@ top-level testbench.
        dropped from the read grants.
      - ``test=short_frames`` with seeds 6 to 8
      - open
+   * - R26
+     - The stream wires cross a slice from the die edge to its north edge
+       with no buffer, and arrive up to 907 ps after the clock, against the
+       slice's budget of 760 ps. Inside the slice, ingress TVALID enables the
+       ingress buffer's clock gates directly, and the gates are clocked about
+       200 ps ahead of the registers that they feed, so after the clock tree
+       the gates' enable misses by 133 ps even at 760 ps.
+     - serious
+     - A register for each stream input at the slice's pins, which costs one
+       cycle of latency (17 of 20 cycles used), or stream pins back on the
+       slice's die edge in the street with a new answer to the street's
+       congestion.
+     - Setup of the slice and the top in the first full pass (run record
+       "First full pass")
+     - open
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -441,4 +456,4 @@ with a stored 4,000-byte frame each from one source in the same cycle, and
 every beat of the three frames met the line-rate guarantee.
 
 Runs of ``test=short_frames`` with seeds other than the default found R23
-to R25.
+to R25, and the first full pass found R26.

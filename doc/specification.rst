@@ -942,3 +942,23 @@ offered line-rate time, which is 100 only when no port falls short. A
 separate uncontended run reports ``FIGURE latency_cycles``. Any change to the
 sequencer's structure must pass the lockstep run, which compares every egress
 port in every cycle with the first accepted RTL on the sustained workload.
+
+The project's own checks cover what the sign-off command does not: a scan
+shift through every chain of the laid-out netlists, a four-state simulation
+in which no control output is unknown after reset, flat timing of the whole
+core from every level's netlist and parasitics, and the floorplan, SLVT and
+latency targets. Seeds other than the default are run by hand, and they
+found findings R23 to R25 of the design review.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2e76d11, after the first full pass. That pass
+asked for five RTL changes, and all are in: the reset of the egress TLAST,
+TKEEP and TUSER (four-state reset check), the spill queue of the free list
+(finding R23), the ingress buffer and egress FIFO entries as registers of
+their own (sign-off's RTL check), and the reset input of the assertions
+(sign-off's gate-level simulation, in two steps). From this commit on, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit message gives it. Findings R24 and R25 are open and will need such
+changes.
