@@ -78,3 +78,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[mutants.keep]]
 module = "psc_rank_table"
 reason = "the table is kept as tie cells and multiplexers for the functional change, and in the base revision many multiplexer inputs are tied alike, so a stuck select there changes nothing"
+
+# Stream inputs
+[[allow]]
+what = "unread_input"
+names = ["ingress0_tkeep[0]", "ingress1_tkeep[0]"]
+reason = "TKEEP is a run of ones from bit 0 on every beat, so bit 0 is always set and the byte count is taken from the other bits"

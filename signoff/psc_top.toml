@@ -94,3 +94,9 @@ reason = "the sender holds these words from its toggle until the acknowledge, an
 [[mutants.keep]]
 module = "psc_rank_table"
 reason = "the table is kept as tie cells and multiplexers for the functional change, and in the base revision many multiplexer inputs are tied alike, so a stuck select there changes nothing"
+
+# APB inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map is word-aligned, so the two low address bits are not decoded, and no writable register is wider than 16 bits (TICK_INTERVAL), so the upper half of PWDATA is not read"
