@@ -42,7 +42,28 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 
 # Hang each memory clock pin on the nearest leaf of its register tree. A leaf
-# is a net of the tree that drives register clock pins.
+# is a net of the tree that drives register clock pins and reaches the
+# memory's own clock net through buffers and inverters alone. A leaf behind
+# a clock gate would clock the memory only when the gate opens.
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -58,9 +79,10 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$sinks > 0} {
+  set root [ungated_root $net]
+  if {$sinks > 0 && $root ne ""} {
     lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list $net $x $y $root]
   }
 }
 foreach entry $memory_clocks {
@@ -69,7 +91,10 @@ foreach entry $memory_clocks {
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y root
+    if {$root ne $root_name} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
