@@ -5,8 +5,8 @@ set route_adjustments {M2 0.3 M3-M7 0.15}
 set top_routing_layer M7
 set route_iterations 30
 # The top's wires crowd at the switch core's corners and its route does not
-# close in this pass, so the detailed route stops after 15 minutes.
-set route_seconds 900
+# close in this pass, so the detailed route stops after 8 minutes.
+set route_seconds 480
 
 # Timing ECO on the extracted routes
 set eco_hold_margin 5
