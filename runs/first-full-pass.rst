@@ -1,0 +1,76 @@
+First full pass
+===============
+
+The first full pass took every level from synthesis through placement, the
+clock tree, routing, the timing ECO, fill and GDS, with the flow in
+``flow/`` at commit f75b990, and then ran the sign-off command on every
+level. The figures below are that run's. Runs that changed a decision on the
+way have records of their own: "Switch core routed at 40%" and "Slice street
+and pins".
+
+Layout
+------
+
+=========================  ====================  =====================  ==============================
+Figure                     psc_slice             psc_switch             psc_top
+=========================  ====================  =====================  ==============================
+Core                       219.888 x 123.12 um   130.032 x 79.92 um     531.36 x 354.24 um
+Starting utilization       56.6%                 40.0%                  3.3% (own cells)
+Cells after final stage    72,942                40,039                 72,195 own
+Setup WNS, placement       -77.1 ps              +44.0 ps               -288.4 ps
+Setup WNS, clock tree      -112.5 ps             +34.3 ps               -442.8 ps
+Clock latency, skew        441 to 480 ps, 39 ps  209 to 220 ps, 11 ps   301 to 845 ps, 543 ps
+Global route, edges over   32,579                7,779                  20,818
+Router violations left     204,151               0                      287,294
+Setup / hold, final stage  no extraction         +10.4 / +14.7 ps       no extraction
+=========================  ====================  =====================  ==============================
+
+The final-stage timing is taken on extracted wires at SS for setup and FF
+for hold. Extraction refuses a layout with shorts, so the slice and the top
+have no final timing of their own, and the slice's views, which the top
+reads, rest on placement estimates.
+
+The slice's worst paths after the tree run from ingress TVALID into the
+ingress buffer's clock gates (-112.5 ps): the gates are clocked about 200 ps
+before the registers that they feed, and TVALID arrives at 760 ps. Next come
+the reader contexts' paths into the link RAM's read address, which closes a
+loop through the writer within one cycle.
+
+The top's clock tree spans 301 to 845 ps, because its sinks include the
+partitions' clock pins with the insertion delay that their views give. The
+top's worst paths are the streams. They cross a slice from the die edge
+to its north edge with no buffer, and arrive at the slice pins after the
+slice's budget of 760 ps.
+
+Sign-off
+--------
+
+The switch core's whole run passed 24 checks and failed two:
+
+::
+
+   PASS  routing      6 of 6 items passed, 1702 s
+   PASS  drc          3 of 3 items passed, 2499 s
+   PASS  lvs          7 of 7 items passed, 356 s
+   PASS  slack        30 of 30 items passed, 1176 s
+   PASS  clocks       10 of 10 items passed, 4359 s
+   PASS  ir           2 of 2 items passed, 2433 s
+   FAIL  gatesim      0 of 22 items passed, 2436 s
+   FAIL  mutants      1 of 2 items passed, 3042 s
+   figures: setup_slack_ns=0.028601 hold_slack_ns=0.014626 power_mw=11.628 ir_drop_pct=0.334 clock_skew_ns=0.0178
+
+Every gate-level run stopped at the first clock edge on RTL assertions
+that checked random state before the reset had reached them. After the
+assertions took the partitions' reset input and the testbench gave the
+resets a falling edge, a gate-level run alone (``--only gatesim``) passed
+22 of 22 on the same layout. The mutants stand in ``signoff/pending``.
+
+@SIGNOFF@
+
+What did not run
+----------------
+
+* No ECO ran on the slice or the top, because their routes have shorts and
+  the ECO stage works on extracted wires.
+* The flat timing across the hierarchy needs every level's extracted
+  parasitics from sign-off, which the slice and the top do not have.
