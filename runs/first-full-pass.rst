@@ -65,7 +65,24 @@ assertions took the partitions' reset input and the testbench gave the
 resets a falling edge, a gate-level run alone (``--only gatesim``) passed
 22 of 22 on the same layout. The mutants stand in ``signoff/pending``.
 
-@SIGNOFF@
+The slice's and the top's whole runs were started on the final layouts of
+the same commit, and their results follow here as they complete.
+
+Own checks
+----------
+
+=========================  ===========================================================
+Check                      Result on the final layouts
+=========================  ===========================================================
+``make scan-shift``        pass: all 16 chains, the top's 12 end to end through the
+                           partitions' netlists (5,709 and 5,708 flops a slice, 1,673
+                           and 1,672 in the switch core, 3,675 and 61 in the top)
+``make reset-x``           pass: no control output unknown after either reset
+``make check-targets``     pass: 0% SLVT at every level and 404,002 cells flat,
+                           uncontended latency 17 cycles
+``make check-floorplan``   pass, with the switch core's utilization open
+``make flat-timing``       not run, see below
+=========================  ===========================================================
 
 What did not run
 ----------------
