@@ -82,7 +82,7 @@ reason = "each reset is asserted asynchronously at its pin and released through 
 # APB and core handshake, clock-gate force, core state
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_apb_slave.request_toggle", "u_control.u_core_bridge.acknowledge_toggle", "u_control.u_apb_slave.force_on", "u_control.u_core_reset_sync.sync_stage2", "port_built"]
+from = ["u_control.u_apb_slave.request_toggle", "u_control.u_core_bridge.acknowledge_toggle", "u_control.u_apb_slave.force_on", "u_control.u_core_reset_sync.sync_stage2", "u_slice*.status_built"]
 reason = "each is one bit that toggles or changes rarely, carried by a two-stage synchronizer"
 
 [[crossing]]
