@@ -65,8 +65,45 @@ assertions took the partitions' reset input and the testbench gave the
 resets a falling edge, a gate-level run alone (``--only gatesim``) passed
 22 of 22 on the same layout. The mutants stand in ``signoff/pending``.
 
-The slice's and the top's whole runs were started on the final layouts of
-the same commit, and their results follow here as they complete.
+The slice's whole run passed the checks that need no timing of the layout
+and failed those of its unfinished routes. Its gate-level runs passed on the
+final netlist, and the equivalence check now finds every bank clock on the
+register tree:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  gatesim      22 of 22 items passed, 2953 s
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    2 of 2 items passed, 179 s
+   FAIL  lvs          5 of 7 items passed, 486 s
+           fail shorts: 1337 shorts
+   ERROR parasitics   0 of 1 items passed, 322 s
+           error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 1655841, syntax error
+   FAIL  routing      3 of 30 items passed, 2594 s
+   FAIL  drc          3 of 9 items passed, 3531 s
+
+Extraction of the shorted routes writes a net with no connections, so every
+check that times the slice (slack, clocks, electrical, sdc, exceptions,
+constrained, power, ir) stopped on the parasitics.
+
+The top's whole run had passed these items when this record was written:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  bench        16 of 16 items passed, 684 s
+   PASS  coverage     3 of 3 items passed, 711 s
+   PASS  rtl          7 of 7 items passed, 738 s
+   PASS  gatesim      24 of 24 items passed, 827 s
+   FAIL  crossings    3 of 6 items passed, 1104 s
+   FAIL  lvs          1 of 3 items passed, 1992 s
+           fail gds/cells: 6 cells differ between the GDS and the database: u_slice1 (psc_slice) is not at its place in the GDS
+
+Two crossing items came from the name of the slices' built flags, which the
+configuration now gives by their pins. The third is the reset bypass of test
+mode, and the LVS item is the merged GDS's placing of the three mirrored
+slices, which is not yet diagnosed. Each stands in ``signoff/pending``.
 
 Own checks
 ----------
