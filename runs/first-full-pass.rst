@@ -85,9 +85,12 @@ register tree:
 
 Extraction of the shorted routes writes a net with no connections, so every
 check that times the slice (slack, clocks, electrical, sdc, exceptions,
-constrained, power, ir) stopped on the parasitics.
+constrained, power, ir) stopped on the parasitics. The run ended with
+``SIGNOFF FAIL psc_slice (not signed off): 13 passed``, and its mutants
+caught 22 of 30 in the slice's own draw.
 
-The top's whole run had passed these items when this record was written:
+The top's whole run had passed these items when this record was written,
+and had stopped on the same kind of parasitics for power and IR drop:
 
 ::
 

@@ -1,4 +1,11 @@
 name,figure,value
+psc_slice,bench_latency_cycles,17
+psc_slice,bench_line_rate_pct,100
+psc_slice,cell_area_um2,10041.5
+psc_slice,core_area_um2,25317.4
+psc_slice,die_area_um2,27072.6
+psc_slice,synth_cells,54207
+psc_slice,wire_length_um,738069
 psc_switch,bench_latency_cycles,17
 psc_switch,bench_line_rate_pct,100
 psc_switch,cell_area_um2,5045.48
