@@ -1,6 +1,7 @@
 # GDS merge of a routed level
 
 import argparse
+import re
 import sys
 
 try:
@@ -30,6 +31,41 @@ layout.read(arguments.def_file, options)
 top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"stream_gds: no cell {arguments.top} in {arguments.def_file}")
+
+# Place the blocks again from the DEF. The reader leaves a mirrored block
+# at the DEF's origin without the shift by its size, so that it would lie
+# outside its place (seen on the mirrored slices at the top).
+sizes = {}
+for path in arguments.lef:
+    text = open(path).read()
+    for macro, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        if re.search(r"CLASS BLOCK", body) and size:
+            sizes[macro] = (float(size.group(1)), float(size.group(2)))
+definition = open(arguments.def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+components = definition[definition.index("\nCOMPONENTS "):definition.index("\nEND COMPONENTS")]
+placed = []
+for name, master, x, y, orientation in re.findall(
+        r"\n\s*- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", components):
+    if master in sizes:
+        placed.append((master, int(x) / units, int(y) / units, orientation))
+transforms = {
+    "N": (db.DTrans.R0, 0, 0), "S": (db.DTrans.R180, 1, 1),
+    "FN": (db.DTrans.M90, 1, 0), "FS": (db.DTrans.M0, 0, 1),
+}
+if placed:
+    for instance in list(top.each_inst()):
+        if layout.cell(instance.cell_index).name in sizes:
+            instance.delete()
+    for master, x, y, orientation in placed:
+        if orientation not in transforms:
+            sys.exit(f"stream_gds: block {master} stands in {orientation}")
+        rotation, shift_x, shift_y = transforms[orientation]
+        width, height = sizes[master]
+        trans = db.DCplxTrans(db.DTrans(rotation, db.DVector(x + shift_x * width, y + shift_y * height)))
+        top.insert(db.DCellInstArray(layout.cell(master).cell_index(), trans))
+    print(f"stream_gds: {len(placed)} blocks placed from the DEF")
 used = {layout.cell(index).name for index in top.called_cells()}
 
 # Replace each abstract with its layout. A cell read again overwrites the
