@@ -106,7 +106,9 @@ and had stopped on the same kind of parasitics for power and IR drop:
 Two crossing items came from the name of the slices' built flags, which the
 configuration now gives by their pins. The third is the reset bypass of test
 mode, and the LVS item is the merged GDS's placing of the three mirrored
-slices, which is not yet diagnosed. Each stands in ``signoff/pending``.
+slices: the DEF reader had left each at the DEF's origin without the shift
+by its size, and the merge now places the blocks from the DEF, after this
+run. Each stands in ``signoff/pending``.
 
 Own checks
 ----------
