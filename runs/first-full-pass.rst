@@ -90,7 +90,8 @@ constrained, power, ir) stopped on the parasitics. The run ended with
 caught 22 of 30 in the slice's own draw.
 
 The top's whole run had passed these items when this record was written,
-and had stopped on the same kind of parasitics for power and IR drop:
+and had stopped on the same kind of parasitics for power, IR drop and every
+timing check. Its routing and DRC checks had not reported:
 
 ::
 
