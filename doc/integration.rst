@@ -31,7 +31,8 @@ core_rst_n and apb_rst_n are active low. They are asserted asynchronously
 and released through a synchronizer in their own domain, so you can drive
 them from any source in function mode and in any order. Hold each one low
 for at least eight cycles of both clocks at power-up. In test mode the
-synchronizers are bypassed and the resets are taken from the pins.
+synchronized resets are held released, so the reset pins act on the
+synchronizers alone.
 
 Port timing
 -----------

@@ -454,8 +454,8 @@ Scan and test mode
 
 In function mode you must tie scan_en and test_mode low. In scan shift mode
 both are high, and core_clk and apb_clk run at 100 MHz. test_mode holds every
-clock gate open and takes both resets from the pins, bypassing their
-synchronizers.
+clock gate open and holds both synchronized resets released, so the reset
+pins reach only their synchronizers.
 
 There are twelve chains, each within one partition and one clock domain.
 

@@ -410,7 +410,7 @@ is synchronized into core_clk and goes to every partition as
 clock_enable_force.
 
 Each domain has a reset synchronizer with asynchronous assertion and a
-two-stage synchronous release, bypassed by test_mode. The synchronized core
+two-stage synchronous release, held released by test_mode. The synchronized core
 reset goes to every partition, which registers it once more and uses it as
 a synchronous reset. Two more synchronizers of the core reset, one beside
 the west pins and one beside the east pins, gate the ingress TREADY and

@@ -71,7 +71,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
-reason = "test mode takes both resets straight from their pins, and the tester holds them steady through shift"
+reason = "test mode holds both synchronized resets released, and the tester holds the reset pins steady through shift"
 
 [[crossing]]
 scheme = "reset"

@@ -21,7 +21,9 @@ module cell_reset_sync (
     end
   end
 
-  // Take the pin in test mode, so that scan shift controls the reset directly
-  assign reset_out_n = test_mode ? reset_in_n : sync_stage2;
+  // Hold the reset released in test mode
+  // The pin then reaches only the two stages, and a scan pattern cannot reset
+  // the domain while it shifts or captures.
+  assign reset_out_n = sync_stage2 | test_mode;
 
 endmodule
