@@ -12,12 +12,21 @@ set corner [lindex $corners 0]
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
 file mkdir $build/views
 
-# Read the layout and its constraints. These leave the clock port's driver
-# out while views are written, because the model would count it into every arc.
+# Read the layout and its constraints without their driving cells, because
+# the model would count a port's driver into every arc from that port
 set ::writing_views 1
 set ::clock_tree_built [expr {![regexp {^[23]_} $stage]}]
 read_db $build/$stage.odb
-read_sdc $constraints
+set source [open $constraints]
+set undriven [open $build/views/$level.$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $undriven $line
+  }
+}
+close $source
+close $undriven
+read_sdc $build/views/$level.$corner.sdc
 load_rc
 
 # Take the wires from the placement until the partition is routed, and from
