@@ -71,6 +71,8 @@ Band at 40%, 90f4a8d                  psc_switch  final      +10.4     0        
 First pass, slice at 56%              psc_slice   route      -235.0    not run   not timed  163,943   428,159  9,138
 Slice pins and small RAMs, trial      psc_slice   global     +11.4     0         not timed  36,751    not run  not recorded
 Switch pins bit by bit                psc_switch  route      -32.6     not run   +11.4      18,644    21,992   not recorded
+Slice rebuilt, f50eaa8                psc_slice   route      -283.0    not run   +4.9       32,579    204,151  not recorded
+Slice stream pins over channels       psc_slice   global     -520.4    not run   -57.9      47,904    not run  not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -103,3 +105,6 @@ Each run that decided something has a record of its own:
 - Slice street and pins: the slice's first route, the pin and memory moves
   that cut its congestion by three quarters, and the pin and budget rules
   that the mirrored slices and the streams over the slices set.
+- Slice stream pins over the channels, and turned banks: the third
+  floorplan of the slice at 56%, a probe of turned banks, and the cut counts
+  that show why the street cannot carry the slice's east-west traffic.

@@ -16,9 +16,11 @@ detailed routing stopped with the layout unable to close:
    M4              429084        420347           97.96%            12 /  0 / 59217
    M5              724075        498529           68.85%             0 /  7 / 20460
    Total          2009450       1699062           84.55%            23 / 20 / 163943
-   [WARNING GRT-9012] 81% of the die asks for more than detailed routing can fill, up to 1549% near (171.0, 49.0) um.
    [INFO DRT-0199]   Number of violations = 428159.
-   [WARNING DRT-9910] 428159 violations are left after 0 rounds; this layout does not close.
+
+The global router put 81% of the die above what detailed routing can fill,
+up to 1549% near (171.0, 49.0) um, and the detailed router stopped after
+its first pass with the report that the layout does not close.
 
 After repair on the global routes setup stood at -235 ps, and extraction
 refused the layout for its shorts. Every vertical cut through the bank row

@@ -15,7 +15,6 @@ the tall band). Global routing did not close:
    M5              205382        194198           94.55%             0 /  2 / 7160
    M6              134384        150051          111.66%             5 /  0 / 27013
    Total          1022838       1051089          102.76%            22 /  5 / 116413
-   [WARNING GRT-9012] 91% of the die asks for more than detailed routing can fill, up to 180% near (42.2, 57.0) um.
 
 Both directions are over, so the band is short of area, not of one layer.
 The routing stage now takes back 30% of M2 and 15% of M3 to M6 for pin

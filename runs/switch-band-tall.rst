@@ -98,10 +98,9 @@ report of the 120 um run:
    M4              269760        224053           83.06%             2 /  0 / 699
    M6              175560        145690           82.99%             1 /  0 / 780
    Total          1310839       1006873           76.81%             5 /  1 / 2276
-   [INFO GRT-9011] Tightest area (45.6, 37.6) (47.9, 39.9) um: 156% of what detailed routing can fill; 90.8% of the die is above 100%.
 
 The router's own estimate still puts most of the band above what detailed
-routing can fill.
+routing can fill: 90.8% of the die, and 156% at the tightest spot.
 
 The slice's facing pins come in bus order, so the bits *i* of its four
 lanes stand about 80 um apart. A trial slice pin script put the four lanes'
@@ -131,11 +130,8 @@ Detailed routing
 
 A trial detailed route of the 120 um placement, with the clock still
 ideal, does not close. Its first pass left 403,380 violations, the first
-repair 227,066, mostly shorts on every layer, and the router then stopped:
-
-::
-
-   [WARNING DRT-9910] 227066 violations are left after 0 rounds; this layout does not close.
+repair 227,066, mostly shorts on every layer, and the router then stopped
+with the report that the layout does not close.
 
 The same netlist in a band of 120 x 89.6 um, 38.9% utilization, reads 60%
 in global routing and converges in detail: 125,226 violations after the
@@ -149,11 +145,8 @@ need about 60 um, which makes the band about 130 um wide.
 
 A band of 120 x 75.6 um, 46.1% utilization, reads 66% in global routing
 with no edge over, but in detail it fell only from 63,255 to between 11,678
-and 13,392 violations, half of them inside the band, and the router stopped:
-
-::
-
-   [WARNING DRT-9910] 13392 violations are left after 8 rounds; this layout does not close.
+and 13,392 violations, half of them inside the band, and the router stopped
+after eight rounds with the report that the layout does not close.
 
 =========================  ============  ============  ============
 Figure                     53.8%         46.1%         38.9%
