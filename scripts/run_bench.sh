@@ -94,6 +94,10 @@ for plusargs in "${runs[@]}"; do
   run_one "$plusargs" &
 done
 wait
+if [ ! -s "$build/logs/results.txt" ]; then
+  echo "bench: FAIL, no run of the design description matches ${selected[*]}"
+  exit 1
+fi
 echo "bench: runs took $(( $(date +%s) - begin )) s with $jobs at a time, $(awk '{ total += $3 } END { printf "%.1f", total }' "$build/logs/results.txt") s one after another"
 if grep -q '^FAIL' "$build/logs/results.txt"; then
   echo "bench: FAIL ($(grep -c '^FAIL' "$build/logs/results.txt") of $(wc -l < "$build/logs/results.txt") runs)"
