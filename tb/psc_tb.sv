@@ -763,6 +763,13 @@ module psc_tb;
     model.check_all_delivered();
     run_cut_beside_stored();
     run_three_readers();
+
+    // Frames of 64 to 256 bytes meet the other reader's cell ends more often. Their line rate is
+    // left to the stored_pairs run, because of finding R25.
+    run_stored_pairs(64, 256, 0);
+    run_stored_pairs(257, 600, 1);
+    run_second_beat_turns();
+    check_cells_free("two readers");
   endtask
 
   // One egress drains stored frames of a source while another cuts through frames that the source
@@ -805,6 +812,27 @@ module psc_tb;
     end
     model.check_all_delivered();
     $display("[%0d] cut beside stored: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // Every cell is free again once all frames have left, so each port stores 256 cells for a paused
+  // egress without TREADY falling. A cell that was never freed shows as a port that holds back.
+  task automatic check_cells_free(string what);
+    $display("[%0d] %s: every port stores 256 cells for a paused egress", cycle, what);
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 1;
+    wait_cycles(2);
+    clear_phase_counts();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        send(p, (p + 3) % PORTS, 1, 4096);
+    wait_ingress_idle($sformatf("%s, fill", what), 3000);
+    for (int p = 0; p < PORTS; p++)
+      if (backpressure_phase[p] != 0)
+        model.fault($sformatf("%s: ingress %0d held TREADY low %0d cycles while storing 256 cells", what, p,
+                              backpressure_phase[p]));
+    for (int p = 0; p < PORTS; p++)
+      egress_hold[p] = 0;
+    wait_drained($sformatf("%s, fill", what), 6000);
   endtask
 
   // three or four sources to one egress
@@ -877,23 +905,7 @@ module psc_tb;
     wait_drained("hotspot", 20000);
     model.check_all_delivered();
 
-    // every cell free again: each port stores 256 cells for a paused egress without TREADY falling
-    $display("[%0d] hotspot: every port stores 256 cells for a paused egress", cycle);
-    for (int p = 0; p < PORTS; p++)
-      egress_hold[p] = 1;
-    wait_cycles(2);
-    clear_phase_counts();
-    for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < 4; k++)
-        send(p, (p + 3) % PORTS, 1, 4096);
-    wait_ingress_idle("hotspot fill", 3000);
-    for (int p = 0; p < PORTS; p++)
-      if (backpressure_phase[p] != 0)
-        model.fault($sformatf("hotspot: ingress %0d held TREADY low %0d cycles while storing 256 cells", p,
-                              backpressure_phase[p]));
-    for (int p = 0; p < PORTS; p++)
-      egress_hold[p] = 0;
-    wait_drained("hotspot fill", 6000);
+    check_cells_free("hotspot");
 
     // every egress paused with three frames from every source, then all resumed at once
     $display("[%0d] hotspot: three frames from every source waiting at every egress", cycle);
@@ -990,6 +1002,62 @@ module psc_tb;
     end
     model.check_all_delivered();
     run_late_class7();
+    run_late_pairs();
+  endtask
+
+  // Two late inserts in one cycle. A paused egress holds two class 0 frames and then takes 22 frames
+  // of 64 bytes, most of class c and every fifth of class c + 1, which fill its sequencer to all but
+  // two places. Two class c frames whose first beats came before all of them complete their first
+  // cells on the same edge and enter the sequencer together, as insert A and insert B, so each new
+  // key is compared with every held key. Both must leave behind the class c + 1 frames and ahead of
+  // every other class c frame.
+  task automatic load_late_pair(int egress, int sources[4], int class_id);
+    longint start;
+    start = cycle + 1;
+    send(sources[0], egress, 0, 300, start, 1);
+    send(sources[1], egress, 0, 300, start, 1);
+    send(sources[2], egress, class_id, random_range(257, 320), start + 30, 1, 80);
+    send(sources[3], egress, class_id, random_range(257, 320), start + 30, 1, 80);
+    for (int k = 0; k < 22; k++)
+      send(sources[k % 2], egress, k % 5 == 2 ? class_id + 1 : class_id, 64, k < 2 ? start + 36 : 0, 1);
+  endtask
+
+  task automatic run_late_pairs();
+    int odd[4] = '{1, 3, 5, 7};
+    int even[4] = '{0, 2, 4, 6};
+    int first_id;
+    int base_a;
+    int base_b;
+    int egress_a;
+    int egress_b;
+    $display("[%0d] late pairs: start after %0d faults", cycle, model.faults);
+    apb_write(ADDRESS_TICK_INTERVAL, 1);
+    expect_read(ADDRESS_TICK_INTERVAL, 1, "TICK_INTERVAL");
+    for (int round = 0; round < 4; round++) begin
+      egress_a = round;
+      egress_b = round + 4;
+      $display("[%0d] late pairs: egresses %0d and %0d paused, each takes two late frames in one cycle", cycle,
+               egress_a, egress_b);
+      egress_hold[egress_a] = 1;
+      egress_hold[egress_b] = 1;
+      wait_cycles(2);
+      first_id = next_id;
+      load_late_pair(egress_a, odd, random_range(1, 6));
+      load_late_pair(egress_b, even, random_range(1, 6));
+      wait_ingress_idle("late pairs, load", 3000);
+      wait_cycles(40);
+      base_a = model.delivered[egress_a].size();
+      base_b = model.delivered[egress_b].size();
+      egress_hold[egress_a] = 0;
+      egress_hold[egress_b] = 0;
+      wait_drained("late pairs", 3000);
+
+      // the two class 0 frames were taken before the pause ended
+      model.check_sequencer_order(egress_a, base_a + 2, 1, first_id, next_id - 1);
+      model.check_sequencer_order(egress_b, base_b + 2, 1, first_id, next_id - 1);
+    end
+    model.check_all_delivered();
+    $display("[%0d] late pairs: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // Late inserts. Every fifth frame holds its second beat back for 30 to 60 cycles, so its
@@ -1802,6 +1870,76 @@ module psc_tb;
     $display("[%0d] three readers: end, %0d faults so far", cycle, model.faults);
   endtask
 
+  // Two egresses drain stored frames of one source while every other egress is idle. Both read at
+  // full speed, so their beats meet in one bank or at two cell ends at every offset and must take
+  // turns. Every frame must arrive intact and every cell must be free afterwards, and with
+  // line_rate set every beat must also meet the line-rate guarantee. Each source is read by the two
+  // egresses after it, then by the first and third after it.
+  task automatic run_stored_pairs(int shortest, int longest, bit line_rate);
+    int first;
+    int second;
+    $display("[%0d] stored pairs: start after %0d faults, frames of %0d to %0d bytes", cycle, model.faults, shortest,
+             longest);
+    model.late_is_fault = line_rate;
+    for (int distance = 1; distance <= 2; distance++) begin
+      for (int source = 0; source < PORTS; source++) begin
+        first = (source + 1) % PORTS;
+        second = (source + 1 + distance) % PORTS;
+        egress_hold[first] = 1;
+        egress_hold[second] = 1;
+        wait_cycles(2);
+        for (int k = 0; k < 8; k++)
+          send(source, k % 2 == 0 ? first : second, random_range(0, 7), random_range(shortest, longest), -1, 1);
+        wait_ingress_idle("stored pairs, backlog", 3000);
+        wait_cycles(20);
+        egress_hold[first] = 0;
+        egress_hold[second] = 0;
+        wait_drained($sformatf("stored pairs, source %0d to egresses %0d and %0d", source, first, second), 3000);
+      end
+    end
+    model.check_all_delivered();
+    $display("[%0d] stored pairs: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // Stored pairs with frames of 64 to 256 bytes and their line rate checked. A frame of a few beats
+  // can lose its turn at two cell ends of the other reader, which is finding R25 of the design
+  // review. That finding is open, so this run fails and is not in the design's list of runs.
+  task automatic run_short_stored_pairs();
+    power_up();
+    run_stored_pairs(64, 256, 1);
+    check_cells_free("stored pairs");
+  endtask
+
+  // An idle egress starts frames of one and two beats while the egress below it reads a long stored
+  // frame of the same source. The last beat ends its frame and its cell, so it must take turns with a
+  // beat of the other frame that ends a cell in bank 3. A frame of one beat then waits to start, and
+  // the second beat of a longer one can be handed a cycle late. The egress must then still send a
+  // long frame at line rate. The frames have at least 4 bytes, so that their first word names them.
+  task automatic run_second_beat_turns();
+    int reader;
+    int source;
+    $display("[%0d] second beat: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 1;
+    for (int egress = 1; egress < PORTS; egress++) begin
+      reader = egress - 1;
+      source = (egress + 3) % PORTS;
+      egress_hold[reader] = 1;
+      wait_cycles(2);
+      send(source, reader, 0, 2000, -1, 1);
+      wait_ingress_idle("second beat, stored frame", 3000);
+      wait_cycles(20);
+      egress_hold[reader] = 0;
+      for (int k = 0; k < 12; k++)
+        send(source, egress, random_range(0, 7), k % 2 == 0 ? random_range(4, 16) : random_range(17, 32),
+             cycle + 1 + 10 * k + random_range(0, 3), 1);
+      wait_drained($sformatf("second beat, egress %0d beside egress %0d", egress, reader), 3000);
+      send((source + 1) % PORTS, egress, 0, 1500, -1, 1);
+      wait_drained($sformatf("second beat, egress %0d at line rate", egress), 3000);
+    end
+    model.check_all_delivered();
+    $display("[%0d] second beat: end, %0d faults so far", cycle, model.faults);
+  endtask
+
   // Reset the core and bring it back, to go on after a stalled phase.
   task automatic restart_core(string what);
     logic [31:0] data;
@@ -2146,7 +2284,8 @@ module psc_tb;
       egress_tready[p] = 1'b1;
     end
     #0.001;
-    cycle_limit = test_name == "paused_egress" ? 40000 : test_name == "ordering" ? 70000 : 30000;
+    cycle_limit = test_name == "paused_egress" || test_name == "shared_source" ? 40000
+                : test_name == "ordering" ? 70000 : 30000;
     $display("[0] %s: seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
     // judge no output before the resets have acted
     repeat (3) @(posedge apb_clk);
@@ -2165,6 +2304,7 @@ module psc_tb;
       "registers": run_registers();
       "length": run_length();
       "ordering": run_ordering();
+      "stored_pairs": run_short_stored_pairs();
       default: model.fault($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
