@@ -111,6 +111,52 @@ slices: the DEF reader had left each at the DEF's origin without the shift
 by its size, and the merge now places the blocks from the DEF, after this
 run. Each stands in ``signoff/pending``.
 
+The top's whole run to completion
+---------------------------------
+
+Every level was built again from a clean build folder, on the sources of
+commit 0ad637b for the top and f50eaa8 for the partitions, whose netlists
+the later commits leave unchanged. The slice and the switch core came out
+as before: 204,151 and 0 router violations, the switch core at +10.4 ps
+setup and +14.7 ps hold after its ECO. The top, built on partition views
+written without driving cells, came out at -421.4 ps setup after the tree
+and left 226,911 router violations, mostly shorts on M6 around the switch
+core's edges and along the die's north and south edges, where the stream
+wires meet the slices' pins.
+
+The switch core's new whole run passed 25 checks. Its gate-level runs all
+passed (22 of 22), and the check failed only on the pending row that the
+earlier run had needed, which is now removed. With the testbench's new
+phases its mutants reach 27 of 30.
+
+The top's whole run was stopped by the machine, which killed the sign-off
+process when it held 46.6 GB during the routing and DRC checks. Its
+gate-level runs had also read a testbench that was being changed at the
+time. The remaining checks were therefore run apart, one group at a time,
+from a clean checkout of the committed sources:
+
+===========================  =============================================  ==========================
+Checks                       Result                                         Run
+===========================  =============================================  ==========================
+lock, size, structure,       pass                                           whole run
+design, equiv, rtl,
+placement
+bench, coverage, gatesim     pass, gate level 24 of 24                      ``--only``, commit 17a815c
+crossings, macros, grid      pass (crossings failed only on three pending   ``--only``, commit 17a815c
+                             rows that it no longer needs)
+lvs                          killed when the process held 47.9 GB, all of   same run
+                             the machine's memory
+routing                      fail: 703 of 73,570 nets open, 109,666 rule    ``--only``, commit 17a815c
+                             markers (31,574 shorts)
+power, ir, parasitics and    open: the timer refuses the extraction         ``--only``, commit 17a815c
+every timing check           (``SS.spef`` line 6,367,786)
+drc                          still running when this was written            ``--only``, commit 17a815c
+mutants                      24 of 30 (open)                                mutants only
+===========================  =============================================  ==========================
+
+The crossing check now passes, with the synchronized resets held released
+in test mode, and its pending rows are removed.
+
 Own checks
 ----------
 
@@ -121,10 +167,12 @@ Check                      Result on the final layouts
                            partitions' netlists (5,709 and 5,708 flops a slice, 1,673
                            and 1,672 in the switch core, 3,675 and 61 in the top)
 ``make reset-x``           pass: no control output unknown after either reset
-``make check-targets``     pass: 0% SLVT at every level and 404,002 cells flat,
+``make check-targets``     pass: 0% SLVT at every level and 404,002 cells flat (397,402
+                           in the second build),
                            uncontended latency 17 cycles
 ``make check-floorplan``   pass, with the switch core's utilization open
-``make flat-timing``       not run, see below
+``make flat-timing``       fail: the slice's sign-off netlist and parasitics are
+                           missing or refused (see below)
 =========================  ===========================================================
 
 What did not run
@@ -133,4 +181,6 @@ What did not run
 * No ECO ran on the slice or the top, because their routes have shorts and
   the ECO stage works on extracted wires.
 * The flat timing across the hierarchy needs every level's extracted
-  parasitics from sign-off, which the slice and the top do not have.
+  parasitics from sign-off, which the slice and the top do not have. Run at
+  SS in functional mode on the second build, it stopped on the missing
+  sign-off netlist of the slice.
