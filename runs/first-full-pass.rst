@@ -171,8 +171,8 @@ Check                      Result on the final layouts
                            in the second build),
                            uncontended latency 17 cycles
 ``make check-floorplan``   pass, with the switch core's utilization open
-``make flat-timing``       fail: the slice's sign-off netlist and parasitics are
-                           missing or refused (see below)
+``make flat-timing``       fail: the timer refuses the top's extracted parasitics
+                           (see below)
 =========================  ===========================================================
 
 What did not run
@@ -182,5 +182,7 @@ What did not run
   the ECO stage works on extracted wires.
 * The flat timing across the hierarchy needs every level's extracted
   parasitics from sign-off, which the slice and the top do not have. Run at
-  SS in functional mode on the second build, it stopped on the missing
-  sign-off netlist of the slice.
+  SS in functional mode on the second build, it first stopped on the
+  missing sign-off netlist of the slice. Once sign-off had extracted the
+  slice alone, it linked all 397,458 leaf cells and stopped on the top's
+  parasitics (``SS.spef`` line 6,367,786), as sign-off's timing does.
