@@ -997,6 +997,8 @@ TKEEP and TUSER (four-state reset check), the spill queue of the free list
 their own (sign-off's RTL check), and the reset input of the assertions
 (sign-off's gate-level simulation, in two steps). From this commit on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message gives it. Finding R25 was fixed in this way, with a link
-list that takes two freed cells per cycle and urgent walks first. Finding R24
-is open and will need such a change.
+commit message gives it. Two changes came in this way: the reset
+synchronizers hold their synchronized reset released in test mode (the
+top's crossing check), and finding R25 was fixed with a link list that
+takes two freed cells per cycle and urgent walks first (the testbench's
+short_frames run). Finding R24 is open and will need such a change.
