@@ -73,6 +73,8 @@ Slice pins and small RAMs, trial      psc_slice   global     +11.4     0        
 Switch pins bit by bit                psc_switch  route      -32.6     not run   +11.4      18,644    21,992   not recorded
 Slice rebuilt, f50eaa8                psc_slice   route      -283.0    not run   +4.9       32,579    204,151  not recorded
 Slice stream pins over channels       psc_slice   global     -520.4    not run   -57.9      47,904    not run  not recorded
+Fix of R25, 741fc66                   psc_switch  route      -59.2     not run   +11.1      18,621    18,576   not recorded
+Fix of R25, 741fc66                   psc_slice   route      -299.7    not run   -6.6       41,454    173,536  not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -108,3 +110,5 @@ Each run that decided something has a record of its own:
 - Slice stream pins over the channels, and turned banks: the third
   floorplan of the slice at 56%, a probe of turned banks, and the cut counts
   that show why the street cannot carry the slice's east-west traffic.
+- Fix of R25 taken back: the fix that let a source end two cells a cycle,
+  its tests, and the switch core's route that it broke.
