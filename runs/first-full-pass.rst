@@ -141,7 +141,8 @@ Checks                       Result                                         Run
 lock, size, structure,       pass                                           whole run
 design, equiv, rtl,
 placement
-bench, coverage, gatesim     pass, gate level 24 of 24                      ``--only``, commit 17a815c
+bench, coverage, gatesim     pass, gate level 24 of 24                      ``--only``, commits 17a815c
+                                                                            and 1eda3f7
 crossings, macros, grid      pass (crossings failed only on three pending   ``--only``, commit 17a815c
                              rows that it no longer needs)
 lvs                          killed when the process held 47.9 GB, all of   same run
@@ -150,9 +151,17 @@ routing                      fail: 703 of 73,570 nets open, 109,666 rule    ``--
                              markers (31,574 shorts)
 power, ir, parasitics and    open: the timer refuses the extraction         ``--only``, commit 17a815c
 every timing check           (``SS.spef`` line 6,367,786)
-drc                          still running when this was written            ``--only``, commit 17a815c
+drc                          not finished: the deck runs on a fifth of the  ``--only``, commit 17a815c
+                             die's 10 um windows (389), and had done 73
+                             after 70 minutes
 mutants                      24 of 30 (open)                                mutants only
 ===========================  =============================================  ==========================
+
+The partitions' functional checks ran again on the committed testbench of
+commit 1eda3f7. The switch core passed bench (14 of 14), coverage, gate
+level (22 of 22) and mutants (27 of 30 and 15 of 20). The slice passed
+bench, coverage and gate level (22 of 22), and caught 23 of 30 mutants, 3
+more being proved equivalent and 1 set aside.
 
 The crossing check now passes, with the synchronized resets held released
 in test mode, and its pending rows are removed.
