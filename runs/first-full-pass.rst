@@ -124,6 +124,24 @@ and left 226,911 router violations, mostly shorts on M6 around the switch
 core's edges and along the die's north and south edges, where the stream
 wires meet the slices' pins.
 
+The top's router violations, placed by their position:
+
+======================================================  ==========  =====
+Where                                                   Violations  Share
+======================================================  ==========  =====
+Around the switch core, within 12 um of its edges       123,828     57.5%
+Along the die's north and south edges (stream pins)     31,616      14.7%
+Along the slices' edges that face the switch core       29,651      13.8%
+Elsewhere in the middle band (the top's own logic)      17,841      8.3%
+Over the slices                                         12,600      5.8%
+======================================================  ==========  =====
+
+The switch core's 5,208 facing pins stand about one M5 track apart on its
+north and south edges, and the wires from 440 um of slice edge converge on
+its 130 um. Before the repair on the global routes the top's global route
+had 17,606 gcell edges over, which the repair's buffers raised to 37,000
+edges short of tracks.
+
 The switch core's new whole run passed 25 checks. Its gate-level runs all
 passed (22 of 22), and the check failed only on the pending row that the
 earlier run had needed, which is now removed. With the testbench's new
