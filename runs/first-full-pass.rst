@@ -136,9 +136,9 @@ Elsewhere in the middle band (the top's own logic)      17,841      8.3%
 Over the slices                                         12,600      5.8%
 ======================================================  ==========  =====
 
-The switch core's 5,208 facing pins stand about one M5 track apart on its
-north and south edges, and the wires from 440 um of slice edge converge on
-its 130 um. Before the repair on the global routes the top's global route
+The switch core has 5,208 facing pins, 2,604 on each of its 130 um north
+and south edges (1,546 on M3 and 1,058 on M5), one every 0.05 um, and the
+wires from 440 um of slice edge converge on them. Before the repair on the global routes the top's global route
 had 17,606 gcell edges over, which the repair's buffers raised to 37,000
 edges short of tracks.
 
