@@ -172,7 +172,7 @@ every timing check           (``SS.spef`` line 6,367,786)
 drc                          not finished: the deck runs on a fifth of the  ``--only``, commit 17a815c
                              die's 10 um windows (389), and had done 73
                              after 70 minutes
-mutants                      24 of 30 (open)                                mutants only
+mutants                      24 of 30 (open), 15 of 20 control              ``--only``, commit 1eda3f7
 ===========================  =============================================  ==========================
 
 The partitions' functional checks ran again on the committed testbench of
