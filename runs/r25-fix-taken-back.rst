@@ -53,8 +53,16 @@ The switch core's netlist hardly changed (29,382 cells against 29,402, with
 the same 27 inputs unread), yet its placement buffered 2,610 inputs against
 2,141 and its global route needed 11% more wire. At 40% the band has no
 room for that, and the detailed route stopped after eight rounds with
-18,576 violations. The cause of the longer wires was not found in the time
-left.
+18,576 violations.
+
+Grouped by driver, the global route's guides grew most on the buffers of
+timing repair (416,698 to 507,212 um) and of the input pins (149,643 to
+186,196 um). The nets from the read requests' and the readers' ready pins
+grew by 30 to 90% (reader_ready_count from 5,697 to 8,896 um), while those
+of the lane data and the delivered beats shrank. The read grants, which the
+fix changed and which take those pins, were placed farther from them, and
+the pin plan, which is fixed, did not follow. A placement region for the
+read grants under their pins is the next thing to try.
 
 Result
 ------
