@@ -59,9 +59,10 @@ Grouped by driver, the global route's guides grew most on the buffers of
 timing repair (416,698 to 507,212 um) and of the input pins (149,643 to
 186,196 um). The nets from the read requests' and the readers' ready pins
 grew by 30 to 90% (reader_ready_count from 5,697 to 8,896 um), while those
-of the lane data and the delivered beats shrank. The read grants, which the
-fix changed and which take those pins, were placed farther from them, and
-the pin plan, which is fixed, did not follow. A placement region for the
+of the lane data and the delivered beats shrank. This suggests that the
+read grants, which the fix changed and which take those pins, stood farther
+from them, while the pin plan stayed fixed. Their placement was not
+measured. A placement region for the
 read grants under their pins is the next thing to try.
 
 Result
