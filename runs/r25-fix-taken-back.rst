@@ -59,11 +59,23 @@ Grouped by driver, the global route's guides grew most on the buffers of
 timing repair (416,698 to 507,212 um) and of the input pins (149,643 to
 186,196 um). The nets from the read requests' and the readers' ready pins
 grew by 30 to 90% (reader_ready_count from 5,697 to 8,896 um), while those
-of the lane data and the delivered beats shrank. This suggests that the
-read grants, which the fix changed and which take those pins, stood farther
-from them, while the pin plan stayed fixed. Their placement was not
-measured. A placement region for the
-read grants under their pins is the next thing to try.
+of the lane data and the delivered beats shrank. The placements differ in
+a way that would explain this. The registers of the read grants stood at x = 106.8 um on average in the
+clean layout and at 18.5 um with the fix, and the concentrators' moved the
+other way, from 14.8 to 87.3 um: the placer laid the band out mirrored,
+while the pin plan, which was made for the first arrangement, stayed as it
+was.
+
+=================================  ==========  ===============  ===============
+Registers                          Count       x, clean layout  x, with the fix
+=================================  ==========  ===============  ===============
+Read grants                        1,271       106.8 um         18.5 um
+Concentrators                      720         14.8 um          87.3 um
+Read crossbar                      1,336       67.8 um          65.3 um
+=================================  ==========  ===============  ===============
+
+The fix needs a floorplan that holds the read grants and the concentrators
+on the sides that the pin plan expects, which is the next thing to try.
 
 Result
 ------
