@@ -169,9 +169,9 @@ routing                      fail: 703 of 73,570 nets open, 109,666 rule    ``--
                              markers (31,574 shorts)
 power, ir, parasitics and    open: the timer refuses the extraction         ``--only``, commit 17a815c
 every timing check           (``SS.spef`` line 6,367,786)
-drc                          not finished: the deck runs on a fifth of the  ``--only``, commit 17a815c
-                             die's 10 um windows (389), and had done 73
-                             after 70 minutes
+drc                          fail: 31,918 markers in 15 rules, on 389 of    ``--only -j 12``, commit
+                             the die's 1,944 windows (3,480 s); the GDS     17a815c
+                             matches the database
 mutants                      24 of 30 (open), 15 of 20 control              ``--only``, commit 1eda3f7
 ===========================  =============================================  ==========================
 
