@@ -38,6 +38,7 @@
       "+test=shared_source",
       "+test=hotspot",
       "+test=short_frames",
+      "+test=stored_pairs",
       "+test=paused_egress",
       "+test=core_reset",
       "+test=apb_reset",

@@ -378,12 +378,24 @@ top-level testbench.
        MAC needs it (seeds 6, 7 and 8).
      - serious
      - A link list that takes two freed cells a cycle, and the clash rule
-       dropped from the read grants.
-     - ``test=short_frames`` with seeds 6 to 8, and ``test=stored_pairs``
-     - open: a fix with these two changes and urgent walks first passed
-       every testbench run and seeds 1 to 24, but the switch core built from
-       it left 18,576 router violations at 40%, so it was taken back (run
-       record "Fix of R25 taken back")
+       dropped from the read grants. The writer now holds back its cell ends
+       from five spilled cells, so that the spill queue of eight still cannot
+       overflow. Seed 8 failed for another reason, which seed 6 also showed
+       once the clash was gone. A frame of nine beats, read close behind the
+       writer, waited up to four cycles for its two walks behind the walks of
+       a long frame and the head reads of other egresses. The walk of a
+       context that holds at most two cells of its frame, counting the one
+       being read, now goes first.
+     - ``test=stored_pairs``, ``test=short_frames`` with seeds 6 to 8, and
+       seeds 1 to 24 of ``test=short_frames``, ``test=shared_source`` and
+       ``test=hotspot``
+     - fixed: all these runs pass, where seeds 6, 7, 8 and 10 failed before.
+       Seeds 2, 4 and 16 also pass now, but the bank pattern of R24 is still
+       allowed. The first accepted RTL differs from cycle 449 on, where
+       egress 7 shows a beat one cycle earlier, because it kept two cell
+       ends apart five cycles before. The lockstep run's reference now
+       carries the clash rule and the link list of this fix, and the run
+       passes
    * - R26
      - The stream wires cross a slice from the die edge to its north edge
        with no buffer, and arrive up to 907 ps after the clock, against the
@@ -403,7 +415,8 @@ top-level testbench.
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
 with the sustained workload and fails at the first cycle in which any egress
-port differs.
+port differs. The first accepted RTL gets the fix of R25 as a patch before
+the run, because that fix moves egress beats on purpose.
 
 The review also checked these parts of the plan and found them sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per

@@ -155,8 +155,8 @@ on them:
 * At most two frames of one source are being read at once. A third egress
   waits for its frame start until one of them ends, and a source starts at
   most one frame per cycle.
-* Of the two grants of one source, at most one ends a cell, so a port frees at
-  most one cell per cycle.
+* Both grants of one source may end a cell in the same cycle, and the port
+  then frees both cells.
 * No bank of a source is granted in three successive cycles. The cell writer
   holds up to two beats per bank, because a frame that ends in bank 0 is
   followed by one that starts there, and every held beat finds a free cycle
@@ -240,12 +240,13 @@ allocated before its link entry is written. The last beat's byte count is
 the number of the highest TKEEP bit that is set, plus one.
 
 After a reset the link list chains all 256 cells into the free list in 64
-word writes, and status_built rises when that is done. Freed cells go back to
-the writer directly while it has room for them, and to the tail of the free
-list otherwise. The read port serves, in this order, the head entry of a
-frame start, a fetch from the free list when the writer is short of cells,
-and the contexts' walks. The write port serves, in this order, the build,
-the writer, the size of a second cell and the tail of the free list.
+word writes, and status_built rises when that is done. A port frees up to
+two cells per cycle. Freed cells go back to the writer directly while it has
+room for them, and to the tail of the free list otherwise. The read port
+serves, in this order, the head entry of a frame start, a fetch from the
+free list when the writer is short of cells, and the contexts' walks. The
+write port serves, in this order, the build, the writer, the size of a
+second cell and the tail of the free list.
 
 Reset
 -----

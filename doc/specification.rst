@@ -136,11 +136,15 @@ flag, which opens TREADY. Writing 64 words takes about 66 cycles.
 The writer and the readers share the RAM's one read and one write port. The
 read port serves, in this order, the head entry of a frame start, a fetch
 from the free list when the writer is short of cells, and the contexts'
-walks. The write port serves the build, then the writer, then the size of a
-second cell (below), then the tail of the free list. Freed cells that wait
-for the tail go back to the writer first, and the writer waits when too
-many of them pile up (see Spill queue under `Sizes and margins`_, where the
-load is also derived).
+walks (see `Source reader`_ for their order). The write port serves the
+build, then the writer, then the size of a second cell (below), then the
+tail of the free list.
+
+A port frees up to two cells per cycle, one on each lane, because both
+grants of a source may end a cell. Freed cells go back to the writer while
+it has room, the rest wait for the tail of the free list, and the writer
+waits when too many of them pile up (see Spill queue under `Sizes and
+margins`_, where the load is also derived).
 
 The entry of a frame's head cell also carries the size of the frame's second
 cell, so that a frame start learns both cells from one read. Bits 6 to 0 of
@@ -194,6 +198,15 @@ cell is counted in the report once none of its beats is in the writer's open
 cell or hold registers, and its entry is read later only for its next field.
 A frame of two cells then needs no walk at all, and a longer frame walks from
 its second cell on, one read per cell.
+
+The read port takes one walk per cycle, after head reads and fetches. A walk
+is urgent when its context holds at most two cells of its current frame,
+counting the one being read, and urgent walks go first. Among walks of equal urgency
+the order is a round robin. Without the urgency, an egress that reads a
+frame of 129 to 144 bytes close behind the writer, beside a long frame of
+the same source and the head reads of other egresses, waited up to four
+cycles for its two walks and took the frame's last beat one cycle late
+(seed 8 of ``test=short_frames``).
 
 The switch core grants beats 0 to 3 of a frame without a report and beat 4
 only once the report counts the second cell. The table follows a frame start
@@ -325,19 +338,18 @@ Read grants
 Each egress requests beats from the source of its current frame and, once
 the last beat of that frame is granted, from the source of its next frame. In
 each cycle the grant logic matches egresses to source lanes. A source gets at
-most two grants, on different banks, and at most one of them may end a cell.
-An egress gets at most one grant. Beat *k* of a frame is in bank *k* mod 4,
-so every frame starts in bank 0. Grants are limited by the readers' reports
-and by the egress FIFO credits.
+most two grants, on different banks, and both may end a cell. An egress gets
+at most one grant. Beat *k* of a frame is in bank *k* mod 4, so every frame
+starts in bank 0. Grants are limited by the readers' reports and by the
+egress FIFO credits.
 
 A frame is under way from its first grant to its last, and at most two frames
 of a source are under way at once. Frames under way are served ahead of frame
-starts. Two of them that need one bank, or that would both end a cell, take
-turns by a round robin that moves past the last egress granted. A frame start
-is granted only while fewer than two frames of its source are under way, and
-only where it clashes with no frame under way. Two rules on banks let the
-cell writer retire its held beats (see Bank conflicts under `Sizes and
-margins`_):
+starts. Two of them that need one bank take turns by a round robin that
+moves past the last egress granted. A frame start is granted only while
+fewer than two frames of its source are under way, and only where it needs
+no bank of a frame under way. Two rules on banks let the cell writer retire
+its held beats (see Bank conflicts under `Sizes and margins`_):
 
 * No bank of a source is granted in three successive cycles.
 * While a frame of the source is under way, a frame start is not granted in
@@ -345,11 +357,11 @@ margins`_):
 
 The second rule keeps frame starts from taking line rate away from a frame
 under way. Without it, take egress B ending a 65-byte frame in bank 0 while
-egress A reads a long frame of the same source. B wins the clash of cell ends
-against A's beat in bank 3 and starts its next frame in bank 0 one cycle
-later. The first rule then refuses A bank 0 in the cycle after that. With B
-reading five-beat frames back to back, A lost a cycle in every five and fell
-to 0.80 beats per cycle, against the 0.875 that line rate needs.
+egress A reads bank 2 of a long frame of the same source. B starts its next
+frame in bank 0 one cycle later, beside A's beat in bank 3, and the first
+rule then refuses A bank 0 in the cycle after that. With B reading five-beat
+frames back to back, A loses a cycle in every five and falls to 0.80 beats
+per cycle, against the 0.875 that line rate needs.
 
 With the second rule in place, a frame under way X is never refused a grant
 for a frame start, because a start takes a lane only beside frames under way
@@ -366,16 +378,21 @@ which costs no line time, because a MAC starts to send at the second beat.
 An assertion in the read grants checks this, and it held in every bench run.
 None of those runs produced the case itself.
 
-X can therefore lose a cycle only to Y, one per clash. The two frames are on
-different banks once both have been granted in one cycle, and they stay apart
-while both are granted. A new bank clash needs one of them to have waited
-for its report or its credits. A clash of cell ends needs one of them to end
-its frame outside bank 3 while the other is in bank 3. When Y is the one
-that ends, its next frame is a start, which waits until it no longer clashes
-with X. In the example above, B wins the clash of cell ends once. It then
-waits three cycles (after its own read of bank 0, for A's beat in bank 0, and
-after that read) and starts two banks behind A. Its later five-beat frames
-end in bank 0 while A is in bank 2, so A loses no further cycle.
+X can therefore lose a cycle only to Y, one per bank clash. The two frames
+are on different banks once both have been granted in one cycle, and they
+stay apart while both are granted. A new clash needs one of them to have
+waited for its report or its credits. When Y ends its frame, its next frame
+is a start, which waits until it no longer clashes with X. In the example
+above, B's start waits three cycles (after its own read of bank 0, for A's
+beat in bank 0, and after that read) and starts two banks behind A. Its
+later five-beat frames end in bank 0 while A is in bank 2, so A loses no
+cycle.
+
+Two beats that end a cell do not clash, because the link list takes two
+freed cells per cycle. An earlier rule let only one grant of a source end a
+cell, and an egress that lost that clash twice within a frame of seven beats
+took a beat one cycle after the MAC needed it (Itapua-PSC design review,
+finding R25).
 
 The bank rules delay a frame start by at most three cycles, and the egress
 that starts frames pays for this. While a frame of another egress is under
@@ -732,24 +749,32 @@ Link RAM load
   port in at most 5 / 6.07 = 82%, both with 65-byte frames.
 
 Spill queue
-  A freed cell goes straight to the writer's prefetch queue of four when
-  that queue has room. Otherwise it waits in a spill queue of eight, and
-  cells move from the spill queue back to the prefetch queue before any is
-  fetched from the free list. Only the cells that the writer does not take
-  back are appended to the free list, so the appends keep up as long as the
-  frees and size writes together take less than the whole write port. Over
-  any stretch of cycles, the spill queue grows by at most the frees plus the
-  size writes less the cycles, plus one or two cells still open in the
-  writer. A port writes 65-byte frames at one beat per cycle with a size
-  write every five cycles, and two readers of frames of 65 bytes or more
-  free at most 0.8 cells per cycle, so the queue does not grow. It grows
-  only while stored frames of about 40 bytes or less are read out faster
-  than the port writes. From six cells on, the writer holds back every beat
-  that would finish a cell, in the same way as for a pending size write, so
-  every free cycle of the write port takes an append and the queue never
-  overflows. TREADY can then fall, which is counted with the short frames
-  outside the line-rate guarantee. In the short-frame runs with seeds 2,
-  4 and 6 the spill queue held at most three cells.
+  A port frees up to two cells per cycle. The first goes straight to the
+  writer's prefetch queue of four when that queue has room. Every other
+  freed cell waits in a spill queue of eight, and cells move from the spill
+  queue back to the prefetch queue before any is fetched from the free
+  list. Only the cells that the writer does not take back are appended to
+  the free list, so the appends keep up as long as the frees and size writes
+  together take less than the whole write port. Over any stretch of cycles,
+  the spill queue grows by at most the frees plus the size writes less the
+  cycles, plus one or two cells still open in the writer. A port writes
+  65-byte frames at one beat per cycle with a size write every five cycles,
+  and two readers of frames of 65 bytes or more free at most 0.8 cells per
+  cycle, so the queue does not grow. It grows only while stored frames of
+  about 40 bytes or less are read out faster than the port writes.
+
+  From five cells on, the writer holds back every beat that would finish a
+  cell, in the same way as for a pending size write, so every cycle of the
+  write port without a size write takes an append. Every cell has its first
+  beat in bank 0, which is read at most once per cycle, so over any stretch
+  of cycles the frees exceed the cycles by at most the two cells that were
+  open at its start. The queue therefore holds at most 4 + 2 + 2 = 8 cells:
+  four before the hold-back starts, two more from the frees, and two for the
+  cycles of the writer's last link write and its size write, which take no
+  append. It never overflows. TREADY can then fall, which
+  is counted with the short frames outside the line-rate guarantee. In the
+  runs of the top-level testbench with seeds 1 to 12 the spill queue held at
+  most three cells, so the hold-back has not been exercised.
 
 Output FIFO and credit loop
   A grant registered in cycle 11 brings its beat into the FIFO in cycle 15.
@@ -943,6 +968,18 @@ separate uncontended run reports ``FIGURE latency_cycles``. Any change to the
 sequencer's structure must pass the lockstep run, which compares every egress
 port in every cycle with the first accepted RTL on the sustained workload.
 
+The reference of the lockstep run is the first accepted RTL with the fix of
+finding R25 of the design review applied as a patch
+(``tests/cases/lockstep/r25_reference.patch``). That fix lets both grants of
+a source end a cell in one cycle, which moves some egress beats one cycle
+earlier on purpose. The patch carries only the read grants' clash rule and
+the link list that takes two freed cells per cycle, with the free count and
+the wiring that these need. Every other change since the first accepted RTL,
+the sequencer's restructuring above all, is still compared cycle by cycle.
+The urgent walk order of the same fix is not in the patch and is compared
+like any other change, because it moves no egress beat of the sustained
+workload. The run fails if the patch does not apply.
+
 The project's own checks cover what the sign-off command does not: a scan
 shift through every chain of the laid-out netlists, a four-state simulation
 in which no control output is unknown after reset, flat timing of the whole
@@ -960,10 +997,8 @@ TKEEP and TUSER (four-state reset check), the spill queue of the free list
 their own (sign-off's RTL check), and the reset input of the assertions
 (sign-off's gate-level simulation, in two steps). From this commit on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message gives it. One change came in this way: the reset
-synchronizers hold their synchronized reset released in test mode, because
-the top's crossing check refused the test-mode bypass. Findings R24 and R25
-are open and will need such changes. A fix of R25 (commit 741fc66) passed
-every testbench run and the lockstep, but was taken back because the
-switch core built from it no longer routes at 40% (run record "Fix of R25
-taken back").
+commit message gives it. Two changes came in this way: the reset
+synchronizers hold their synchronized reset released in test mode (the
+top's crossing check), and finding R25 was fixed with a link list that
+takes two freed cells per cycle and urgent walks first (the testbench's
+short_frames run). Finding R24 is open and will need such a change.

@@ -765,7 +765,7 @@ module psc_tb;
     run_three_readers();
 
     // Frames of 64 to 256 bytes meet the other reader's cell ends more often. Their line rate is
-    // left to the stored_pairs run, because of finding R25.
+    // checked in the stored_pairs run, which keeps this run short.
     run_stored_pairs(64, 256, 0);
     run_stored_pairs(257, 600, 1);
     run_second_beat_turns();
@@ -1902,8 +1902,8 @@ module psc_tb;
   endtask
 
   // Stored pairs with frames of 64 to 256 bytes and their line rate checked. A frame of a few beats
-  // can lose its turn at two cell ends of the other reader, which is finding R25 of the design
-  // review. That finding is open, so this run fails and is not in the design's list of runs.
+  // meets the other reader's cell ends in most cycles, which finding R25 of the design review made
+  // late.
   task automatic run_short_stored_pairs();
     power_up();
     run_stored_pairs(64, 256, 1);

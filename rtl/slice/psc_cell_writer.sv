@@ -28,7 +28,7 @@ module psc_cell_writer
   input  logic                           alloc_available,
   input  logic [CELL_BITS-1:0]           alloc_cell,
   output logic                           allocate,
-  input  logic                           cell_freed,
+  input  logic [LANES-1:0]               cell_freed,
   input  logic                           spill_high,
 
   input  logic [3:0]                     bank_read,
@@ -141,15 +141,21 @@ module psc_cell_writer
 
   // TREADY and the free cell count for the next cycle
   // TVALID and TLAST come late from the pins, so both are worked out for no beat, a beat and a last beat, and they only pick the result.
-  // The counts are stepped from registered values, so that the late place, queue pop and freed cell only select.
+  // The counts are stepped from registered values, so that the late place, queue pop and freed cells only select.
   logic [2:0]       ready_if;
   logic [2:0][8:0]  cells_if;
   logic             tready_next;
   logic [8:0]       free_plus;
+  logic [8:0]       free_plus_two;
   logic [8:0]       free_minus;
+  logic             freed_one;
+  logic             freed_two;
 
   assign free_plus = free_cells + 9'd1;
+  assign free_plus_two = free_cells + 9'd2;
   assign free_minus = free_cells - 9'd1;
+  assign freed_one = ^cell_freed;
+  assign freed_two = &cell_freed;
 
   always_comb begin
     logic       taken;
@@ -172,12 +178,12 @@ module psc_cell_writer
                                 : (buffer_used + 2'(taken) <= 2'd1);
       reserved = taken & (pin_first | ((pin_position == 2'd3) & !last));
       if (reserved) begin
-        cells_if[outcome] = cell_freed ? free_cells : free_minus;
-        cells_empty_after = cell_freed ? (free_cells == '0) : (free_cells == 9'd1);
+        cells_if[outcome] = freed_two ? free_plus : (freed_one ? free_cells : free_minus);
+        cells_empty_after = !freed_two & (freed_one ? (free_cells == '0) : (free_cells == 9'd1));
       end
       else begin
-        cells_if[outcome] = cell_freed ? free_plus : free_cells;
-        cells_empty_after = cell_freed ? (free_cells == 9'h1ff) : (free_cells == '0);
+        cells_if[outcome] = freed_two ? free_plus_two : (freed_one ? free_plus : free_cells);
+        cells_empty_after = !freed_two & !freed_one & (free_cells == '0);
       end
       ready_if[outcome] = built
                         & buffer_room_after

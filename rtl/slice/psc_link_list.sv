@@ -20,8 +20,8 @@ module psc_link_list
   output logic                         alloc_available,
   output logic [CELL_BITS-1:0]         alloc_cell,
 
-  input  logic                         free,
-  input  logic [CELL_BITS-1:0]         free_cell,
+  input  logic [LANES-1:0]             free,
+  input  logic [LANES-1:0][CELL_BITS-1:0] free_cell,
   output logic                         spill_high,
 
   input  logic                         head_read,
@@ -95,19 +95,34 @@ module psc_link_list
     end
   end
 
+  // Freed cells, up to one per lane
+  // The first goes to the writer while it has room, and the other to the spill queue.
+  logic                 free_any;
+  logic                 free_both;
+  logic [CELL_BITS-1:0] first_freed_cell;
+
+  assign free_any = |free;
+  assign free_both = &free;
+  assign first_freed_cell = free[0] ? free_cell[0] : free_cell[1];
+
   // Freed cells that wait for the tail of the free list
   logic [CELL_BITS-1:0] spill [SPILL];
   logic [3:0]           spill_used;
   logic [2:0]           spill_first;
   logic [2:0]           spill_newest;
-  logic                 spill_push;
+  logic [2:0]           spill_tail;
+  logic [1:0]           spill_push;
+  logic [CELL_BITS-1:0] spill_push_cell;
   logic                 spill_pop;
   logic                 spill_move;
 
-  assign spill_push = free & !prefetch_room;
+  assign spill_push = prefetch_room ? 2'(free_both) : 2'(free[0]) + 2'(free[1]);
+  assign spill_push_cell = prefetch_room ? free_cell[1] : first_freed_cell;
   assign spill_newest = spill_first + 3'(spill_used) - 3'd1;
-  // The writer holds back its link writes from this level on, so that the appends catch up before the queue is full
-  assign spill_high = spill_used >= 4'(SPILL - 2);
+  assign spill_tail = spill_first + 3'(spill_used);
+  // The writer holds back its link writes from five cells on. The frees can outrun the appends by two cells after
+  // that, and a last link write and its size write take two more cycles from the appends, so at most eight are used.
+  assign spill_high = spill_used >= 4'(SPILL - 3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,8 +133,11 @@ module psc_link_list
       spill_used <= spill_used + 4'(spill_push) - 4'(spill_pop) - 4'(spill_move);
       spill_first <= spill_first + 3'(spill_pop);
     end
-    if (spill_push) begin
-      spill[3'(spill_first + 3'(spill_used))] <= free_cell;
+    if (spill_push != '0) begin
+      spill[spill_tail] <= spill_push_cell;
+    end
+    if (spill_push == 2'd2) begin
+      spill[spill_tail + 3'd1] <= free_cell[1];
     end
   end
 
@@ -159,7 +177,7 @@ module psc_link_list
   assign fetch_urgent = prefetch_used < 3'd2;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_fetch_able
-    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free & room_if[outcome] & (spill_used == '0);
+    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free_any & room_if[outcome] & (spill_used == '0);
   end
 
   assign fetch_able = fetch_able_if[allocate];
@@ -246,9 +264,9 @@ module psc_link_list
   // Refill the prefetch queue from the spill queue before the free list
   // The move takes the newest spilled cell and the append the oldest, so both can go in one cycle. A freed cell
   // that goes straight back to the writer costs no link RAM write, which keeps the appends below the rate of frees.
-  assign spill_move = !free & prefetch_room & ((spill_used > 4'd1) | ((spill_used == 4'd1) & !spill_pop));
-  assign prefetch_push = free ? prefetch_room : (fetch | spill_move);
-  assign prefetch_push_cell = free ? free_cell : (spill_move ? spill[spill_newest] : chain_head_now);
+  assign spill_move = !free_any & prefetch_room & ((spill_used > 4'd1) | ((spill_used == 4'd1) & !spill_pop));
+  assign prefetch_push = free_any ? prefetch_room : (fetch | spill_move);
+  assign prefetch_push_cell = free_any ? first_freed_cell : (spill_move ? spill[spill_newest] : chain_head_now);
 
   // Link RAM
   logic [63:0] read_word;
@@ -289,7 +307,7 @@ module psc_link_list
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n & reset_in_n) begin
-      assert (!(spill_push & (spill_used == 4'(SPILL))))
+      assert (spill_used + 4'(spill_push) <= 4'(SPILL))
         else $error("freed cell lost, spill queue full");
       assert (!(allocate & !alloc_available))
         else $error("cell allocated from an empty prefetch queue");

@@ -29,6 +29,7 @@ module psc_reader_context
   input  logic [HOLD_SLOTS-1:0]          hold_valid,
   input  logic [HOLD_SLOTS-1:0][CELL_BITS-1:0] hold_cell,
   output logic                           walk_request,
+  output logic                           walk_urgent,
   output logic [CELL_BITS-1:0]           walk_cell,
   output logic [2:0]                     walk_target,
   output logic [FRAME_TAG_BITS-1:0]      walk_tag,
@@ -132,6 +133,9 @@ module psc_reader_context
   assign walk_target = current_walk ? {1'b0, ring_tail[1:0]} : NEXT_SECOND;
   assign tail_ready = current_walk & walk_ready;
   assign walk_request = current_walk ? walk_ready & !(tail.sized & tail.last) : upcoming_walk & walk_ready;
+
+  // Mark the walk of a frame with at most one cell past the one being read
+  assign walk_urgent = current_walk & (3'(ring_write - ring_read) <= 3'd2);
 
   // Count a sized newest cell once it is in the banks
   assign count_tail = current_walk & tail.sized & !tail.counted & tail_ready;

@@ -54,8 +54,8 @@ module psc_source_port
   logic                             alloc_available;
   logic [CELL_BITS-1:0]             alloc_cell;
   logic                             allocate;
-  logic                             free;
-  logic [CELL_BITS-1:0]             free_cell;
+  logic [LANES-1:0]                 free;
+  logic [LANES-1:0][CELL_BITS-1:0]  free_cell;
   logic [3:0]                       bank_read;
   logic [3:0][CELL_BITS-1:0]        bank_read_cell;
   logic [3:0]                       bank_write;

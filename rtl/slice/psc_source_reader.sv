@@ -37,8 +37,8 @@ module psc_source_reader
   input  logic                                  read_done_walk,
   input  logic [LINK_ENTRY_BITS-1:0]            read_entry,
 
-  output logic                                  free,
-  output logic [CELL_BITS-1:0]                  free_cell,
+  output logic [LANES-1:0]                      free,
+  output logic [LANES-1:0][CELL_BITS-1:0]       free_cell,
 
   output logic [PORTS-1:0][REPORT_BITS-1:0]     report_count,
   output logic [PORTS-1:0]                      report_end,
@@ -60,6 +60,7 @@ module psc_source_reader
   logic [PORTS-1:0]                      context_capture_head;
   logic [PORTS-1:0]                      context_capture_walk;
   logic [PORTS-1:0]                      context_walk_request;
+  logic [PORTS-1:0]                      context_walk_urgent;
   logic [PORTS-1:0][CELL_BITS-1:0]       context_walk_cell;
   logic [PORTS-1:0][2:0]                 context_walk_target;
   logic [PORTS-1:0][FRAME_TAG_BITS-1:0]  context_walk_tag;
@@ -118,6 +119,7 @@ module psc_source_reader
       .hold_valid      (hold_valid),
       .hold_cell       (hold_cell),
       .walk_request    (context_walk_request[egress]),
+      .walk_urgent     (context_walk_urgent[egress]),
       .walk_cell       (context_walk_cell[egress]),
       .walk_target     (context_walk_target[egress]),
       .walk_tag        (context_walk_tag[egress]),
@@ -132,20 +134,31 @@ module psc_source_reader
   assign head_read = start_valid;
   assign head_read_cell = start_head;
 
-  // Walk reads, one per cycle in round robin
-  // The requests come late from the walk checks, so the choice is formed one-hot and the cell is an AND-OR of it.
-  // The mask marks the contexts from the one after the last grant on, and starts as all ones.
-  logic [PORTS-1:0]          walk_mask;
-  logic [PORTS-1:0]          walk_upper;
-  logic [PORTS-1:0]          walk_pick;
-  logic [PORTS-1:0]          walk_onehot;
-  logic [PORT_BITS-1:0]      walk_choice;
-  logic [2:0]                walk_choice_target;
-  logic [FRAME_TAG_BITS-1:0] walk_choice_tag;
-  logic                      walk_any;
+  // Walk reads, one per cycle, urgent walks first and then in round robin
+  // A walk is urgent while its context holds at most one cell past the one being read. The requests come late
+  // from the walk checks, so their order is worked out from registered state and each request meets it in one
+  // AND-OR. The mask marks the contexts from the one after the last grant on, and starts as all ones.
+  logic [PORTS-1:0]            walk_mask;
+  logic [PORTS-1:0][PORTS-1:0] walk_ahead;
+  logic [PORTS-1:0]            walk_onehot;
+  logic [PORT_BITS-1:0]        walk_choice;
+  logic [2:0]                  walk_choice_target;
+  logic [FRAME_TAG_BITS-1:0]   walk_choice_tag;
+  logic                        walk_any;
 
-  assign walk_upper = context_walk_request & walk_mask;
-  assign walk_pick = (walk_upper != '0) ? walk_upper : context_walk_request;
+  always_comb begin
+    for (int egress = 0; egress < PORTS; egress++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        logic [1:0] rank_egress;
+        logic [1:0] rank_other;
+        rank_egress = {context_walk_urgent[egress], walk_mask[egress]};
+        rank_other = {context_walk_urgent[other], walk_mask[other]};
+        walk_ahead[egress][other] = (other != egress)
+                                  & ((rank_other > rank_egress) | ((rank_other == rank_egress) & (other < egress)));
+      end
+    end
+  end
+
   assign walk_any = context_walk_request != '0;
 
   // Take each bit of the choice and of its cell as one OR over the contexts, so that it is built as a tree, not a chain
@@ -155,7 +168,7 @@ module psc_source_reader
   logic [PORT_BITS-1:0][PORTS-1:0]      walk_choice_bits;
 
   for (genvar egress = 0; egress < PORTS; egress++) begin : g_walk_onehot
-    assign walk_onehot[egress] = walk_pick[egress] & ((walk_pick & PORTS'((1 << egress) - 1)) == '0);
+    assign walk_onehot[egress] = context_walk_request[egress] & !(|(context_walk_request & walk_ahead[egress]));
 
     for (genvar bit_index = 0; bit_index < CELL_BITS; bit_index++) begin : g_cell
       assign walk_cell_bits[bit_index][egress] = context_walk_cell[egress][bit_index];
@@ -233,16 +246,10 @@ module psc_source_reader
     end
   end
 
-  // Free the cell whose last beat is read
-  always_comb begin
-    free = 1'b0;
-    free_cell = lane_cell[0];
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (grant_valid[lane] & grant_cell_end[lane]) begin
-        free = 1'b1;
-        free_cell = lane_cell[lane];
-      end
-    end
+  // Free each cell whose last beat is read, on either lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_free
+    assign free[lane] = grant_valid[lane] & grant_cell_end[lane];
+    assign free_cell[lane] = lane_cell[lane];
   end
 
   // Lane registers, with the byte count and last flag from the cell's link entry
@@ -309,8 +316,6 @@ module psc_source_reader
     if (rst_n & reset_in_n) begin
       assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0] == grant_bank[1])))
         else $error("two reads of one bank");
-      assert (!(grant_valid[0] & grant_valid[1] & grant_cell_end[0] & grant_cell_end[1]))
-        else $error("two cells freed in one cycle");
     end
   end
 

@@ -146,13 +146,13 @@ module psc_read_grant
   logic [PORTS-1:0][1:0]                     reading;
   logic [PORTS-1:0][PORTS-1:0][FRAME_TAG_BITS-1:0] next_tag;
 
-  // Beats that cannot share a cycle at one source: one bank, or two cell ends
+  // Beats that cannot share a cycle at one source, because they need one bank
   logic [PORTS-1:0][PORTS-1:0] clash;
 
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       for (int other = 0; other < PORTS; other++) begin
-        clash[egress][other] = (|(bank_onehot[egress] & bank_onehot[other])) | (cell_end[egress] & cell_end[other]);
+        clash[egress][other] = |(bank_onehot[egress] & bank_onehot[other]);
       end
     end
   end
