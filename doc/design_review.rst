@@ -411,12 +411,47 @@ top-level testbench.
      - Setup of the slice and the top in the first full pass (run record
        "First full pass")
      - open
+   * - R27
+     - In the slice's floorplan in columns, a bank pair whose two banks can
+       be read in one cycle sends about 420 nets down its channel (beat and
+       cell number in, two read beats out, addresses and control), which is
+       72% of the vertical tracks of a 12 um channel before pin access and
+       straps. The pairs were banks 0 and 1 and banks 2 and 3, and the read
+       grants gave a source's two reads to any two banks, so both banks of a
+       pair could be read in one cycle. The channels would need about 16 um,
+       and the street then holds 81% of the slice's cells.
+     - serious
+     - Banks 0 and 2 and banks 1 and 3 form the pairs, and the read grants
+       give a source's two reads in one cycle only to banks of different
+       parity. Each pair then has one select register and sends one read
+       beat down its channel (about 295 nets, 12 um channels), and each lane
+       register takes the beat of its own bank's parity. The parity rule
+       alone failed two runs. In ``test=workload`` a long frame that waited
+       for credits also won the clash that its wait caused, and a frame of
+       eight beats beside it lost two cycles (line_rate_pct 99.99, three late
+       beats). In ``test=short_frames`` a start can stand only one bank from
+       a frame under way, so two readers of short stored frames read bank 0
+       in two of every three cycles, and TREADY fell for 5 and 10 cycles. In
+       a clash the frame granted in the last cycle now goes first, and while
+       a frame is under way a frame start waits two cycles after a read of
+       bank 0.
+     - Every run of the design's list, seeds 1 to 24 of
+       ``test=short_frames``, ``test=shared_source``, ``test=hotspot`` and
+       ``test=stored_pairs``, seeds 1 to 24 of ``test=workload`` and
+       ``test=latency``, and the lockstep run. Assertions in the read grants
+       and the source reader check that the two grants of a source differ in
+       parity.
+     - fixed in the RTL: all these runs pass, with line_rate_pct 100.00 and
+       latency_cycles 17 as before, and the lockstep run compares 21,837
+       cycles with no difference. The channels are not yet routed, because
+       the floorplan in columns is not built
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
 with the sustained workload and fails at the first cycle in which any egress
 port differs. The first accepted RTL gets the fix of R25 as a patch before
-the run, because that fix moves egress beats on purpose.
+the run, and then the read grants' rules of R27 as a second patch, because
+both move egress beats on purpose.
 
 The review also checked these parts of the plan and found them sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per
@@ -472,4 +507,5 @@ with a stored 4,000-byte frame each from one source in the same cycle, and
 every beat of the three frames met the line-rate guarantee.
 
 Runs of ``test=short_frames`` with seeds other than the default found R23
-to R25, and the first full pass found R26.
+to R25, and the first full pass found R26. The review of the slice's
+floorplan in columns found R27.

@@ -150,8 +150,10 @@ whether the beat ends its cell or its frame. The bank is the beat's index in
 the frame modulo 4. The switch core keeps these rules, and the slice relies
 on them:
 
-* A source gets at most two grants per cycle, on different banks and on
-  different lanes. An egress gets at most one.
+* A source gets at most two grants per cycle, on banks of different parity
+  and on different lanes, because each of the port's bank pairs (banks 0
+  and 2, banks 1 and 3) sends one beat to the lane registers. An egress gets
+  at most one.
 * At most two frames of one source are being read at once. A third egress
   waits for its frame start until one of them ends, and a source starts at
   most one frame per cycle.
@@ -162,8 +164,11 @@ on them:
   followed by one that starts there, and every held beat finds a free cycle
   within two. The writer waits for a bank only when frames shorter than 64
   bytes arrive faster than line rate.
-* Frames under way are served ahead of frame starts, with a round robin
-  among equals that moves past the last winner.
+* Frames under way are served ahead of frame starts. Of two frames under
+  way on banks of one parity, the one granted in the last cycle goes first,
+  and otherwise a round robin that moves past the last winner decides.
+* While a frame of the source is under way, no frame starts in the two
+  cycles after a read of bank 0.
 * Every grant takes an egress credit. The egress starts with nine, one for
   each entry of its output FIFO and one for the output register, and returns
   one with every deliver_credit_return pulse.

@@ -180,13 +180,20 @@ Each port has four single-port 256x128 RAMs, which hold 16 KB or 256 cells.
 Beat *k* of every cell is in bank *k* mod 4. In each cycle a bank is either
 read or written, and reads go first.
 
+The banks of a port stand in two pairs, banks 0 and 2 and banks 1 and 3
+(see `Slice floorplan`_). Each pair has one select register (pair_select),
+loaded with bit 1 of the bank of the pair that is read, and sends one beat
+(pair_data) from its channel into the street. Each lane register takes the
+beat of the pair with its own bank's parity, in the cycle after the read.
+
 Source reader
 ~~~~~~~~~~~~~
 
 The source keeps a reader context for each egress, with its current cell,
 beat and frame state. Up to two grants per cycle arrive from the switch core,
-on different banks. A context reads the beat, follows the link list at the
-cell boundary and frees each cell after its last beat. It reports how many
+on banks of different parity. A context reads the beat, follows the link
+list at the cell boundary and frees each cell after its last beat. It
+reports how many
 beats it may read, counting only the contiguous written prefix of the frame,
 so a reader never passes the writer. The next frame's source and head are
 forwarded to its context ahead of the first grant. Each port drives two
@@ -338,30 +345,36 @@ Read grants
 Each egress requests beats from the source of its current frame and, once
 the last beat of that frame is granted, from the source of its next frame. In
 each cycle the grant logic matches egresses to source lanes. A source gets at
-most two grants, on different banks, and both may end a cell. An egress gets
-at most one grant. Beat *k* of a frame is in bank *k* mod 4, so every frame
-starts in bank 0. Grants are limited by the readers' reports and by the
-egress FIFO credits.
+most two grants, on banks of different parity, and both may end a cell. An
+egress gets at most one grant. Beat *k* of a frame is in bank *k* mod 4, so
+every frame starts in bank 0. Grants are limited by the readers' reports and
+by the egress FIFO credits.
+
+The parity rule comes from the slice floorplan, where the channel of each
+bank pair has room for the wires of one read beat (see `Slice floorplan`_).
 
 A frame is under way from its first grant to its last, and at most two frames
 of a source are under way at once. Frames under way are served ahead of frame
-starts. Two of them that need one bank take turns by a round robin that
-moves past the last egress granted. A frame start is granted only while
-fewer than two frames of its source are under way, and only where it needs
-no bank of a frame under way. Two rules on banks let the cell writer retire
-its held beats (see Bank conflicts under `Sizes and margins`_):
+starts. Two of them whose banks have the same parity take turns. The one
+granted in the last cycle goes first, and where neither was, a round robin
+that moves past the last egress granted decides. A frame start is
+granted only while fewer than two frames of its source are under way, and
+only while every frame under way that requests a beat needs bank 1 or 3. Two
+rules on banks let the cell writer retire its held beats (see Bank conflicts
+under `Sizes and margins`_):
 
 * No bank of a source is granted in three successive cycles.
 * While a frame of the source is under way, a frame start is not granted in
-  the cycle after bank 0 was read.
+  the two cycles after bank 0 was read.
 
-The second rule keeps frame starts from taking line rate away from a frame
-under way. Without it, take egress B ending a 65-byte frame in bank 0 while
-egress A reads bank 2 of a long frame of the same source. B starts its next
-frame in bank 0 one cycle later, beside A's beat in bank 3, and the first
-rule then refuses A bank 0 in the cycle after that. With B reading five-beat
-frames back to back, A loses a cycle in every five and falls to 0.80 beats
-per cycle, against the 0.875 that line rate needs.
+The second rule keeps frame starts from taking bank 0 away from the cell
+writer and from a frame under way. A start stands one bank ahead of or
+behind each frame under way, so its reads of bank 0 fall next to theirs.
+With a gap of only one cycle after a read of bank 0, two egresses that read
+stored frames of five and six beats from one source read bank 0 in two of
+every three cycles, and the cell writer, which took 65-byte frames at one
+beat per cycle, held TREADY low for 5 and 10 cycles (``test=short_frames``,
+Itapua-PSC design review, finding R27).
 
 With the second rule in place, a frame under way X is never refused a grant
 for a frame start, because a start takes a lane only beside frames under way
@@ -378,15 +391,26 @@ which costs no line time, because a MAC starts to send at the second beat.
 An assertion in the read grants checks this, and it held in every bench run.
 None of those runs produced the case itself.
 
-X can therefore lose a cycle only to Y, one per bank clash. The two frames
-are on different banks once both have been granted in one cycle, and they
-stay apart while both are granted. A new clash needs one of them to have
-waited for its report or its credits. When Y ends its frame, its next frame
-is a start, which waits until it no longer clashes with X. In the example
-above, B's start waits three cycles (after its own read of bank 0, for A's
-beat in bank 0, and after that read) and starts two banks behind A. Its
-later five-beat frames end in bank 0 while A is in bank 2, so A loses no
-cycle.
+X can therefore lose a cycle only to Y, in a clash. The two frames are on
+banks of different parity once both have been granted in one cycle, and they
+stay so while both are granted. A new clash needs one of them to have waited
+for its report or its credits, and that frame then waits one cycle more,
+because the other goes first. When Y ends its frame, its next frame is a
+start, which waits until it no longer clashes with X. For example, take
+egress B reading 65-byte frames back to back beside a long frame of egress A
+from the same source. B's frame ends in bank 0 while A reads bank 3. B's
+start then waits three cycles (for A's beat in bank 0, after that read, and
+for A's beat in bank 2) and starts one bank ahead of A. Its later frames end
+in bank 0 while A is in bank 3, so A loses no cycle.
+
+The order in a clash keeps one frame's wait from costing the other frame a
+beat. Two frames under way that were both granted in the last cycle have
+stepped to the other parity together, so a clash follows only a cycle in
+which one of them was not granted. Under the round robin alone, the frame
+that waited would also win the clash. In the sustained workload a long frame
+that waited for credits every few cycles then made a frame of eight beats
+beside it lose two cycles, and a beat of that frame reached the egress one
+cycle after the MAC needed it (finding R27).
 
 Two beats that end a cell do not clash, because the link list takes two
 freed cells per cycle. An earlier rule let only one grant of a source end a
@@ -501,7 +525,12 @@ grid (see Slice under `Sizes and margins`_). Its eight banks span the whole
 slice in one row along the edge that lies on the die boundary. They stand
 upright in four mirrored pairs, port 0 in the two western pairs and port 1
 in the two eastern pairs. The pins of a pair face a common channel of
-21.53 um, which also holds the pair's hold and read registers. The street is
+21.53 um, which also holds the pair's hold and read registers. Banks 0 and 2
+of a port form one pair and banks 1 and 3 the other. The read grants never
+read both banks of a pair in one cycle, so each channel carries one read
+beat down to the street, and its escape needs about 295 nets instead of the
+420 that two beats would need. A channel can then be about 12 um wide
+instead of 16 um (Itapua-PSC design review, finding R27). The street is
 the strip under the bank row. It carries every east-west wire of the slice,
 because the banks block M1 to M4 and M5 runs vertically.
 
@@ -704,30 +733,35 @@ Bank conflicts
   On the read side, a frame reads each bank at most once in four cycles, at
   most two frames of a source are under way, and no bank is read in three
   successive cycles. Banks 1 to 3 are read only by frames under way. Bank 0
-  is also read by frame starts, and a start follows a read of bank 0 in the
-  previous cycle only while no frame of the source is under way (see `Read
-  grants`_).
+  is also read by frame starts, and a start follows a read of bank 0 in
+  either of the two previous cycles only while no frame of the source is
+  under way (see `Read grants`_).
 
   An exhaustive search over every sequence of arrivals and reads that these
   limits allow, with the two hold registers as state, found no cycle in which
   the writer waits, for any bank. That result holds only for frames that
   arrive at line rate, as the pattern below shows. The search is a short
-  model of one bank that was run while the rule was designed. It is not kept
-  in this repository, and the testbench's assertions on the writer stand for
-  it. The start rule is needed for this. Without it, two egresses that read
+  model of one bank that was run while the rule was designed, when the start
+  rule waited one cycle and the read grants had no parity rule. The present
+  rules allow fewer sequences, so the result still holds. The model is not
+  kept in this repository, and the testbench's assertions on the writer stand
+  for it. The start rule is needed for this. Without it, two egresses that read
   back-to-back 65-byte frames from one source can each start a frame in the
   cycle after the other ends one in bank 0. Bank 0 is then read in two of
   every three cycles, and 65-byte frames written at one beat per cycle fill
   both of its hold registers within about 20 cycles.
 
-  Even with the start rule, the two bank rules allow two egresses that read
-  back-to-back 65-byte frames from one source to read its banks in the
+  With a start rule of one cycle, the bank rules allowed two egresses that
+  read back-to-back 65-byte frames from one source to read its banks in the
   repeating pattern {0, 3}, {0, 1}, {2}, which gives the writer bank 0 in one
   cycle of three. At line rate, a 65-byte frame in 6.07 cycles needs 2 / 6.07
   = 0.33 writes a cycle in bank 0, which just fits. Written at one beat per
   cycle it needs 0.4, and TREADY falls for 4 to 10 cycles (Itapua-PSC design
-  review, finding R24). Frames shorter than 64 bytes that arrive faster than
-  line rate can also make the writer wait for a bank.
+  review, finding R24). The start rule of two cycles refuses the start in
+  that pattern, but no search has shown that the writer keeps up with
+  65-byte frames at one beat per cycle under the present rules. Frames
+  shorter than 64 bytes that arrive faster than line rate can also make the
+  writer wait for a bank.
 
 Link RAM load
   The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
@@ -978,7 +1012,13 @@ the wiring that these need. Every other change since the first accepted RTL,
 the sequencer's restructuring above all, is still compared cycle by cycle.
 The urgent walk order of the same fix is not in the patch and is compared
 like any other change, because it moves no egress beat of the sustained
-workload. The run fails if the patch does not apply.
+workload. A second patch (``tests/cases/lockstep/bank_parity_reference.patch``)
+then gives the reference the read grants' rules of finding R27: two grants
+of a source on banks of different parity, the frame granted in the last
+cycle first in a clash, and the start rule of two cycles. These move egress
+beats on purpose. The bank pairs of the source reader are not in the patch,
+because they move no beat, so they are compared like any other change. The
+run fails if either patch does not apply.
 
 The project's own checks cover what the sign-off command does not: a scan
 shift through every chain of the laid-out netlists, a four-state simulation
@@ -997,8 +1037,12 @@ TKEEP and TUSER (four-state reset check), the spill queue of the free list
 their own (sign-off's RTL check), and the reset input of the assertions
 (sign-off's gate-level simulation, in two steps). From this commit on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message gives it. Two changes came in this way: the reset
+commit message gives it. Three changes came in this way. The reset
 synchronizers hold their synchronized reset released in test mode (the
-top's crossing check), and finding R25 was fixed with a link list that
-takes two freed cells per cycle and urgent walks first (the testbench's
-short_frames run). Finding R24 is open and will need such a change.
+top's crossing check). Finding R25 was fixed with a link list that takes two
+freed cells per cycle and urgent walks first (the testbench's short_frames
+run). For finding R27, from the review of the slice's floorplan in columns,
+the bank pairs are banks 0 and 2 and banks 1 and 3, and the read grants give
+a source's two reads in a cycle to banks of different parity, with the clash
+order and the start rule that keep the testbench's runs passing. Finding R24
+is open and will need such a change.

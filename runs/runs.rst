@@ -75,6 +75,8 @@ Slice rebuilt, f50eaa8                psc_slice   route      -283.0    not run  
 Slice stream pins over channels       psc_slice   global     -520.4    not run   -57.9      47,904    not run  not recorded
 Fix of R25, 741fc66                   psc_switch  route      -59.2     not run   +11.1      18,621    18,576   not recorded
 Fix of R25, 741fc66                   psc_slice   route      -299.7    not run   -6.6       41,454    173,536  not recorded
+Bank pairs by parity                  psc_switch  route      +5.3      not run   +7.7       20,288    0        not recorded
+Bank pairs by parity                  psc_slice   placement  -393.6    -16.58    not timed  not run   not run  not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -112,3 +114,6 @@ Each run that decided something has a record of its own:
   that show why the street cannot carry the slice's east-west traffic.
 - Fix of R25 taken back: the fix that let a source end two cells a cycle,
   its tests, and the switch core's route that it broke.
+- Bank pairs by parity in the read grants: the parity rule of R27, the
+  clash order and start rule that its failing runs asked for, and the
+  layout of both partitions built from them.

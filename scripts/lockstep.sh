@@ -67,17 +67,21 @@ else
 fi
 echo "lockstep: ${#golden[@]} files"
 
-# carry the fix of design review finding R25 into the reference
-# The fix moves some egress beats one cycle earlier on purpose, so the reference needs it too. The patch is applied
-# without fuzz, because a hunk that lands in the wrong place would weaken the proof.
-reference_patch=tests/cases/lockstep/r25_reference.patch
-echo "lockstep: applying $reference_patch"
-if ! patch -d "$build/golden" -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-    < "$reference_patch" > "$build/logs/patch.log" 2>&1; then
-  cat "$build/logs/patch.log"
-  echo "lockstep: $reference_patch does not apply to the first accepted RTL"
-  exit 1
-fi
+# carry the later changes that move egress beats on purpose into the reference
+# The fix of design review finding R25 moves some beats one cycle earlier, and the read grants' rules of finding R27
+# (bank parity, clash order and start rule) move beats of frames that share a source. The patches are applied in
+# this order and without fuzz, because a hunk that lands in the wrong place would weaken the proof.
+reference_patches=(tests/cases/lockstep/r25_reference.patch tests/cases/lockstep/bank_parity_reference.patch)
+rm -f "$build/logs/patch.log"
+for reference_patch in "${reference_patches[@]}"; do
+  echo "lockstep: applying $reference_patch"
+  if ! patch -d "$build/golden" -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+      < "$reference_patch" >> "$build/logs/patch.log" 2>&1; then
+    cat "$build/logs/patch.log"
+    echo "lockstep: $reference_patch does not apply to the first accepted RTL"
+    exit 1
+  fi
+done
 
 # prefix every module, package and interface of the first accepted RTL with golden_
 mapfile -t names < <(cat "${golden[@]/#/$build/golden/}" |

@@ -252,6 +252,20 @@ module psc_source_reader
     assign free_cell[lane] = lane_cell[lane];
   end
 
+  // Select within each bank pair, banks 0 and 2 in one and banks 1 and 3 in the other
+  // The banks block M1 to M4, so a beat must not cross from one pair's channel to the other, and each channel
+  // has room for one beat. The read grants never give a source two reads of one parity in a cycle, so each pair
+  // sends only the beat of its bank that is read, and the lane registers take it from the street.
+  logic [1:0]                 pair_select;
+  logic [1:0][BEAT_BITS-1:0]  pair_data;
+
+  always_ff @(posedge clk) begin
+    pair_select <= bank_read[3:2];
+  end
+
+  assign pair_data[0] = pair_select[0] ? bank_data[2] : bank_data[0];
+  assign pair_data[1] = pair_select[1] ? bank_data[3] : bank_data[1];
+
   // Lane registers, with the byte count and last flag from the cell's link entry
   // The head cell's entry may still be on its way from the link RAM when its first beat is read, so it is taken from the read port then.
   logic [LANES-1:0]       side_valid;
@@ -262,8 +276,6 @@ module psc_source_reader
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [PORT_BITS-1:0]       egress;
     logic                       last;
-    logic [1:0]                 pair_select;
-    logic [1:0][BEAT_BITS-1:0]  pair_data;
 
     assign egress = grant_egress[lane];
 
@@ -276,17 +288,11 @@ module psc_source_reader
       end
       if (grant_valid[lane]) begin
         side_bank[lane] <= grant_bank[lane];
-        pair_select <= {2{grant_bank[lane][0]}};
         side_end[lane] <= context_known[egress] ? context_end[egress] : read_entry[7:1];
       end
     end
 
     assign last = side_end[lane][6] & (side_end[lane][5:4] == side_bank[lane]);
-
-    // Select within each bank pair first, with a select register for each pair
-    // The banks block M2 and M4, so a beat must not cross from one pair's channel to the other. Each pair sends one beat down its channel to the lane register.
-    assign pair_data[0] = pair_select[0] ? bank_data[1] : bank_data[0];
-    assign pair_data[1] = pair_select[1] ? bank_data[3] : bank_data[2];
 
     cell_icg u_icg (
       .clk         (clk),
@@ -297,7 +303,7 @@ module psc_source_reader
 
     always_ff @(posedge lane_clock[lane]) begin
       if (side_valid[lane]) begin
-        lane_data[lane] <= pair_data[side_bank[lane][1]];
+        lane_data[lane] <= pair_data[side_bank[lane][0]];
         lane_last[lane] <= last;
         lane_bytes[lane] <= last ? side_end[lane][3:0] : 4'hf;
       end
@@ -314,8 +320,8 @@ module psc_source_reader
 
   always_ff @(posedge clk) begin
     if (rst_n & reset_in_n) begin
-      assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0] == grant_bank[1])))
-        else $error("two reads of one bank");
+      assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0][0] == grant_bank[1][0])))
+        else $error("two reads in one bank pair");
     end
   end
 

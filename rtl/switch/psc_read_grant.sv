@@ -139,20 +139,28 @@ module psc_read_grant
 
   // Source state
   // bank_last marks the banks read in the last cycle, blocked those read in both of the last two.
+  // zero_earlier marks a read of bank 0 in the cycle before the last.
   logic [PORTS-1:0][PORT_BITS-1:0]           pointer;
   logic [PORTS-1:0][PORT_BITS-1:0]           start_pointer;
   logic [PORTS-1:0][3:0]                     bank_last;
+  logic [PORTS-1:0]                          zero_earlier;
   logic [PORTS-1:0][3:0]                     blocked;
   logic [PORTS-1:0][1:0]                     reading;
   logic [PORTS-1:0][PORTS-1:0][FRAME_TAG_BITS-1:0] next_tag;
 
-  // Beats that cannot share a cycle at one source, because they need one bank
+  // Beats that cannot share a cycle at one source
+  // Banks 0 and 2 and banks 1 and 3 of a port stand in one pair each, and a pair's channel has room for
+  // one read beat. Two reads of a source in one cycle must therefore be on banks of different parity.
+  logic [PORTS-1:0]            odd_bank;
   logic [PORTS-1:0][PORTS-1:0] clash;
 
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
+      odd_bank[egress] = bank_onehot[egress][1] | bank_onehot[egress][3];
+    end
+    for (int egress = 0; egress < PORTS; egress++) begin
       for (int other = 0; other < PORTS; other++) begin
-        clash[egress][other] = |(bank_onehot[egress] & bank_onehot[other]);
+        clash[egress][other] = odd_bank[egress] == odd_bank[other];
       end
     end
   end
@@ -160,15 +168,19 @@ module psc_read_grant
   // Match egresses to the two lanes of each source
   // At most two frames of a source are under way, so they need no search. Two that clash take turns,
   // and a frame start takes a lane only beside a frame under way that it does not clash with.
-  // While a frame is under way at the source, a frame start is also refused a bank read in the last
-  // cycle. A frame under way then meets a bank read in both of the last two cycles only at its second
-  // beat, which a MAC does not wait for.
+  // Two frames under way clash only after one of them was not granted, and the one granted in the last
+  // cycle goes first, so that one frame's wait does not cost the other frame a beat. At most one of them
+  // can have been granted, since two granted frames keep to different parities. While a frame is
+  // under way at the source, a frame start is also refused in the two cycles after a read of bank 0,
+  // which leaves the cell writer its cycles in bank 0 between short frames. A frame under way then meets
+  // a bank read in both of the last two cycles only at its second beat, which a MAC does not wait for.
   logic [PORTS-1:0][PORTS-1:0]                granted_to;
   logic [PORTS-1:0][PORTS-1:0]                going_granted;
   logic [PORTS-1:0][PORTS-1:0]                start_granted;
   logic [PORTS-1:0][LANES-1:0]                lane_found;
   logic [PORTS-1:0][LANES-1:0][PORT_BITS-1:0] lane_egress;
   logic [PORTS-1:0]                           won;
+  logic [PORTS-1:0]                           won_last;
 
   always_comb begin
     for (int source = 0; source < PORTS; source++) begin
@@ -179,6 +191,7 @@ module psc_read_grant
       logic [PORTS-1:0]            start_candidates;
       logic                        start_open;
       logic                        going_clash;
+      logic [PORTS-1:0]            paced;
 
       order = order_from(pointer[source]);
 
@@ -196,10 +209,14 @@ module psc_read_grant
           going_clash = going_clash | (going[egress] & going[other] & clash[egress][other]);
         end
       end
-      going_granted[source] = going_clash ? pick_one(going, order) : going;
+      paced = going & won_last;
+      going_granted[source] = !going_clash ? going
+                            : (paced != '0) ? paced
+                            : pick_one(going, order);
 
       // Every frame starts in bank 0, so the start rule needs only that bank
-      start_open = (reading[source] == 2'd0) | ((reading[source] != 2'd2) & !bank_last[source][0]);
+      start_open = (reading[source] == 2'd0)
+                 | ((reading[source] != 2'd2) & !bank_last[source][0] & !zero_earlier[source]);
       for (int egress = 0; egress < PORTS; egress++) begin
         start_candidates[egress] = starting[egress] & start_open & !(|(going & clash[egress]));
       end
@@ -445,11 +462,13 @@ module psc_read_grant
       granted <= '0;
       bank_onehot <= {PORTS{4'b0001}};
       under_way <= '0;
+      won_last <= '0;
       eligible <= '0;
       frame_end <= '0;
       pointer <= '0;
       start_pointer <= '0;
       bank_last <= '0;
+      zero_earlier <= '0;
       blocked <= '0;
       reading <= '0;
       next_tag <= '0;
@@ -459,6 +478,7 @@ module psc_read_grant
       start_valid <= '0;
     end
     else begin
+      won_last <= won;
       for (int egress = 0; egress < PORTS; egress++) begin
         current[egress] <= current_next[egress];
         upcoming[egress] <= upcoming_next[egress];
@@ -494,6 +514,7 @@ module psc_read_grant
           pointer[source] <= pointer_after(granted_to[source]);
         end
         bank_last[source] <= bank_used[source];
+        zero_earlier[source] <= bank_last[source][0];
         blocked[source] <= bank_used[source] & bank_last[source];
         reading[source] <= reading_next[source];
 
@@ -521,6 +542,8 @@ module psc_read_grant
       for (int source = 0; source < PORTS; source++) begin
         assert ($countones(granted_to[source]) <= LANES)
           else $error("source %0d granted to more than two egresses", source);
+        assert (($countones(granted_to[source] & odd_bank) <= 1) & ($countones(granted_to[source] & ~odd_bank) <= 1))
+          else $error("source %0d granted two banks of one parity", source);
       end
       for (int egress = 0; egress < PORTS; egress++) begin
         assert (under_way[egress] | bank_onehot[egress][0])
