@@ -61,7 +61,7 @@ define content_record
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/facing_pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
 # Scripts and settings of a level up to placement, of its clock tree, and
 # of routing and after
@@ -136,7 +136,6 @@ $(BUILD)/psc_slice/2_floorplan.inputs $(BUILD)/psc_top/2_floorplan.inputs: flow/
 
 # The switch core places its facing pins by its pin plan, and the top is floorplanned around
 # the partitions' abstracts and timing views
-$(BUILD)/psc_switch/2_floorplan.inputs: flow/psc_switch/pin_plan.tsv
 $(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
 # Abstract and timing views of a partition, one session for each corner, from

@@ -62,17 +62,14 @@ set_output_delay {*}$core -max $leaves [get_ports deliver_credit_*]
 set_output_delay {*}$core -min 0 [get_ports deliver_credit_*]
 
 # Streams at the die edge
-# The stream pins stand on the slice's north edge over the banks, and the top
-# carries each stream from its die-edge pin over the slice to them with no
-# buffer on the way. The top's wires, pins and reset gating take 200 ps on
-# top of its 560 ps port budget. The placed top needed up to 347 ps, but the
-# slice meets no more than 760 ps, because TVALID fans out to the enables of
-# the ingress buffer and queue.
+# The stream pins stand on the slice's die-edge end of its street, and the
+# top carries each stream only across its edge margin. Its wires and reset
+# gating take 60 ps on top of its 560 ps port budget.
 set stream_inputs [get_ports {ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tuser* ingress*_tvalid egress*_tready}]
 set stream_outputs [get_ports {ingress*_tready egress*_tdata* egress*_tkeep* egress*_tlast egress*_tuser* egress*_tvalid}]
-set_input_delay {*}$core -max 760 $stream_inputs
+set_input_delay {*}$core -max 620 $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 760 $stream_outputs
+set_output_delay {*}$core -max 620 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # Control from the top and status

@@ -1,25 +1,31 @@
 # Die arrangement of the three levels
 
-# Slices stand in the die's corners, u_slice0 (R0) and u_slice2 (MY) in the
-# north row and u_slice1 (MX) and u_slice3 (R180) in the south row. The
-# switch core is centred in the band between the rows, and the top's own
-# logic takes the band's ends.
+# The slices stand in two columns, u_slice0 (R0) over u_slice1 (MX) on the
+# west edge and u_slice2 (MY) over u_slice3 (R180) on the east edge, each
+# with its bank row on the die's north or south edge, so that the streets of
+# a column face each other across one channel. The switch core stands in the
+# middle column, spanning the four streets, and the top's own logic above
+# and below it.
 set partition_channel 10.0
-set die_margin_least 5.0
+set die_margin_least 2.0
 set die_aspect 1.5
-set slice_width 220.0
 
-# The switch core is a short, tall band facing the slices' inner ends. Near
-# 120 um its horizontal and vertical routing demand come out equal, and
-# 130 um leaves each slice 60 um of edge, which its 1,300 facing pins need
-# on M3 and M5 at two tracks apart.
-set switch_width 130.0
+# The channel between the two slices of a column is an odd multiple of
+# 1.08 um, and the switch core's height a multiple of 2.16 um, so that each
+# partition's M2 and M4 pins land on the top's tracks, mirrored or not.
+set column_channel_y 9.72
+set switch_channel_x 6.0
+set switch_height 125.28
 
 # Slice ports that run to the switch core, by signal group
 set switch_port_patterns {
   offer_* insert_* release_* read_request_* read_grant_* reader_ready_* lane_* deliver_*
 }
 
-# The part of the slice's south edge that faces the switch core, in the
-# slice's own coordinates. Mirrored copies face it with the same stretch.
-set slice_facing_switch [expr {$slice_width - ($switch_width - $partition_channel) / 2}]
+# Field of the facing pins on a slice's east edge, in the slice's frame, and
+# the height of u_slice0's origin in the switch core's frame. u_slice1's top
+# edge then stands one column channel lower.
+set facing_field_bottom 0.5
+set facing_field_height 45.0
+set switch_north_slice_y [expr {round(($switch_height + $column_channel_y) / 2 / 2.16) * 2.16}]
+set switch_south_slice_y [expr {$switch_north_slice_y - $column_channel_y}]

@@ -1,7 +1,8 @@
 # Macro origins on the routing tracks
 
 # Move a macro from its nominal origin to the nearest one at which all
-# its pins lie on the level's routing tracks in the given orientation. A pin
+# its pins lie on the level's routing tracks, of any of a layer's track
+# patterns, in the given orientation. A pin
 # off its track has no access point for the router. The search steps by
 # 6 nm, the finest step of the kit's track offsets, over one common period
 # of the track pitches.
@@ -29,12 +30,20 @@ proc on_track_origin {master orientation x y} {
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$layer getDirection] eq "VERTICAL"} {
           set local [expr {$flip_x ? $width - $cx : $cx}]
-          lassign [$grid getGridPatternX 0] origin count step
-          lappend pins x $local $origin $step
+          set patterns {}
+          for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+            lassign [$grid getGridPatternX $index] origin count step
+            lappend patterns $origin $step
+          }
+          lappend pins x $local $patterns
         } else {
           set local [expr {$flip_y ? $height - $cy : $cy}]
-          lassign [$grid getGridPatternY 0] origin count step
-          lappend pins y $local $origin $step
+          set patterns {}
+          for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+            lassign [$grid getGridPatternY $index] origin count step
+            lappend patterns $origin $step
+          }
+          lappend pins y $local $patterns
         }
       }
     }
@@ -48,8 +57,18 @@ proc on_track_origin {master orientation x y} {
     for {set shift 0} {$shift <= 432} {incr shift 6} {
       foreach candidate [list [expr {$base + $shift}] [expr {$base - $shift}]] {
         set off 0
-        foreach {pin_axis local origin step} $pins {
-          if {$pin_axis eq $axis && ($candidate + $local - $origin) % $step != 0} {
+        foreach {pin_axis local patterns} $pins {
+          if {$pin_axis ne $axis} {
+            continue
+          }
+          set on 0
+          foreach {origin step} $patterns {
+            if {($candidate + $local - $origin) % $step == 0} {
+              set on 1
+              break
+            }
+          }
+          if {!$on} {
             incr off
           }
         }

@@ -16,6 +16,7 @@ set targets {
 }
 set target [dict get $targets $level]
 set utilization_tolerance 1.5
+set die_area_limit 150000
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
 # Read the open items of this check from the pending list. A listed item
@@ -148,15 +149,15 @@ proc expected_side {name} {
   global level switch_port_patterns
   switch $level {
     psc_slice {
-      return [expr {[regexp {^(ingress|egress)} $name] ? "north" : "south"}]
+      return [expr {[regexp {^(ingress|egress)} $name] ? "west" : "east"}]
     }
     psc_switch {
       foreach pattern $switch_port_patterns {
         if {[string match $pattern $name]} {
-          return "north south"
+          return "west east"
         }
       }
-      return "west"
+      return "south"
     }
     psc_top {
       if {[regexp {^(ingress|egress)(\d)} $name -> kind port]} {
@@ -214,7 +215,7 @@ if {$level eq "psc_slice"} {
     foreach other $banks {
       set other_box [$other getBBox]
       set gap [expr {([$other_box xMin] - [$box xMax]) / $dbu}]
-      if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] && $gap >= $bank_channel_least && $gap <= 2 * $bank_channel_least} {
+      if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] && $gap >= $bank_channel && $gap <= $bank_channel + 0.2} {
         set partner 1
       }
     }
@@ -288,13 +289,15 @@ if {$level eq "psc_top"} {
     }
     set box_s [$switch getBBox]
     set box_p [$slice getBBox]
-    set gap_y [expr {max([$box_p yMin] - [$box_s yMax], [$box_s yMin] - [$box_p yMax]) / $dbu}]
-    set overlap_x [expr {(min([$box_p xMax], [$box_s xMax]) - max([$box_p xMin], [$box_s xMin])) / $dbu}]
-    if {$gap_y >= 0.0 && $gap_y <= 10.0 && $overlap_x > 0.0} {
+    set gap_x [expr {max([$box_p xMin] - [$box_s xMax], [$box_s xMin] - [$box_p xMax]) / $dbu}]
+    set overlap_y [expr {(min([$box_p yMax], [$box_s yMax]) - max([$box_p yMin], [$box_s yMin])) / $dbu}]
+    if {$gap_x >= 0.0 && $gap_x <= 10.0 && $overlap_y > 0.0} {
       incr facing
     }
   }
   verdict switch_faces_slices [expr {$facing == 4}] "u_switch faces $facing of 4 slices across a channel of at most 10 um"
+  set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  verdict die_area [expr {$die_area <= $die_area_limit}] [format "die %.0f um2, limit %.0f um2" $die_area $die_area_limit]
   set aspect [expr {double([$die dx]) / [$die dy]}]
   verdict aspect [expr {abs($aspect - $die_aspect) <= 0.01}] [format "die %.2f by %.2f um, %.3f to 1" \
     [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $aspect]

@@ -9,12 +9,12 @@ synth = "$build/psc_slice/synth.v"
 def = "$build/psc_slice/6_final.def"
 gds = "$build/psc_slice/6_final.gds"
 
-# Streams at the die edge, the top's 560 ps port budget and 200 ps for its wires over the slice, pins and gating
+# Streams at the die edge, the top's 560 ps port budget and 60 ps for its wires across the edge margin and gating
 [[timing.port]]
 name = ["ingress*", "egress*"]
 modes = ["func"]
-input_ns = [0.0, 0.76]
-output_ns = [0.0, 0.76]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

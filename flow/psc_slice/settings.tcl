@@ -2,20 +2,22 @@
 
 # Floorplan
 set utilization_target 0.56
-set bank_channel_least 12.0
-set street_height 32.0
-set column_channel 8.0
+set bank_channel 12.0
+set bank_pairs {{0 2} {1 3}}
+set small_memory_margin 0.2
 set macro_gap 1.08
+set small_memory_gap 5.0
+set fan_in_depth 8
+set fan_out_depth 0
 set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
+set pin_keepout 0.648
 set pin_layer_horizontal M4
-# Pins on the north and south edges use M5 alone, because a copy mirrored
-# east to west keeps them on the top's tracks only with a single layer.
 set pin_layer_vertical M5
+set control_field_height 2.0
 set port_strip_least 2.7
 set port_strip_density 0.5
-set stream_strip_density 0.35
 
 # Power grid
 set grid_top_layer M5

@@ -1,39 +1,35 @@
 # Switch core pins
 
-set block [ord::get_db_block]
+source $flow_dir/facing_pins.tcl
 
-# Place each facing pin where the pin plan puts it, on the north edge for
-# slices 0 and 2 and on the south edge for slices 1 and 3. The plan keeps the
-# order in which these pins first faced the slices' pins, with which the
-# switch core routed with no violation. The slices now spread their pins
-# along their south edges, and the top carries the wires across. An order
-# taken bit by bit left 21,992 violations (run record "Slice street and pins").
-set plan [open $flow_dir/$level/pin_plan.tsv]
+# Place each facing pin where the slice's pin lands: u_slice0 and u_slice1
+# face the west edge, u_slice2 and u_slice3 the east edge. The north slices
+# stand unmirrored in height and the south ones mirrored, so a south slice's
+# pins come in the reverse order. Slice n holds the n-th quarter of each bus.
+set buses [facing_buses [get_ports *] 4]
 set facing_ports {}
-array unset facing
-while {[gets $plan line] >= 0} {
-  if {[string match "#*" $line]} {
-    continue
+foreach {name layer y} [facing_plan $buses] {
+  regexp {^(.+)\[(\d+)\]$} $name -> bus bit
+  set width [dict get $buses $bus]
+  foreach slice {0 1 2 3} {
+    set x [expr {$slice < 2 ? 0 : $core_width}]
+    set at [expr {$slice % 2 == 0 ? $switch_north_slice_y + $y : $switch_south_slice_y - $y}]
+    set port "$bus\[[expr {$slice * $width + $bit}]\]"
+    edge_pin $port $layer $x $at
+    lappend facing_ports $port
   }
-  lassign [split $line "\t"] name layer x edge
-  if {[get_ports -quiet $name] eq ""} {
-    error "floorplan: the pin plan names $name, which the switch core does not have"
-  }
-  set y [expr {$edge eq "north" ? $core_height - 0.042 : 0.042}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-  lappend facing_ports $name
-  set facing($name) 1
 }
-close $plan
-puts "floorplan: [llength $facing_ports] pins placed from the pin plan"
+puts "floorplan: [llength $facing_ports] facing pins on the west and east edges"
+edge_keepout $endcap_width $pin_keepout 0 $core_height
+edge_keepout [expr {$core_width - $pin_keepout}] [expr {$core_width - $endcap_width}] 0 $core_height
 
-# Bring clock, reset, scan and test controls in on the west edge, from the
-# top's logic at the band's end
+# Bring clock, reset, scan and test controls in on the south edge, from the
+# top's own logic under the switch core
 set other_ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {![info exists facing($name)] && $name ni {VDD VSS}} {
+  if {$name ni $facing_ports && $name ni {VDD VSS}} {
     lappend other_ports $port
   }
 }
-set_io_pin_constraint -pin_names $other_ports -region left:*
+set_io_pin_constraint -pin_names $other_ports -region bottom:*

@@ -1,12 +1,11 @@
 # Switch core settings
 
 # Floorplan
-# The band is sized for 40%, not the starting 54%, because at 54% its
-# global route needs 103% of the tracks on M2 to M6 (design review, R15).
-set utilization_target 0.40
+set utilization_target 0.39
 set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
+set pin_keepout 0.648
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -24,7 +23,5 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
-# Spread the cells close to the utilization, since routing demand, not
-# cell area, limits the band
-set place_density 0.44
+set place_density 0.60
 set scan_chains {0 core_clk 1 core_clk}

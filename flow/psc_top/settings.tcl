@@ -4,9 +4,10 @@
 set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
+set pin_keepout 0.648
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set south_pin_reach 40.0
+set south_pin_reach 30.0
 
 # Power grid
 set grid_top_layer M7
