@@ -188,9 +188,9 @@ signoff-early:
 ci:
 	.ci/run
 
-# Full sign-off of every level, partitions first
-signoff: handoff
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS); done
+# Full sign-off of every level, partitions first, then of the ECO revision
+signoff: handoff eco
+	for level in $(LEVELS) $(ECO_LEVELS); do signoff run signoff/$$level.toml -j $(THREADS); done
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
@@ -200,3 +200,6 @@ include scripts/checks.mk
 
 # Flat timing across the hierarchy and the targets that sign-off does not measure
 include scripts/timing.mk
+
+# The functional ECO revision
+include eco/eco.mk

@@ -81,5 +81,6 @@ The hand-off views of every level are GDS, LEF, Liberty, the Verilog
 netlist, SPEF and the SDC of each mode, built from the checkout and the
 installed tools, and none of them is committed. Today the Makefile builds
 the partitions' LEF and Liberty from their placed databases (``make views``),
-which the top's floorplan uses. The routed views, the GDS and the views of
-the functional change's revision do not exist yet.
+which the top's floorplan uses. The routed views and the GDS do not exist
+yet. Once the base slice is routed, ``make eco`` builds the same views of the
+functional change's revision from it.

@@ -989,6 +989,31 @@ script on the routed slice, proved equivalent to the changed RTL, and it has
 its own sign-off configuration with the same limits. Both revisions are
 delivered.
 
+The frozen RTL and testbench stay as they are, so that make still rebuilds
+the base revision. The ECO revision's sources are a copy of them under
+``build/eco/src`` with the patches in ``eco/`` applied. The patch changes 12
+of the 24 ties of the table, and the reference model's rank to match. Its
+testbench adds two loads to the priority run: frames of classes 0 to 5 whose
+classes fall as their ticks rise, which only the shared rank sends in tick
+order, and the same with younger frames of classes 6 and 7 among them, which
+must pass by rank alone.
+
+==========  =====================  =====================
+Rank bit    Ties changed to low    Ties changed to high
+==========  =====================  =====================
+0           classes 1, 3, 5 and 7  class 6
+1           classes 2, 3 and 6
+2           classes 4, 5, 6 and 7
+==========  =====================  =====================
+
+The ECO stage starts from the base revision's final slice. It replaces each
+changed tie of the four tables (48 cells) by the other kind of tie, in the
+same place and on the same net, and routes only those nets again. No cell is
+moved, and the 48 replaced cells are counted as added. The patched RTL is
+synthesized only as the reference of the equivalence proof and of sign-off.
+The top is not laid out again. Its ECO revision is the base layout with the
+ECO slices merged into its GDS and their views in its timing.
+
 Verification
 ------------
 

@@ -1,0 +1,74 @@
+{
+  "top": "psc_slice",
+  "files": [
+    "build/eco/src/rtl/common/psc_pkg.sv",
+    "build/eco/src/rtl/common/cell_*.sv",
+    "build/eco/src/rtl/common/ram_*.sv",
+    "build/eco/src/rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "psc_tb",
+    "files": [
+      "build/eco/src/rtl/switch/*.sv",
+      "build/eco/src/rtl/top/*.sv",
+      "build/eco/src/tb/models/*.sv",
+      "build/eco/src/tb/psc_tb_pkg.sv",
+      "build/eco/src/tb/psc_model.sv",
+      "build/eco/src/tb/psc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shared_source",
+      "+test=hotspot",
+      "+test=short_frames",
+      "+test=stored_pairs",
+      "+test=paused_egress",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=priority",
+      "+test=registers",
+      "+test=length"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/psc_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/psc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

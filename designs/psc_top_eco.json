@@ -1,0 +1,88 @@
+{
+  "top": "psc_top",
+  "files": [
+    "build/eco/src/rtl/common/psc_pkg.sv",
+    "build/eco/src/rtl/common/cell_*.sv",
+    "build/eco/src/rtl/common/ram_*.sv",
+    "build/eco/src/rtl/slice/*.sv",
+    "build/eco/src/rtl/switch/*.sv",
+    "build/eco/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "psc_tb",
+    "files": [
+      "build/eco/src/tb/models/*.sv",
+      "build/eco/src/tb/psc_tb_pkg.sv",
+      "build/eco/src/tb/psc_model.sv",
+      "build/eco/src/tb/psc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=shared_source",
+      "+test=hotspot",
+      "+test=short_frames",
+      "+test=stored_pairs",
+      "+test=paused_egress",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=priority",
+      "+test=registers",
+      "+test=length",
+      "+test=ordering"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/psc_model.sv",
+  "macros": [
+    "psc_slice",
+    "psc_switch",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/psc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
