@@ -1,11 +1,11 @@
 Itapua-PSC design review
 ========================
 
-Before design work started, the plan of Itapua-PSC was reviewed against the
-customer's requirements by people who had no part in the plan. The review
-worked concrete cases through the plan, recomputed its budgets and reported
-only the faults that it could show with a failing case. Every finding up to R14 has been fixed
-in the specification, and each one is covered by a testbench run or a layout
+Before design work started, the plan of Itapua-PSC was checked against the
+customer's requirements by working concrete cases through it step by step
+and recomputing its budgets. Only faults that could be shown with a failing
+case were reported. Every finding up to R14 has been fixed in the
+specification, and each one is covered by a testbench run or a layout
 run of this repository. The runs named ``test=...`` are plusargs of the
 top-level testbench.
 
@@ -194,7 +194,10 @@ top-level testbench.
        79.92 um, which routed in detail with no violation. At 54% its global
        route needed 102.8% of the tracks (run record "Switch core routed at
        40%"). The customer's starting utilization of 54% is therefore
-       missed
+       missed. In the floorplan in columns the switch core is 85.644 x
+       125.28 um at 39%, after three outlines at 54% overflowed at global
+       route (run record "Floorplan in columns at global route"), and it
+       routes in detail with no violation left
    * - R16
      - With its pins to the switch core in the inner 60 um, the slice
        misses setup after placement by 26.6 ps on 18 endpoints. Nine of
@@ -239,7 +242,9 @@ top-level testbench.
        again on the final slice views.
      - The top's floorplan and placement on the final slice views, checked
        by ``make check-floorplan``
-     - open
+     - open. The floorplan in columns derives the die again from the
+       partitions' sizes, and one step of the slice's height still moves it
+       (the specification, section Sizes and margins)
    * - R18
      - A frame of 129 to 144 bytes ends with beat 8 in its third cell. Beat
        7 writes the second cell's entry, so the size write falls in the next
@@ -318,7 +323,9 @@ top-level testbench.
      - A global and detailed route of the slice at its final floorplan
      - open: the partial fix cut the gcell edges over at global route from
        145,713 to 36,751, but about 30% of the slice still asks for more
-       than detailed routing can fill (run record "Slice street and pins")
+       than detailed routing can fill (run record "Slice street and pins").
+       The floorplan in columns replaces this floorplan, and R28 follows
+       its street
    * - R22
      - Egress 0 reads a 9,216-byte frame, and a class 0 frame for egress 0
        waits. Ten cycles after the first frame starts, a class 7 frame for
@@ -410,7 +417,10 @@ top-level testbench.
        congestion.
      - Setup of the slice and the top in the first full pass (run record
        "First full pass")
-     - open
+     - open. The floorplan in columns takes the second fix. The stream pins
+       stand at the slice's die-edge end of the street, the slice's stream
+       budget is 620 ps, and no register was added. The top has not been
+       timed in this arrangement
    * - R27
      - In the slice's floorplan in columns, a bank pair whose two banks can
        be read in one cycle sends about 420 nets down its channel (beat and
@@ -443,8 +453,63 @@ top-level testbench.
        parity.
      - fixed in the RTL: all these runs pass, with line_rate_pct 100.00 and
        latency_cycles 17 as before, and the lockstep run compares 21,837
-       cycles with no difference. The channels are not yet routed, because
-       the floorplan in columns is not built
+       cycles with no difference. The channels were not routed then,
+       because the floorplan in columns was not built yet (see R29)
+   * - R28
+     - The floorplan in columns leaves the slice's logic in the street under
+       the bank row. If the 12 um channels take only each pair's hold
+       registers and read select, about 600 um2, the street holds 7,867 of
+       the slice's 8,467 um2 of cells on 10,643 um2 of free area (74%),
+       while the slice as a whole stands at 56%. The insert loop and about
+       900 nets that cross the street's middle all run there.
+     - serious
+     - Area is budgeted by region. The channels also take logic whose nets
+       leave them only downward into the street, and one slice alone goes
+       through global routing in the new outline, with its regions in force,
+       before the die is fixed.
+     - Global routes of the slice alone in the new outline, versions A to D,
+       with the density of each region (run record "Floorplan in columns at
+       global route")
+     - open. Version D is the slice's floorplan. Its channels hold their
+       banks' own fan-in, and the street holds 7,199 of 8,470 um2 of cells
+       in 10,063 um2 (72%), the channels 1,271 um2 in 3,369 um2 (38%).
+       Versions with more logic in the channels overflowed the channels
+       themselves. The global route of version D still overflows by 121,549
+       tracks, mostly on M2 and M4. The flow's routing stage of this
+       floorplan overflows by 149,423 tracks at global route and leaves
+       446,535 violations after its detailed route
+   * - R29
+     - A bank's wires leave only through its channel, on M3 and on M5 over
+       the channel, because M2 and M4 are blocked over the bank and an M5
+       track there can be reached only above a pin. A 12 um channel has 333
+       M3 and 250 M5 tracks. A pair whose two banks can be read in one cycle
+       sends about 420 nets down its channel, 72% of these tracks before pin
+       access and straps.
+     - serious
+     - Banks 0 and 2 and banks 1 and 3 form the pairs, and a source's two
+       reads in one cycle go to banks of different parity (R27). Each pair
+       then sends one read beat down its channel, about 295 nets, and the
+       channels stay at 12 um.
+     - The slice's global routes with 12 um channels, versions C, C2 and D
+       (run record "Floorplan in columns at global route"), and the runs of
+       the parity rule (run record "Bank pairs by parity in the read
+       grants")
+     - fixed in the RTL and the floorplan: the runs of R27 pass, and the
+       slice is built with channels of 12.028 um. The channels' own vertical
+       usage has not been reported, and the slice does not route yet (R28)
+   * - R30
+     - The plan's latency table counts one cycle for each visit of the
+       switch core, although the switch core registers both its inputs and
+       its outputs. Counted with two cycles a visit, beat 0 leaves in cycle
+       20, with no cycle to spare.
+     - minor
+     - None. The recount does not describe the built design, so the
+       latency is measured instead.
+     - ``test=latency``
+     - not a fault of the built design: ``test=latency`` measures 17
+       cycles against the limit of 20. The floorplan in columns answers R26
+       with a stream budget of 620 ps at the slice instead of a register at
+       the stream pins, so the latency stays at 17 cycles
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -453,7 +518,7 @@ port differs. The first accepted RTL gets the fix of R25 as a patch before
 the run, and then the read grants' rules of R27 as a second patch, because
 both move egress beats on purpose.
 
-The review also checked these parts of the plan and found them sound: the
+These parts of the plan were also checked and found sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per
 slice, the uncontended latency, the sequencer credits and descriptor RAM
 slots for depths from 24 to 48, frame order within a source and class under
@@ -462,22 +527,25 @@ at the switch core, the 560 ps port budgets, the SRAM clock-to-output paths
 with the 10% derate, the IR-drop split, the SLVT share and the supply-pin
 layers.
 
-Work that later changes the architecture is reviewed in the same way, and its
-findings are added to this table.
+Work that later changes the architecture is checked in the same way, and
+its findings are added to this table.
 
-The changes made to the layout and the budgets since then were reviewed in
-the same way, and R15 to R17 are its findings. The review found these
-changes sound: the small RAMs in upright stacks at the slice's ends with
-the link RAM at the bottom, the port flop strips under their pins, the
-slice's 1,302 facing pins in its inner 60 um, the band's width of 130 um
-from the pin pitch and track demand, the channels of 9.936 and 9.984 um,
-the two reset synchronizers that gate the ports of each side, the 250 ps
-synthesis margin of the insert loop, and a SEQUENCER_DEPTH of 24.
+The changes made to the layout and the budgets for the first floorplan were
+checked in the same way, and R15 to R17 are the findings. That floorplan put
+the slices in the die's corners and the switch core in a band between the
+two slice rows. These parts of it were found sound: the small RAMs in
+upright stacks at the slice's ends with the link RAM at the bottom, the port
+flop strips under their pins, the slice's 1,302 facing pins in its inner
+60 um, the band's width of 130 um from the pin pitch and track demand, and
+the channels of 9.936 and 9.984 um. The floorplan in columns has replaced
+all of them, and they were not checked again. The same check found the two
+reset synchronizers that gate the ports of each side, the 250 ps synthesis
+margin of the insert loop and a SEQUENCER_DEPTH of 24 sound.
 
-The two changes that restore the egress line rate were reviewed in the same
-way, and R18 and R19 are its findings. They are the second cell's size in
-the head cell's link entry and the start rule of the read grants. The review
-found these parts sound: the size write's place behind the writer on the
+The two changes that restore the egress line rate were checked in the same
+way, and R18 and R19 are the findings. They are the second cell's size in
+the head cell's link entry and the start rule of the read grants. These
+parts were found sound: the size write's place behind the writer on the
 write port, with the writer's hold-back, so that no link entry is lost, a
 size write in the same cycle as a head read of its word (the RAM returns the
 old word, and the context walks), a size write to a freed head cell that is
@@ -491,8 +559,8 @@ two entries used). A bound of 0.875 beats per cycle for two frames under way
 that clash was not shown, and the spill queue was not checked against the
 RTL.
 
-A second review of the plan worked five cases through it, and R20 to R22
-are its findings. Two of its cases do not occur in this design. A held beat
+A second check of the plan worked five cases through it, and R20 to R22
+are the findings. Two of its cases do not occur in this design. A held beat
 is not overwritten when two successive beats go to one bank, because each
 bank has two hold registers and the bank rules of the read grants let the
 writer retire them (the specification, section Sizes and margins). The
@@ -507,5 +575,7 @@ with a stored 4,000-byte frame each from one source in the same cycle, and
 every beat of the three frames met the line-rate guarantee.
 
 Runs of ``test=short_frames`` with seeds other than the default found R23
-to R25, and the first full pass found R26. The review of the slice's
-floorplan in columns found R27.
+to R25, and the first full pass found R26. The floorplan in columns was
+checked against the budgets in the same way, and R27 to R30 are the
+findings. R29 is the channel's side of R27, whose fix is in the read
+grants.

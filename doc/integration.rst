@@ -53,12 +53,13 @@ reset.
 Pins and layers
 ---------------
 
-The die is a 1.5:1 rectangle of 503.5 x 335.6 um in the placed top of
-commit 10965d7, and it moves slightly with each netlist until the slice's
-height is fixed (design review, R17). The
-streams of ports 0 to 3 are on the west edge and those of ports 4 to 7 on
-the east edge. The APB pins are on the south edge. The macro uses M1 to M7,
-and its supply pins are on M7.
+The die is a 1.5:1 rectangle whose size follows from the partitions'
+sizes. The specification, section Sizes and margins, derives it for the
+present netlists, and it moves when a slice's height moves by a step (design
+review, R17). The streams of ports 0 to 3 are on the west edge and those of
+ports 4 to 7 on the east edge, each beside its own slice. The APB, clock,
+reset, scan and test pins are on the south edge near the middle. The macro
+uses M1 to M7, and its supply pins are on M7.
 
 The static IR-drop limit of 2% is split into 0.8% for the top's grid and
 1.2% inside each partition. If your chip grid feeds the macro, its own drop

@@ -272,8 +272,11 @@ the sending partition gets 300 ps from its clock pin to the output pin, the
 route 50 ps, and the receiving partition the remaining 770 ps for its logic
 and the setup of its first flop. The partition constraints therefore take an
 input delay of 350 ps and an output delay of 820 ps for every signal in the
-table above, with 0 ps for hold. The placed top measured 170 to 190 ps from
-the switch core's clock pin to the slices' grant inputs, within the 350 ps.
+table above, with 0 ps for hold. In the first floorplan, with the switch
+core in a band between the slice rows, the placed top measured 170 to 190 ps
+from the switch core's clock pin to the slices' grant inputs, within the
+350 ps. In the floorplan in columns these wires run straight across a
+channel of about 6 um, and the top has not been placed in it yet.
 Signals between a partition and the top's own logic (reset, arrival tick,
 clock-gate force, status and scan) cross up to half the die and keep 250 ps,
 150 ps and 720 ps, that is 400 ps in and 870 ps out.

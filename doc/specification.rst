@@ -513,134 +513,195 @@ Floorplan
 
 A payload bank is 16.72 x 84 um. All of its 267 signal pins lie on one
 vertical edge in M4, and it blocks M1 to M4, so every bank wire leaves
-through a vertical channel beside the pin edge. The link and descriptor
-RAMs block M1 to M4 in the same way.
+through a vertical channel beside the pin edge. The link and descriptor RAMs
+block M1 to M4 in the same way.
+
+The die holds three columns. Two slices stand one above the other at the
+west edge and two at the east edge, and the switch core stands in the middle
+column between them. Data crosses each slice along its street, from the
+stream pins at the die edge to the pins that face the switch core.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is 219.888 x 123.12 um, which the present netlist fills to 56.6%
-against the target of 56%, because the height is rounded to the 2.16 um
-grid (see Slice under `Sizes and margins`_). Its eight banks span the whole
-slice in one row along the edge that lies on the die boundary. They stand
-upright in four mirrored pairs, port 0 in the two western pairs and port 1
-in the two eastern pairs. The pins of a pair face a common channel of
-21.53 um, which also holds the pair's hold and read registers. Banks 0 and 2
-of a port form one pair and banks 1 and 3 the other. The read grants never
-read both banks of a pair in one cycle, so each channel carries one read
-beat down to the street, and its escape needs about 295 nets instead of the
-420 that two beats would need. A channel can then be about 12 um wide
-instead of 16 um (Itapua-PSC design review, finding R27). The street is
-the strip under the bank row. It carries every east-west wire of the slice,
-because the banks block M1 to M4 and M5 runs vertically.
+The slice is 181.872 x 149.04 um (see Slice under `Sizes and margins`_). Its
+eight banks stand upright in one row along the north edge, in four mirrored
+pairs whose pins face a common channel of 12.028 um. Port 0 has the two
+western pairs and port 1 the two eastern pairs. Banks 0 and 2 of a port form
+one pair and banks 1 and 3 the other. The read grants never read both banks
+of a pair in one cycle, so each channel carries one read beat down to the
+street, and its escape needs about 295 nets instead of the 420 that two
+beats would need. That fits a channel of 12 um, where two beats would need
+about 16 um (Itapua-PSC design review, findings R27 and R29).
 
-Each port's link RAM and two descriptor RAMs stand upright at its own end of
-the street. The descriptor RAMs stand one above the other at the slice's
-edge, and the link RAM stands beside them, with their pins facing a channel
-that opens to the street. The link RAM is therefore next to the cell
-writer's logic. Its read address closes a loop through the cell writer and
-the grants within one cycle, and that loop remains the slice's critical
-path. In the placement of this floorplan the slice's worst path runs from a
-reader context to the link RAM's read address, at -69 ps.
+The street is the strip of 63.96 um under the bank row. It carries every
+east-west wire of the slice, because the banks block M1 to M4 and M5 runs
+vertically, so only M2 and M4 run across the slice there. The stream pins
+stand on the west edge, which lies on the die boundary, and the pins to the
+switch core (the facing pins) on the east edge. The ingress beats run from
+the west edge up to the banks, the read beats run from the channels to the
+east edge, and the delivered beats cross the whole street from the east edge
+to the egress streams.
 
-The small RAMs must not be turned on their side. Their supply stripes then
-run parallel to the slice's M5 straps, and the grid gets no vias to them
-(run record "Slice memories in stacks at the slice's ends").
+The link and descriptor RAMs stand upright on the south edge, spread over
+the middle 60% of the width. The street's two pin ends then stay clear, and
+no cut across the street meets more than one of them. From west to east they
+are port 0's link RAM, port 0's two descriptor RAMs, port 1's two descriptor
+RAMs and port 1's link RAM. Those in the west half face their pins west and
+the others east. The small RAMs must not be turned on their side. Their
+supply stripes then run parallel to the slice's M5 straps, and the grid gets
+no vias to them (run record "Slice memories in stacks at the slice's ends").
+Each macro is moved to the nearest origin that puts its pins on tracks
+(flow/tracks.tcl).
 
-Each port's 306 stream pins stand on the north edge over its own four banks,
-on M5, two tracks apart and off the tracks of the supply straps. Over a bank
-only M5 is free, and it runs vertically, so the stream wires run down over
-the banks and not along the street. Each port's pins to the switch core
-stand on the south edge under its own logic, and the control and status
-pins at the west end of that edge. Every pin on the north and south edges is
-on M5 alone. A copy mirrored east to west keeps its pins on the top's tracks
-only with a single layer, because the M3 and M5 tracks have offsets that no
-origin matches at once. Each macro is moved to the nearest origin that puts
-its pins on tracks (flow/tracks.tcl).
+Every signal pin stands on the west or east edge, on M2 or M4. The pin slots
+of an edge are the M2 tracks between the rails and every M4 track, and the
+pins of a field are spread evenly over its slots. The slice's height is a
+multiple of 2.16 um, so a copy mirrored north to south keeps these pins on
+the top's tracks. A copy mirrored east to west keeps them as well, because
+they lie on horizontal layers.
+
+The 612 stream pins fill the west edge across the street. From the top down
+they are ingress 0, egress 0, ingress 1 and egress 1, so port 0 stands
+nearest its own banks at the west end. The 1,302 facing pins stand on the
+east edge from 0.5 um up over 45 um, in an order that the switch core
+follows as well (flow/facing_pins.tcl). From the bottom up, each bit of the
+four read lanes and of the two delivered beats comes first, bit by bit, then
+the side bits of the lanes and the delivered beats (byte counts, last flags
+and valid), and then the offer, insert, release, read request, read grant,
+report and credit groups in the order of their names. The 25 other pins
+(clock, reset, scan, test mode, clock-gate force, arrival tick and status)
+stand just above the facing field, toward the top's own logic. A placement blockage of 0.648 um runs along each pin field,
+because the pins' M2 and M4 shapes would shut in the pins of a cell under
+them.
 
 The positions below are in the slice's own coordinates, with the die
-boundary on the north edge.
+boundary on the west edge and the bank row on the north edge, as the flow's
+floorplan stage places them for the present netlist.
 
-=======================  ===================================================  ==========================
-Item                     Position                                             Run record
-=======================  ===================================================  ==========================
-Bank row                 x 0 to 219.89 um, y 39.12 to 123.12 um, banks at     "Slice street and pins"
-                         x 0, 38.252, 54.972 and 93.224 um (port 0) and
-                         109.944, 148.196, 164.916 and 203.168 um (port 1)
-Street                   y 0 to 39.12 um                                      "Slice street and pins"
-Descriptor RAMs          port 0 at x 0 um (MY), port 1 at x 213.808 um        "Slice street and pins"
-                         (R0), both at y 1.632 and 19.968 um
-Link RAMs                port 0 at x 14.148 um (R0), port 1 at x 197.38 um    "Slice street and pins"
-                         (MY), both at y 8.64 um
-Stream pins              north edge over the port's own four banks, M5, two   "Slice street and pins"
-                         tracks apart, off the supply-strap tracks
-Pins to the switch core  south edge, M5, port 0 at x 14.1 to 109.9 um,        "Slice street and pins"
-                         port 1 at x 109.9 to 213.3 um
-Control and status pins  south edge, M5, x 6.6 to 13.6 um                     "Slice street and pins"
-Output flops             strips along the south edge under their own          "Slice source port timing"
-                         pins, about 3 um tall for each port
-Stream flops             top 12.15 um of the two channels inside the          "Slice street and pins"
-                         port's bank pairs, at 35% density
-=======================  ===================================================  ==========================
+=======================  =============================================================
+Item                     Position
+=======================  =============================================================
+Bank row                 y 65.04 to 149.04 um. Port 0: banks 0 (MY) and 2 at x 0 and
+                         28.748 um, banks 1 (MY) and 3 at x 45.468 and 74.216 um.
+                         Port 1: the same at x 90.936, 119.684, 136.404 and 165.152 um
+Bank channels            x 16.72, 62.188, 107.656 and 153.124 um, each 12.028 um wide
+Street                   y 0 to 63.96 um
+Link RAMs                on the south edge, port 0 at x 32.194 um (R0), port 1 at
+                         x 141.318 um (MY)
+Descriptor RAMs          on the south edge, port 0 at x 55.159 and 76.984 um (R0),
+                         port 1 at x 98.808 and 120.633 um (MY)
+Stream pins              west edge, y 0.5 to 63.46 um, M2 and M4
+Facing pins              east edge, y 0.5 to 45.5 um, M2 and M4
+Control and status pins  east edge, y 46.0 to 48.0 um, M2 and M4
+Pin keep-outs            0.648 um along the west and east edges, y 0 to 63.96 um
+West register strip      x 0 to 17.388 um, y 1.08 to 62.88 um
+East register strip      x 172.584 to 181.872 um, y 1.08 to 62.88 um
+=======================  =============================================================
 
-Two groups of flops are held in placement regions. The output flops to the
-switch core stand in strips along the south edge under their pins, because
-the 300 ps that the output budget leaves after the clock edge covers only a
-short wire. Each port's stream flops (the ingress buffer entries, the TREADY
-flop and the egress output register) stand at the tops of the channels
-beside its banks, under its stream pins. A flop in the street would need a
-90 um wire within the 360 ps that the stream budget leaves. No other cell
-can enter a region, so each region is sized to its flops at a low density.
+Placement regions hold two kinds of logic. Each bank channel holds the logic
+that feeds its two banks alone, found by connectivity from the banks: the
+hold registers, their clock gates and the write multiplexers. Their nets
+stay in the channel or leave downward into the street. A net to another
+channel or to a small RAM would need a horizontal wire across a bank. Strips
+along the two ends of the street hold the registers at the pins. The west
+strip takes the stream output registers and the registers and clock gates
+within three levels of logic of a stream input, the ingress buffer's clock
+gates that TVALID enables among them. The east strip takes the registers
+that drive the outputs to the switch core. A stream input arrives at the end
+of its budget (see `Die arrangement`_), which leaves about 500 ps inside the
+slice, and an output to the switch core must leave its register within
+300 ps, so neither allows a long wire. Each strip is sized to its registers
+at 50% density. No other cell can enter a region.
+
+The floorplan stage reports the area of each region. The street's free area
+leaves out the small RAMs and a margin around them, and its cells include
+those of the two strips.
+
+===================  ================  =========  =======
+Region               Free area         Cell area  Density
+===================  ================  =========  =======
+Street               10,063 um2        7,199 um2  72%
+Each bank channel    842 um2           318 um2    38%
+Whole slice          14,993 um2        8,470 um2  56.5%
+===================  ================  =========  =======
+
+The four channels hold 1,271 um2 of cells in 3,369 um2 (38%). Taking more
+logic into the channels overflowed their own M2 and M4, which serve the
+banks' pins (run record "Floorplan in columns at global route", versions B
+to C2). The street at 72% does not route yet. The global route of this
+floorplan (version D of the same record) overflows by 121,549 tracks, mostly
+on M2 and M4, and the flow's detailed route of the slice ends with
+violations left (Itapua-PSC design review, finding R28). The flow's
+placement of this floorplan meets setup with 34.7 ps to spare, and after the
+clock tree the slice reads -31.0 ps.
+
+Switch core floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The switch core is 85.644 x 125.28 um at 39% (see Switch core under `Sizes
+and margins`_). Its facing pins stand on its west and east edges, each at
+the height where the matching slice pin lands across the channel. u_slice0
+and u_slice1 face the west edge, u_slice2 and u_slice3 the east edge, and
+slice *n* takes the *n*-th quarter of each bus. A north slice's origin
+stands 66.96 um above the switch core's, and the slice is not mirrored in
+height, so its pins land in their own order from 67.46 to 112.46 um. A south
+slice is mirrored, and its top edge stands at 57.24 um, so its pins land in
+reverse order from 56.74 down to 11.74 um. Each edge holds 2,604 facing pins
+on M2 and M4, with a placement blockage of 0.648 um along its whole height.
+The clock, reset, scan and test pins stand on the south edge, toward the
+top's own logic under the switch core.
+
+The switch core misses the starting utilization of 54% (Itapua-PSC design
+review, finding R15). The run record "Floorplan in columns at global route"
+gives the three attempts at 54% in this arrangement: 51.732 x 149.04 um with
+either pin order first (130,870 and 134,111 tracks of global overflow, with
+M3 and M5 over 113%) and 74.412 x 103.68 um (48,710, at 96% of all tracks).
+A fourth outline, 89.208 x 103.68 um at 45%, ended its detailed route with
+41,918 violations. At 39% the flow's build of the present netlist routes the
+switch core in detail with no violation left.
 
 Die arrangement
 ~~~~~~~~~~~~~~~
 
-The die is a rectangle with an aspect ratio of 1.5:1, wider than tall.
+The die is a rectangle with an aspect ratio of 1.5:1, wider than tall, and
+its area must not exceed 150,000 um2.
 
-=========  ===========  ============  ======================
-Instance   Orientation  Place         Stream pins
-=========  ===========  ============  ======================
-u_slice0   R0           north-west    west (ports 0 and 1)
-u_slice2   MY           north-east    east (ports 4 and 5)
-u_slice1   MX           south-west    west (ports 2 and 3)
-u_slice3   R180         south-east    east (ports 6 and 7)
-=========  ===========  ============  ======================
+=========  ===========  ===============  =========  ======================
+Instance   Orientation  Column           Bank row   Stream pins
+=========  ===========  ===============  =========  ======================
+u_slice0   R0           west, upper      north      west (ports 0 and 1)
+u_slice1   MX           west, lower      south      west (ports 2 and 3)
+u_slice2   MY           east, upper      north      east (ports 4 and 5)
+u_slice3   R180         east, lower      south      east (ports 6 and 7)
+u_switch   R0           middle           none       none
+=========  ===========  ===============  =========  ======================
 
-Each slice has its bank row against the north or south die edge. The switch
-core is a band of 130.032 x 79.92 um at 40%, centred between the slice rows
-at the slices' inner ends. Its utilization misses the starting 54% (see
-Itapua-PSC design review, finding R15, and run record "Switch core routed at
-40%"). Its north and south edges face the inner 60 um of all four slices.
-The top's own logic fills the band on both sides of the switch core.
+Each slice has its bank row on the die's north or south edge, so the streets
+of a column face each other across one channel of 9.72 um. That channel is
+an odd multiple of 1.08 um, which puts the mirrored lower slice's M2 and M4
+pins on the top's tracks. The switch core stands in the middle column with
+6 um channels to the slice columns, at the height that centres its facing
+fields on the column channel. Placement blockages cover the two channels
+over the switch core's height, because they carry the straight wires between
+the facing pins. The top's own logic stands above and below the switch core.
 
-The channels start at 8.64 um between the two slices of a row and at
-8.976 um between the slice rows and the band. The top then moves each
-partition by up to 0.432 um to the nearest origin that puts all its pins on
-the top's tracks, so every channel ends at 10 um or less. The last floorplan
-trial of the top with these partition sizes gave a die of 531.36 x
-354.24 um, which is 1.5 to 1. The die and its margins are derived under
-`Sizes and margins`_.
+The top's floorplan sizes the die from the partitions' abstracts
+(flow/psc_top/floorplan.tcl). It leaves a margin of at least 2 um on every
+side, stretches the die to 1.5:1 and centres the columns. Each partition's
+origin must keep its pins on the top's tracks (a north slice on a multiple
+of 2.16 um in height, the west slices' and the switch core's left edges on
+multiples of 0.432 um), and the floorplan stops if one does not. The die of
+the present partitions is derived under `Sizes and margins`_. No floorplan
+of the top in this arrangement has been recorded yet.
 
-Each die stream pin is placed on the slice's west or east die edge, within
-the slice's height, and the top carries the stream over the slice on M6 and
-M7 to the slice's pin on its north or south edge. No buffer can stand on the
-way, because the top places no cells over a slice. The slice's
-stream budget is therefore 760 ps, which is the 560 ps at the top's port
-plus 200 ps for the top's wires, pins and reset gating. The placed top
-showed arrivals of up to 907 ps at the slice pins, so the top's stream paths
-are expected to miss where their wires are longest (run record "Slice street
-and pins").
-
-The switch core's facing pins are ordered bit by bit for its own logic, with
-the lane and delivered bits of one index side by side and the layers
-alternating between M3 and M5. They no longer follow the order of the
-slices' pins, and the top reorders the wires over the slices.
-
-The APB, clocks, resets and test controls enter on the south edge within
-40 um of the middle, through the channel between u_slice1 and u_slice3, and
-the scan pins are placed beside the band on the side of their chain (run
-record "Top arrangement"). The two reset synchronizers that gate the ports
-of the west and east sides are placed beside those ports' pins.
+Each stream pin of the die stands on the west or east edge straight across
+the edge margin from its slice's pin, on the same layer and track, so the
+top carries a stream only across that margin. The slice's stream budget is
+therefore 620 ps, which is the 560 ps at the top's port plus 60 ps for the
+wire across the margin and the reset gating of the port. The APB, clocks,
+resets, scan and test pins stand on the south edge within 30 um of the
+middle, under the middle column.
 
 Power grid and layers
 ---------------------
@@ -701,9 +762,10 @@ Sizes and margins
 -----------------
 
 The line rate, latency, buffer and load figures are derived from the
-architecture. The slice, switch core, die and pin figures come from the
-layout runs, and each names the run record that it rests on (see also
-`Measured sizes`_).
+architecture. The slice and switch core figures rest on the cell areas that
+the flow's floorplan stage measures on the present netlists (see also
+`Measured sizes`_). The die figures are derived from them by the rules of
+the top's floorplan.
 
 Line rate
   100 Gb/s is 12.5 GB/s, and at 892.86 MHz that is 12.5e9 / 892.86e6 =
@@ -843,81 +905,71 @@ Hold buffering
   the count is an estimate.
 
 Slice
-  The first synthesis gave 55,310 cells and 8,384 um2 with scan (run record
-  "Slice memories in stacks at the slice's ends"). The width of 219.888 um
-  was chosen for a die of 1.5:1 around the first, long band (run record
-  "Top arrangement"), and it is kept. The bank row spans the whole width, so
-  the four bank pairs stand at a pitch of 219.888 / 4 = 54.972 um, which is a
-  whole number of double sites, and the bank channels are 54.972 - 2 x
-  16.72 = 21.53 um. At 56% the height is (12,113 + A / 0.56) / 219.888 for A
-  um2 of cells. The present netlist has 8,464 um2, which gives 123.82 um,
-  taken as 123.12 um on the 2.16 um grid, where it fills 56.6%. The street
-  under the bank row is then 39.12 um tall. It holds each port's two
-  descriptor RAMs one above the other (2 x 16.8 um with a gap of 1.08 um)
-  and 2.16 um of gap under the banks, so it must not fall under about 37 um,
-  which is a slice 120.96 um tall. Note that the height is rounded to the
-  nearest step of 2.16 um, so a few hundred cells more or less can move it
-  by one step, and the die follows it.
+  The bank row sets the width. A pair takes two banks of 16.72 um and a
+  channel of at least 12 um, rounded up to a double site of 0.108 um, so
+  2 x 16.72 + 12 = 45.44 um becomes 45.468 um. The channels are then
+  12.028 um, and the four pairs are 4 x 45.468 = 181.872 um wide. The
+  floorplan stage measures 8,470 um2 of standard cells with scan in the
+  present netlist, and the 14 macros cover 12,113 um2. At 56% the slice
+  covers 12,113 + 8,470 / 0.56 = 27,238 um2, which is 27,238 / 181.872 =
+  149.76 um tall. The height is rounded to the nearest multiple of 2.16 um,
+  149.04 um, where the netlist fills 56.5%. The street is 149.04 - 84 -
+  1.08 = 63.96 um tall, with a gap of 1.08 um under the banks. The height
+  stays at 149.04 um for 8,286 to 8,506 um2 of cells, so 36 um2 more would
+  make the slice one step taller, and the die follows (see Die below).
 
-Output flop strips
-  A port has 403 output flops to the switch core. Under a 72 um stretch of
-  pins their strip was 4.3 um tall (run record "Slice source port timing").
-  Under port 0's 95.8 um and port 1's 103.4 um of pins, the same area at 50%
-  density gives strips of 3.24 and 2.97 um.
+Bank channels
+  A 12.028 um channel has 334 M3 and 250 M5 tracks. Over a bank, M2 and M4
+  are blocked and an M5 track can be reached only above a pin, so the
+  bank's wires leave on these tracks. One read beat per pair takes about
+  295 nets, half of the tracks, where two beats would take about 420, or
+  72%. Each channel region leaves 1 um on either side for the banks' halos,
+  so it is 10.028 x 84 = 842 um2.
 
-Stream flop regions
-  A port has 443 stream flops. The two channels inside its bank pairs are
-  each about 19.3 um wide once a halo of 1.1 um is left on each side, and the
-  flops at 35% density fill their top 12.15 um.
+Port register strips
+  A strip is as tall as the street less 1.08 um at each end, 61.8 um, and
+  its width is set for 50% density over the street's height, at least
+  2.7 um. The west strip's 1,519 registers and clock gates take 17.388 um,
+  and the east strip's 806 registers 9.288 um.
 
 Switch core
-  The reshaped RTL synthesizes to 29,693 cells before scan and about
-  4,200 um2 with scan (run record "Switch core as a tall band at the slices'
-  inner ends"). A band along the whole middle (300 x 28.1 um) overflowed
-  428,312 gcell edges in global routing, because every lane bit ran most of
-  the band's width on a horizontal layer (run record "Switch core band and
-  its congestion"). At a fixed area the horizontal usage grows as the square
-  of the band's width and the vertical usage falls as its square. The trials
-  at 158 um (97% and 64%) and 126 um (82% and 70%) put the two equal near
-  126 x (70 / 82)^(1/4) = 121 um, at about 76%. Pins one track apart could
-  not be reached in detailed routing, so the width is set by the pins
-  instead. A slice's 1,302 facing pins on M3 and M5 at two tracks apart
-  (24.3 pins per um) take 53.6 um, and about 60 um with the strap keep-outs.
-  The band is therefore 2 x 60 + 10 = 130 um wide.
-
-  At 54% the band was 130 x 59.4 um, and its global route needed 102.8% of
-  the tracks of M2 to M6, over in both directions (run record "Switch core
-  routed at 40%"). The band is therefore sized for 40%. The present netlist
-  has 4,162 um2 of cells with scan, which needs 4,162 / 0.40 / 130.032 =
-  80.0 um, taken as 79.92 um on the 2.16 um grid. This band routed in detail
-  with no violation. It misses the starting utilization of 54% (Itapua-PSC
-  design review, finding R15).
+  The height is 125.28 um, a multiple of 2.16 um that spans the facing
+  fields of both slices of a column, 11.74 to 112.46 um in the switch core's
+  own coordinates. The floorplan stage measures 4,186 um2 of cells with
+  scan, and at 39% the width is 4,186 / 0.39 / 125.28 = 85.67 um, taken as
+  85.644 um on the grid of 0.108 um. At the starting 54% it would be
+  61.9 um wide. The die does not get smaller with it, because the die's
+  width is set by its height (see Die below).
 
 Die
-  Two slices side by side with their 8.64 um channel are 2 x 219.888 +
-  8.64 = 448.42 um wide. Two slice rows, two channels of 8.976 um and the
-  band are 2 x 123.12 + 2 x 8.976 + 79.92 = 344.11 um tall. The channels are
-  the 10 um limit less 1 um, rounded down to the 0.432 um placement grid
-  across and to the M4 pitch between the rows. The 1 um leaves room for the
-  move of up to 0.432 um that puts each partition's pins on the top's
-  tracks. With a margin of at least 5 um the height is 354.24 um on the row
-  grid, and the 1.5:1 ratio then sets the width at 531.36 um. The slices
-  stand 41.47 um from the west and east edges and 4.32 um from the north and
-  south edges, before the moves onto the tracks. The band leaves about
-  159.2 um on each side of the switch core for the top's own logic, which
-  took 2,645 um2 after its last placement. A slice one step of 2.16 um
-  taller or shorter moves the die by about 6.5 x 4.3 um (Itapua-PSC design
-  review, finding R17).
+  The columns are 2 x 149.04 + 9.72 = 307.8 um tall and
+  2 x 181.872 + 2 x 6 + 85.644 = 461.388 um wide. With margins of at least 2 um the height is
+  311.8 um, rounded up to 313.2 um on the 2.16 um grid. The 1.5:1 ratio then
+  sets the width at 469.8 um, rounded up to 470.016 um on the 0.432 um
+  grid, which is more than the 465.388 um that the columns and margins
+  need. The die is therefore 470.016 x 313.2 um, which is 147,209 um2 and
+  98.1% of the limit of 150,000 um2. Centred, the slices stand 3.888 um
+  from the west edge, 4.644 um from the east edge, 3.24 um from the south
+  edge and 2.16 um from the north edge, and the channels beside the switch
+  core come to 6.048 um, because its origin is rounded up to the 0.432 um
+  grid. The middle column is 97.74 um wide and leaves about 18,000 um2
+  above and below the switch core for the top's own logic, which took
+  2,645 um2 in the placement of the first floorplan. These figures are
+  derived by the rules of the top's floorplan from the present partition
+  sizes, and no floorplan of the top has measured them yet. A slice one
+  step taller (151.2 um) makes the die 476.496 x 317.52 um, which is
+  151,297 um2 and over the limit.
 
 Pins
   Each port has 153 stream pins in and 153 out, so a slice has 612 stream
-  pins, each port's 306 on M5 over its own four banks. The groups to the
-  switch core come to 1,302 pins per slice (806 outputs and 496 inputs, from
-  the document "Partition interfaces", section Signal groups). On M5 alone,
-  a port's 651 pins under about 96 to 103 um of the south edge take one M5
-  track in three. The switch core has 4 x 1,302 = 5,208 facing pins, 2,604
-  on each of its north and south edges, two tracks apart on M3 and M5 in the
-  60 um that faces each slice.
+  pins. Its west edge has 2,709 pin slots on M2 and M4 from 0.5 to
+  63.46 um, so a stream pin takes one slot in 4.4. The groups to the switch
+  core come to 1,302 pins per slice (806 outputs and 496 inputs, from the
+  document "Partition interfaces", section Signal groups). The facing field
+  of 45 um has 1,936 slots, of which the pins take 67%. The switch core has
+  4 x 1,302 = 5,208 facing pins, 2,604 on each of its west and east edges,
+  and the die has 8 x 306 = 2,448 stream pins, 1,224 on each of its west
+  and east edges.
 
 IR drop
   The macros draw 8 x 5 + 6 x 2 = 52 mW per slice and 208 mW in all. The top
@@ -1070,4 +1122,7 @@ run). For finding R27, from the review of the slice's floorplan in columns,
 the bank pairs are banks 0 and 2 and banks 1 and 3, and the read grants give
 a source's two reads in a cycle to banks of different parity, with the clash
 order and the start rule that keep the testbench's runs passing. Finding R24
-is open and will need such a change.
+is open and will need such a change. The floorplan in columns needed no
+other RTL change. It answers finding R26 with stream pins at the die-edge
+end of the street instead of a register at each stream input, so the
+latency is unchanged.

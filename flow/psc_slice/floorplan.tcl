@@ -220,9 +220,9 @@ proc cell_area {insts} {
   return $area
 }
 
-# Keep in each bank channel the logic local to its two banks: the hold
-# registers, their clock gates and the write multiplexers, and the select
-# of the pair's read beat. Their nets then stay in the channel or leave
+# Keep in each bank channel the logic local to its two banks, to the depths
+# of the settings: with no fan-out, the hold registers, their clock gates
+# and the write multiplexers. Their nets then stay in the channel or leave
 # downward into the street.
 set channel_area 0.0
 set channel_cells 0.0

@@ -106,7 +106,7 @@ proc first_registers {port_name depth} {
 }
 
 # Keep the registers at the pins in strips along the two ends of the street.
-# A facing output leaves 300 ps after the clock and a stream pin 360 ps
+# A facing output leaves 300 ps after the clock and a stream pin 500 ps
 # before it, which allows only a short wire, while the logic behind the
 # registers can stand across the slice. The ingress buffer's clock gates,
 # which TVALID enables, join the west strip. Each strip is sized to its cells

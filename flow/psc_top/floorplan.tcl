@@ -18,8 +18,8 @@ set switch_h [expr {[$switch_master getHeight] / double($dbu)}]
 # margin of at least die_margin_least, and stretch the die to 1.5 to 1. The
 # switch core's height places it across from the slices' facing pins, and
 # each partition origin keeps its pins on the top's tracks: a north slice on
-# a multiple of 2.16 um in height, the switch core's and the slices' left
-# edges on multiples of 0.432 um.
+# a multiple of 2.16 um in height, and the switch core, whose south pins are
+# vertical, on a multiple of 0.432 um across.
 set grid_x 0.432
 set inner_w [expr {2 * $slice_w + 2 * $switch_channel_x + $switch_w}]
 set inner_h [expr {2 * $slice_h + $column_channel_y}]
