@@ -21,7 +21,7 @@ RTL := $(call design_files,psc_top)
 # Each layout step reads the level and its build folder from the environment
 layout_environment = LEVEL=$(1) BUILD=$(BUILD)/$(1)
 
-.PHONY: all synth equivalence floorplan place cts route final views handoff bench lockstep \
+.PHONY: all synth equivalence floorplan place cts route final views handoff pictures bench lockstep \
 	signoff-early check-floorplan ci signoff clean
 all: handoff
 
@@ -154,6 +154,13 @@ $(BUILD)/%/views/done: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl
 # Hand-off views: the GDS of every level, and the partitions' abstracts and
 # timing views for the top
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) views
+
+# Layout picture of each level from its GDS
+PICTURES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).png)
+pictures: $(PICTURES)
+
+$(PICTURES): $(BUILD)/%.png: $(BUILD)/$$(*D)/6_final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(*D) $@ --threads $(THREADS)
 
 # Checks of the placed design that the continuous integration holds it to
 $(BUILD)/%/place.checked: $(BUILD)/%/3_place.odb scripts/check_placed.tcl
