@@ -71,8 +71,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the top's cells out of the channels between the slices and the
-# switch core, which carry the straight wires between their pins
+# switch core, which carry the straight wires between their pins. The
+# blockages are soft, because the end caps of the rows there lie under them.
 foreach {left right} [list [expr {$west_x + $slice_w}] $switch_x [expr {$switch_x + $switch_w}] $east_x] {
-  odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($switch_y * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round(($switch_y + $switch_h) * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($switch_y * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($switch_y + $switch_h) * $dbu)}]]
+  $blockage setSoft
 }
