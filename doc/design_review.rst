@@ -372,12 +372,24 @@ top-level testbench.
        waits at any rate up to one beat per cycle. At line rate (6.07 cycles
        a frame) bank 0 needs 0.33 writes a cycle, which just fits.
      - minor
-     - Not made yet. Either the read grants take a stricter rule for bank
-       0, or the interface specification puts 65-byte frames faster than
-       line rate outside its guarantee. The specification now states that
-       its bank result holds at line rate.
-     - ``test=short_frames`` with seeds 2 and 4
-     - open
+     - The read grants keep the pattern. The interface specification
+       promises the bank result at line rate only. Above line rate it lets
+       TREADY fall for frames of 65 to 80 bytes, while the port still takes
+       them at one frame in six cycles or faster, which is at least line
+       rate, because the first bank rule leaves bank 0 free in one cycle of
+       three. The short-frame runs' held-beats phase holds its 65-byte
+       frames at one beat a cycle to that rule.
+     - ``test=stored_pairs``, whose bank-wait phase releases two egresses
+       three cycles apart on 20 stored 65-byte frames each while their
+       source takes 40 more, at line rate and at one beat a cycle, and
+       ``test=short_frames`` with seeds 2 and 4
+     - fixed in the interface specification, and ``test=stored_pairs``
+       passes: in 8 bursts of 40 frames at line rate TREADY never fell, and
+       in 32 at one beat a cycle, with every source read by every egress, it
+       fell for 40 or 41 cycles in each, at most 8 in a row, with every
+       burst taken in 240 or 241 cycles against 243 on the wire. Seeds 2
+       and 4 also pass on the RTL from before the fix of R25, where TREADY
+       fell for up to 10 cycles at one port
    * - R25
      - The read grants allow one cell end per source per cycle, because the
        link list takes one freed cell a cycle. An egress that loses this
@@ -397,8 +409,10 @@ top-level testbench.
        seeds 1 to 24 of ``test=short_frames``, ``test=shared_source`` and
        ``test=hotspot``
      - fixed: all these runs pass, where seeds 6, 7, 8 and 10 failed before.
-       Seeds 2, 4 and 16 also pass now, but the bank pattern of R24 is still
-       allowed. The first accepted RTL differs from cycle 449 on, where
+       Seeds 6 to 8 are among the sign-off runs, and each still finds one
+       late beat on the RTL from before the fix. Seeds 2, 4 and 16 also pass
+       now, and the bank pattern of R24 that they showed is still allowed
+       above line rate. The first accepted RTL differs from cycle 449 on, where
        egress 7 shows a beat one cycle earlier, because it kept two cell
        ends apart five cycles before. The lockstep run's reference now
        carries the clash rule and the link list of this fix, and the run

@@ -98,7 +98,7 @@ a register, and it is low only for the following reasons:
   sources.
 * The next beat needs a cell, and the port has no free cell left or its
   last free cells are still on their way back to the free list (see
-  `Storage at an ingress port`_). Apart from the next reason, this is the
+  `Storage at an ingress port`_). Apart from the next two reasons, this is the
   only reason why TREADY can fall within a frame of 64 bytes or more.
 * A frame of 129 to 144 bytes (nine beats) has its last two beats accepted
   on successive edges, and the next frame's first beat is accepted on the
@@ -113,6 +113,17 @@ a register, and it is low only for the following reasons:
   line rate as defined under `Frames on an egress port`_. Frames that come
   from the line at line rate have at least one idle cycle between them and
   are not affected.
+* Frames of 65 to 80 bytes (five beats) arrive faster than line rate while
+  two egresses read such frames from the port back to back. The two
+  egresses' frame starts can then read bank 0 in two cycles of three, and
+  the port, which writes two beats of every such frame into bank 0, waits
+  for the bank. TREADY then falls within frames, and before first beats once
+  the descriptor queue holds four frames whose first cell is still waiting
+  for the bank. Bank 0 is free in at least one cycle of three, so over a
+  burst the port still accepts such frames at one every six cycles or
+  faster, which is at least line rate, and no frame is lost. At line rate
+  (6.07 cycles for a 65-byte frame) the port never waits for a bank, and
+  TREADY does not fall for this reason.
 * Frames shorter than 64 bytes arrive faster than line rate and find both
   held beats of their bank still waiting for the bank. Such frames are
   outside the line-rate guarantee.
@@ -256,8 +267,11 @@ Fairness as seen at the ports
 Two egresses reading one source
   Every source has two read lanes. Two egresses can read frames from one
   source at line rate at the same time, and reads never hold back that
-  source's ingress. A third egress that needs the same source waits for its
-  next frame until one of the two frames under way has been read.
+  source's ingress while its frames arrive at line rate. Frames of 65 to 80
+  bytes that arrive faster can be held back, but never below line rate (see
+  `Frames on an ingress port`_). A third egress that needs the same source
+  waits for its next frame until one of the two frames under way has been
+  read.
 
 A full sequencer
   Offers to a full sequencer wait at their source. When the descriptor queue

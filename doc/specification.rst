@@ -818,12 +818,19 @@ Bank conflicts
   repeating pattern {0, 3}, {0, 1}, {2}, which gives the writer bank 0 in one
   cycle of three. At line rate, a 65-byte frame in 6.07 cycles needs 2 / 6.07
   = 0.33 writes a cycle in bank 0, which just fits. Written at one beat per
-  cycle it needs 0.4, and TREADY falls for 4 to 10 cycles (Itapua-PSC design
-  review, finding R24). The start rule of two cycles refuses the start in
-  that pattern, but no search has shown that the writer keeps up with
-  65-byte frames at one beat per cycle under the present rules. Frames
-  shorter than 64 bytes that arrive faster than line rate can also make the
-  writer wait for a bank.
+  cycle it needs 0.4, so the writer waits and TREADY falls (Itapua-PSC
+  design review, finding R24). The start rule of two cycles (finding R27)
+  refuses the start in that pattern. The interface specification gives the
+  bank result at line rate only. Above line rate it lets TREADY fall for
+  frames of 65 to 80 bytes, and promises that the port still takes them at
+  line rate or faster. That follows from the first bank rule, which leaves
+  bank 0 free in at least one cycle of three, so the writer places the two
+  bank-0 beats of a frame in every six cycles. The testbench's stored_pairs
+  run releases two egresses three cycles apart on stored 65-byte frames in
+  every round, and fails if TREADY falls at line rate or if a burst of 40
+  frames at one beat per cycle takes longer than its 243 cycles on the
+  wire. Frames shorter than 64 bytes that arrive faster than line rate can
+  also make the writer wait for a bank.
 
 Link RAM load
   The worst frame is 65 bytes, which takes two cells in (65 + 20) / 14 = 6.07
@@ -1101,8 +1108,14 @@ The project's own checks cover what the sign-off command does not: a scan
 shift through every chain of the laid-out netlists, a four-state simulation
 in which no control output is unknown after reset, flat timing of the whole
 core from every level's netlist and parasitics, and the floorplan, SLVT and
-latency targets. Seeds other than the default are run by hand, and they
-found findings R23 to R25 of the design review.
+latency targets. Runs of short_frames with seeds other than the default
+found findings R23 to R25 of the design review, and seeds 2, 4, 6, 7 and 8
+are among the sign-off runs. A sign-off run may name several tests or seeds
+(``+test=core_reset,apb_reset``, ``+seed=6,7,8``), because the sign-off
+command takes at most twelve runs. The testbench then takes them one after
+another, each from a reset of both domains at a time when both clocks stand
+in their phase of time 0, so that each repeats the run that it would give
+alone.
 
 RTL freeze
 ----------
@@ -1122,7 +1135,7 @@ run). For finding R27, from the review of the slice's floorplan in columns,
 the bank pairs are banks 0 and 2 and banks 1 and 3, and the read grants give
 a source's two reads in a cycle to banks of different parity, with the clash
 order and the start rule that keep the testbench's runs passing. Finding R24
-is open and will need such a change. The floorplan in columns needed no
-other RTL change. It answers finding R26 with stream pins at the die-edge
-end of the street instead of a register at each stream input, so the
-latency is unchanged.
+was settled in the interface specification, without an RTL change. The
+floorplan in columns needed no other RTL change. It answers finding R26 with
+stream pins at the die-edge end of the street instead of a register at each
+stream input, so the latency is unchanged.

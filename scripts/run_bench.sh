@@ -83,8 +83,15 @@ begin=$(date +%s)
 rm -f "$build/logs/results.txt"
 touch "$build/logs/results.txt"
 for plusargs in "${runs[@]}"; do
-  test=$(echo "$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
-  if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $test " ]]; then
+  # a run may take a list of tests
+  tests=$(echo "$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p' | tr ',' ' ')
+  skip=${#selected[@]}
+  for test in $tests; do
+    if [[ " ${selected[*]} " =~ " $test " ]]; then
+      skip=0
+    fi
+  done
+  if [ "$skip" -gt 0 ]; then
     continue
   fi
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do

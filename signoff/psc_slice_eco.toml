@@ -91,10 +91,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# Class-to-rank tables
-[[mutants.keep]]
-module = "psc_rank_table"
-reason = "the table is kept as tie cells and multiplexers for the functional change, and in the base revision many multiplexer inputs are tied alike, so a stuck select there changes nothing"
 
 # Stream inputs
 [[allow]]

@@ -90,10 +90,6 @@ scheme = "qualified"
 from = ["u_control.u_apb_slave.request_write", "u_control.u_apb_slave.request_address", "u_control.u_apb_slave.request_data", "u_control.u_core_bridge.response_data", "u_control.u_core_bridge.response_error"]
 reason = "the sender holds these words from its toggle until the acknowledge, and the receiver loads them only once the synchronized toggle shows a new request or answer"
 
-# Class-to-rank tables
-[[mutants.keep]]
-module = "psc_rank_table"
-reason = "the table is kept as tie cells and multiplexers for the functional change, and in the base revision many multiplexer inputs are tied alike, so a stuck select there changes nothing"
 
 # APB inputs
 [[allow]]

@@ -49,6 +49,13 @@ package psc_model;
     return word == ADDRESS_TICK_INTERVAL || word == ADDRESS_SNAPSHOT || word >= ADDRESS_COUNTERS;
   endfunction
 
+  // How a low ingress TREADY is judged while two egresses read 65-byte frames of the port
+  typedef enum int {
+    BANK_UNJUDGED,
+    BANK_AT_LINE_RATE,
+    BANK_ABOVE_LINE_RATE
+  } bank_rule_t;
+
   class frame_record;
     int id;
     int source;
@@ -96,6 +103,11 @@ package psc_model;
     bit strict_readers;
     int reads_at_once[PORTS];
     int worst_reads_at_once[PORTS];
+    bank_rule_t bank_rule[PORTS];
+    longint low_first[PORTS];
+    longint low_last[PORTS];
+    int low_cycles[PORTS];
+    int longest_low[PORTS];
 
     function new();
       faults = 0;
@@ -112,6 +124,10 @@ package psc_model;
         in_frame[p] = 0;
         reads_at_once[p] = 0;
         worst_reads_at_once[p] = 0;
+        bank_rule[p] = BANK_UNJUDGED;
+        low_last[p] = -10;
+        low_cycles[p] = 0;
+        longest_low[p] = 0;
         for (int c = 0; c < COUNTERS_PER_PORT; c++)
           count[p][c] = 0;
       end
@@ -166,6 +182,41 @@ package psc_model;
 
     function void backpressure(int port);
       count[port][BACKPRESSURE_CYCLES]++;
+    endfunction
+
+    // Bank waits at an ingress port
+    // While bank_rule is set for a port, its frames are of 65 bytes, cells are free and its egresses are not
+    // congested, so a low TREADY can only come from the writer waiting for bank 0. At line rate the writer never
+    // waits. Faster than line rate TREADY may fall, but the port still accepts the frames at line rate or faster.
+    function void ingress_wait(int port, longint cycle);
+      if (low_last[port] != cycle - 1)
+        low_first[port] = cycle;
+      low_last[port] = cycle;
+      low_cycles[port]++;
+      if (cycle - low_first[port] + 1 > longest_low[port])
+        longest_low[port] = cycle - low_first[port] + 1;
+      if (bank_rule[port] == BANK_AT_LINE_RATE)
+        fault($sformatf("ingress %0d: TREADY low at cycle %0d for a bank while 65-byte frames arrive at line rate", port,
+                        cycle));
+    endfunction
+
+    // Frames first_id to last_id of a port, all of one length, are accepted within the time that they take on the
+    // wire, from the edge that accepts the first beat to the edge that accepts the last.
+    function void check_burst_rate(int port, int first_id, int last_id, int length, longint last_accept);
+      longint span;
+      longint line_time;
+      span = last_accept - frames[first_id].first_in + 1;
+      line_time = ((last_id - first_id + 1) * (length + WIRE_OVERHEAD) + LINE_BYTES_PER_CYCLE - 1) /
+                  LINE_BYTES_PER_CYCLE;
+      if (span > line_time)
+        fault($sformatf("ingress %0d: %0d frames of %0d bytes accepted in %0d cycles, slower than their %0d on the wire",
+                        port, last_id - first_id + 1, length, span, line_time));
+    endfunction
+
+    function void set_bank_rule(int port, bank_rule_t rule);
+      bank_rule[port] = rule;
+      low_cycles[port] = 0;
+      longest_low[port] = 0;
     endfunction
 
     // egress events

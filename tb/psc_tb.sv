@@ -158,6 +158,7 @@ module psc_tb;
   // bench state
   string test_name;
   int seed;
+  int earlier_faults;
   int unsigned random_state;
   longint cycle;
   longint cycle_limit;
@@ -207,11 +208,6 @@ module psc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.12;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = seed;
     core_clk = 1'b0;
     apb_clk = 1'b0;
     fork
@@ -254,6 +250,7 @@ module psc_tb;
           if (backpressure_phase[p] == 0)
             backpressure_first[p] = cycle;
           backpressure_phase[p]++;
+          model.ingress_wait(p, cycle);
         end
       end
       if (taken) begin
@@ -564,15 +561,19 @@ module psc_tb;
     $display("[%0d] %s: 48 counters read, %0d differ from the model", cycle, what, mismatches);
   endtask
 
-  // end of run
-  task automatic finish_test();
+  // end of a test, and of the run
+  task automatic report_test();
     if (model.reported < model.faults)
       $display("%0d more faults were not printed", model.faults - model.reported);
     if (!model.late_is_fault && model.late_frames > 0)
       $display("  note: %0d frames cut through at line rate had a beat later than a MAC needs it", model.late_frames);
-    $display("[%0d] %s: %0d frames in, %0d out, %0d dropped by reset, %0d faults", cycle, test_name,
+    $display("[%0d] %s: seed %0d, %0d frames in, %0d out, %0d dropped by reset, %0d faults", cycle, test_name, seed,
              model.started_frames, model.delivered_frames, model.dropped_frames, model.faults);
-    if (model.faults == 0)
+  endtask
+
+  task automatic finish_test();
+    report_test();
+    if (earlier_faults + model.faults == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -921,7 +922,22 @@ module psc_tb;
     wait_drained("hotspot backlog", 6000);
     model.check_all_delivered();
     check_counters("hotspot");
+    run_all_sources();
     run_last_cells();
+  endtask
+
+  // Every egress in turn takes 64-byte frames from all eight sources at line rate, so that its concentrator
+  // sees every source offer against every other, at every place of its pointer.
+  task automatic run_all_sources();
+    $display("[%0d] all sources: start after %0d faults", cycle, model.faults);
+    for (int egress = 0; egress < PORTS; egress++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 8; k++)
+          send(p, egress, random_range(0, 7), 64, k == 0 ? cycle + 1 + p % 3 : 0);
+      wait_drained($sformatf("all sources to egress %0d", egress), 2000);
+    end
+    model.check_all_delivered();
+    $display("[%0d] all sources: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // back-to-back 65-byte frames
@@ -1787,6 +1803,7 @@ module psc_tb;
     int high[3] = '{65, 144, 2000};
     int count[3] = '{36, 24, 6};
     int sources[2];
+    int first_id[2];
     int source;
     int reader;
     model.late_is_fault = 1;
@@ -1810,9 +1827,13 @@ module psc_tb;
         wait_cycles(20);
         clear_phase_counts();
 
-        // release the readers and write the burst in the same cycle
+        // Release the readers and write the burst in the same cycle. The 65-byte frames come faster than line
+        // rate, so TREADY may fall for bank 0 there, as long as the burst keeps to its time on the wire.
         for (int i = 0; i < 2; i++) begin
           source = sources[i];
+          first_id[i] = next_id;
+          if (round == 0)
+            model.set_bank_rule(source, BANK_ABOVE_LINE_RATE);
           for (int k = 1; k <= 3; k++)
             egress_hold[(source + k) % PORTS] = 0;
           for (int k = 0; k < count[round]; k++) begin
@@ -1822,11 +1843,16 @@ module psc_tb;
         end
         wait_drained($sformatf("held beats, round %0d", round), 4000);
         for (int i = 0; i < 2; i++) begin
+          source = sources[i];
           $display("  ingress %0d: TREADY low for %0d cycles after a 129- to 144-byte frame, %0d cycles otherwise",
-                   sources[i], backpressure_allowed[sources[i]], backpressure_phase[sources[i]]);
-          if (backpressure_phase[sources[i]] != 0)
+                   source, backpressure_allowed[source], backpressure_phase[source]);
+          if (round == 0) begin
+            model.check_burst_rate(source, first_id[i], first_id[i] + count[round] - 1, 65, drivers[source].last_accept);
+            model.set_bank_rule(source, BANK_UNJUDGED);
+          end
+          else if (backpressure_phase[source] != 0)
             model.fault($sformatf("held beats: ingress %0d held TREADY low %0d cycles in round %0d, first at cycle %0d",
-                                  sources[i], backpressure_phase[sources[i]], round, backpressure_first[sources[i]]));
+                                  source, backpressure_phase[source], round, backpressure_first[source]));
         end
       end
     end
@@ -1907,7 +1933,83 @@ module psc_tb;
   task automatic run_short_stored_pairs();
     power_up();
     run_stored_pairs(64, 256, 1);
+    run_bank_wait();
     check_cells_free("stored pairs");
+  endtask
+
+  // Two egresses drain stored 65-byte frames of one source while the source takes 40 more of them. The second
+  // egress is released three cycles after the first, which puts their frame starts into the pattern of finding
+  // R24 of the design review, where bank 0 is read in two cycles of three. The interface specification
+  // guarantees that TREADY never falls for a bank while the frames arrive at line rate. Faster than line rate it
+  // may fall, but the port must still accept the 40 frames within their time on the wire, and every frame must
+  // leave intact. Sources 0, 2, 4 and 6, or 1, 3, 5 and 7, are each read by egresses s + d and s + d + 1. The
+  // first two rounds take their frames at line rate with d = 1, and the others at one beat a cycle with every
+  // odd d, so that each source is read by every egress while its writer waits.
+  task automatic run_bank_wait();
+    bit line_rate;
+    int group;
+    int distance;
+    int first_id;
+    int source;
+    int bursts[2];
+    int start_faults;
+    string rate;
+    $display("[%0d] bank wait: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 1;
+    bursts = '{0, 0};
+    start_faults = model.faults;
+    for (int round = 0; round < 10; round++) begin
+      line_rate = round < 2;
+      group = round % 2;
+      distance = round < 2 ? 1 : 2 * ((round - 2) / 2) + 1;
+      rate = line_rate ? "at line rate" : "at one beat a cycle";
+
+      // store 20 frames for each of two paused egresses, fewer than any sequencer holds
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        egress_hold[(source + distance) % PORTS] = 1;
+        egress_hold[(source + distance + 1) % PORTS] = 1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        for (int k = 0; k < 40; k++)
+          send(source, (source + distance + k % 2) % PORTS, random_range(0, 7), 65, -1, 1);
+      end
+      wait_ingress_idle("bank wait, backlog", 3000);
+      wait_cycles(20);
+      clear_phase_counts();
+
+      // release both egresses three cycles apart and send 40 more frames to them
+      $display("[%0d] bank wait: round %0d, 40 frames %s into sources %0d, %0d, %0d and %0d, each read by egresses s + %0d and s + %0d",
+               cycle, round, rate, group, 2 + group, 4 + group, 6 + group, distance, distance + 1);
+      first_id = next_id;
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        model.set_bank_rule(source, line_rate ? BANK_AT_LINE_RATE : BANK_ABOVE_LINE_RATE);
+        egress_hold[(source + distance) % PORTS] = 0;
+        for (int k = 0; k < 40; k++)
+          send(source, (source + distance + k % 2) % PORTS, random_range(0, 7), 65, k == 0 ? cycle + 1 + round % 4 : 0,
+               !line_rate);
+      end
+      wait_cycles(3);
+      for (int i = 0; i < 4; i++)
+        egress_hold[(2 * i + group + distance + 1) % PORTS] = 0;
+      wait_drained($sformatf("bank wait, round %0d", round), 3000);
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        model.check_burst_rate(source, first_id + 40 * i, first_id + 40 * i + 39, 65, drivers[source].last_accept);
+        $display("  ingress %0d: TREADY low for %0d cycles, at most %0d in a row, 40 frames in %0d cycles", source,
+                 model.low_cycles[source], model.longest_low[source],
+                 drivers[source].last_accept - model.frames[first_id + 40 * i].first_in + 1);
+        model.set_bank_rule(source, BANK_UNJUDGED);
+        bursts[line_rate]++;
+      end
+    end
+    model.check_all_delivered();
+    if (model.faults == start_faults)
+      $display("[%0d] bank wait: TREADY never fell for a bank in %0d bursts at line rate, and %0d bursts above it kept to their time on the wire",
+               cycle, bursts[1], bursts[0]);
+    $display("[%0d] bank wait: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // An idle egress starts frames of one and two beats while the egress below it reads a long stored
@@ -2236,8 +2338,37 @@ module psc_tb;
     $display("[%0d] late class 7: end, %0d faults so far", cycle, model.faults);
   endtask
 
-  // test selection
-  initial begin
+  // Split a plusarg list at its commas
+  function automatic void split_list(string text, ref string items[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first)
+          items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Put both domains and the bench back to their state at time 0
+  // A later test of the run starts at a time when both clocks stand in the phase that they had at time 0, so that
+  // it repeats the run that it would give alone.
+  task automatic start_test(string name, int test_seed);
+    longint period_ps;
+    longint common_ps;
+    longint now_ps;
+    if ($realtime > 0) begin
+      period_ps = longint'(period_ns * 1000.0);
+      common_ps = period_ps;
+      while (common_ps % 10000 != 0)
+        common_ps += period_ps;
+      now_ps = longint'($realtime * 1000.0);
+      #((real'(common_ps - now_ps % common_ps)) / 1000.0);
+    end
+    test_name = name;
+    seed = test_seed;
+    random_state = seed;
+
     // Assert both resets with a falling edge before the first clock edge, so
     // that the reset synchronizers clear at once from any starting state.
     core_rst_n = 1'b1;
@@ -2260,6 +2391,8 @@ module psc_tb;
     apb_checking = 0;
     apb_back_to_back = 0;
     next_id = 1;
+    if (model != null)
+      earlier_faults += model.faults;
     model = new();
     for (int p = 0; p < PORTS; p++) begin
       drivers[p] = new();
@@ -2291,22 +2424,44 @@ module psc_tb;
     repeat (3) @(posedge apb_clk);
     checking = 1;
     apb_checking = 1;
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "shared_source": run_two_readers();
-      "hotspot": run_hotspot();
-      "short_frames": run_short_frames();
-      "paused_egress": run_paused_egress();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "priority": run_priority();
-      "registers": run_registers();
-      "length": run_length();
-      "ordering": run_ordering();
-      "stored_pairs": run_short_stored_pairs();
-      default: model.fault($sformatf("unknown test %s", test_name));
-    endcase
+  endtask
+
+  // test selection
+  // +test and +seed may each name a list, and the run takes every test with every seed in turn.
+  initial begin
+    string test_list;
+    string seed_list;
+    string names[$];
+    string seed_texts[$];
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("seed=%s", seed_list))
+      seed_list = "1";
+    split_list(test_list, names);
+    split_list(seed_list, seed_texts);
+    earlier_faults = 0;
+    foreach (names[t])
+      foreach (seed_texts[k]) begin
+        start_test(names[t], seed_texts[k].atoi());
+        case (test_name)
+          "workload": run_workload();
+          "latency": run_latency();
+          "shared_source": run_two_readers();
+          "hotspot": run_hotspot();
+          "short_frames": run_short_frames();
+          "paused_egress": run_paused_egress();
+          "core_reset": run_core_reset();
+          "apb_reset": run_apb_reset();
+          "priority": run_priority();
+          "registers": run_registers();
+          "length": run_length();
+          "ordering": run_ordering();
+          "stored_pairs": run_short_stored_pairs();
+          default: model.fault($sformatf("unknown test %s", test_name));
+        endcase
+        if (t < names.size() - 1 || k < seed_texts.size() - 1)
+          report_test();
+      end
     finish_test();
   end
 
