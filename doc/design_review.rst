@@ -433,8 +433,11 @@ top-level testbench.
        "First full pass")
      - open. The floorplan in columns takes the second fix. The stream pins
        stand at the slice's die-edge end of the street, the slice's stream
-       budget is 620 ps, and no register was added. The top has not been
-       timed in this arrangement
+       budget is 620 ps, and no register was added. The top's sign-off now
+       misses by 71.4 ps where it missed by 421.4 ps, on TVALID into the
+       slices' clock gates, and only 30 of 13,976 endpoints miss (run record
+       "Floorplan in columns, first build"). The gates still need a later
+       place in the tree, a smaller fan-out or a register
    * - R27
      - In the slice's floorplan in columns, a bank pair whose two banks can
        be read in one cycle sends about 420 nets down its channel (beat and
