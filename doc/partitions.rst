@@ -276,7 +276,8 @@ table above, with 0 ps for hold. In the first floorplan, with the switch
 core in a band between the slice rows, the placed top measured 170 to 190 ps
 from the switch core's clock pin to the slices' grant inputs, within the
 350 ps. In the floorplan in columns these wires run straight across a
-channel of about 6 um, and the top has not been placed in it yet.
+channel of about 6 um on M2 and M4, and the top's global route had no
+overflow (run record "Floorplan in columns, first build").
 Signals between a partition and the top's own logic (reset, arrival tick,
 clock-gate force, status and scan) cross up to half the die and keep 250 ps,
 150 ps and 720 ps, that is 400 ps in and 870 ps out.

@@ -963,7 +963,10 @@ Die
   above and below the switch core for the top's own logic, which took
   2,645 um2 in the placement of the first floorplan. These figures are
   derived by the rules of the top's floorplan from the present partition
-  sizes, and no floorplan of the top has measured them yet. A slice one
+  sizes, and the top's floorplan in the first build in columns measured
+  the same die, 470.016 x 313.2 um, and channels of 6.05 um (run record
+  "Floorplan in columns, first build"). The top's own logic took 3,084 um2
+  there after routing. A slice one
   step taller (151.2 um) makes the die 476.496 x 317.52 um, which is
   151,297 um2 and over the limit.
 
