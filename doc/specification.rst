@@ -357,7 +357,10 @@ A frame is under way from its first grant to its last, and at most two frames
 of a source are under way at once. Frames under way are served ahead of frame
 starts. Two of them whose banks have the same parity take turns. The one
 granted in the last cycle goes first, and where neither was, a round robin
-that moves past the last egress granted decides. A frame start is
+that moves past the last egress granted decides. Of two frame starts of
+one source that are ready in one cycle, the same round robin grants one
+first, and the start requests to the source follow a round robin of their
+own that moves past the last egress started. A frame start is
 granted only while fewer than two frames of its source are under way, and
 only while every frame under way that requests a beat needs bank 1 or 3. Two
 rules on banks let the cell writer retire its held beats (see Bank conflicts

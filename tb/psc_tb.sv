@@ -1790,8 +1790,48 @@ module psc_tb;
       egress_hold[paused[i]] = 0;
     wait_drained("length, queued", 8000);
     model.check_all_delivered();
+
+    // stored jumbo frames, two offers to egress 1 in one cycle
+    // Sources 0 and 7 each queue 64-byte frames for paused egresses 5 and 6 until a few wait in the
+    // source queue, then a 9,000-byte frame for egress 1 that ends behind them. Both egresses resume
+    // together, so both jumbo descriptors leave with their lengths in one cycle. Source 0 comes second
+    // in the round robin and takes the second insert, where length bit 13 travels in descriptor bit 28.
+    run_stored_jumbo_pair();
+
     check_counters("length");
     $display("  note: a length mismatch cannot be made from the ports, so LENGTH_MISMATCHES is only seen at 0");
+  endtask
+
+  task automatic run_stored_jumbo_pair();
+    // Thirty frames fill the 24 sequencer entries and the read path and leave a few in the source
+    // queue. With 29 to 31 the jumbo descriptor waits there until its frame has ended. Fewer let it
+    // leave early, and more fill the queue, which then holds back the jumbo frame itself. The count
+    // must follow the sequencer depth.
+    int fillers = 30;
+
+    // move the round robin of egress 1 to source 4
+    send(3, 1, 3, 64, -1, 1);
+    wait_drained("length, egress 1 round robin at source 4", 1000);
+
+    // fill paused egresses 5 and 6, then queue a jumbo frame behind their frames
+    $display("[%0d] length: stored 9,000-byte frames from sources 7 and 0 reach egress 1 together", cycle);
+    egress_hold[5] = 1;
+    egress_hold[6] = 1;
+    wait_cycles(2);
+    for (int k = 0; k < fillers; k++) begin
+      send(0, 5, 3, 64, -1, 1);
+      send(7, 6, 3, 64, -1, 1);
+    end
+    send(0, 1, 3, 9000, -1, 1);
+    send(7, 1, 3, 9000, -1, 1);
+    wait_ingress_idle("length, jumbo backlog", 3000);
+    wait_cycles(20);
+
+    // resume both in one cycle
+    egress_hold[5] = 0;
+    egress_hold[6] = 0;
+    wait_drained("length, stored jumbo pair", 4000);
+    model.check_all_delivered();
   endtask
 
   // Back-to-back frames written into one source while three egresses read its stored frames, so
@@ -1934,7 +1974,110 @@ module psc_tb;
     power_up();
     run_stored_pairs(64, 256, 1);
     run_bank_wait();
+    run_stalling_pairs();
+    run_start_pairs();
     check_cells_free("stored pairs");
+  endtask
+
+  // Two egresses read long stored frames of sources 0 and 4 while both stall at random. A frame that
+  // waits for its credits falls onto the other frame's bank parity, so the two frames under way
+  // clash and take turns, and after a stall of both the round robin decides. Egress 3 is one of the
+  // two, and every other egress takes its turn beside it.
+  task automatic run_stalling_pairs();
+    int sources[2] = '{0, 4};
+    int source;
+    $display("[%0d] stalling pairs: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 0;
+    foreach (sources[i]) begin
+      source = sources[i];
+      for (int partner = 0; partner < PORTS; partner++) begin
+        if (partner == 3 || partner == source)
+          continue;
+
+        // store three frames for each paused egress
+        egress_hold[3] = 1;
+        egress_hold[partner] = 1;
+        wait_cycles(2);
+        for (int k = 0; k < 6; k++)
+          send(source, k % 2 == 0 ? 3 : partner, random_range(0, 7), random_range(600, 1200), -1, 1);
+        wait_ingress_idle("stalling pairs, backlog", 3000);
+        wait_cycles(20);
+
+        // drain both with TREADY low in a third of the cycles
+        egress_stall_percent[3] = 33;
+        egress_stall_percent[partner] = 33;
+        egress_hold[3] = 0;
+        egress_hold[partner] = 0;
+        wait_drained($sformatf("stalling pairs, source %0d to egresses 3 and %0d", source, partner), 3000);
+        egress_stall_percent[3] = 0;
+        egress_stall_percent[partner] = 0;
+      end
+    end
+    model.check_all_delivered();
+    $display("[%0d] stalling pairs: end, %0d faults so far", cycle, model.faults);
+  endtask
+
+  // Two frames of one source become ready to start in one cycle. A frame of the source for egress
+  // last goes first, so its round robin stands just past last. Egresses first and second are then
+  // paused, each behind two frames of a source of its own, and resume together, so the source's two
+  // frames reach the read grants in one cycle. The one that comes first after last must start first.
+  task automatic start_pair(int source, int last, int first, int second, int feeders[2]);
+    int egresses[2] = '{first, second};
+    int ids[2];
+    frame_record early;
+    frame_record late;
+    $display("[%0d] start pairs: source %0d to egresses %0d and %0d after egress %0d", cycle, source, first, second,
+             last);
+
+    // set the round robin
+    send(source, last, 2, 64, -1, 1);
+    wait_drained("start pairs, round robin set", 1000);
+
+    // pause both egresses behind two frames each
+    egress_hold[first] = 1;
+    egress_hold[second] = 1;
+    wait_cycles(2);
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 2; i++)
+        send(feeders[i], egresses[i], 2, 200, -1, 1);
+    wait_ingress_idle("start pairs, paused frames", 1000);
+    wait_cycles(20);
+
+    // queue the two frames that meet at their source, then resume both egresses
+    for (int i = 0; i < 2; i++) begin
+      ids[i] = next_id;
+      send(source, egresses[i], 2, 300, -1, 1);
+    end
+    wait_ingress_idle("start pairs, frames that meet", 1000);
+    wait_cycles(20);
+    egress_hold[first] = 0;
+    egress_hold[second] = 0;
+    wait_drained("start pairs", 2000);
+    model.check_all_delivered();
+
+    // check the order of the first beats
+    early = model.frames[ids[0]];
+    late = model.frames[ids[1]];
+    $display("  egress %0d starts at %0d, egress %0d at %0d", first, early.first_out, second, late.first_out);
+    if (!early.delivered || !late.delivered || early.first_out >= late.first_out)
+      model.fault($sformatf("start pairs: source %0d started egress %0d at %0d, not ahead of egress %0d at %0d", source,
+                            first, early.first_out, second, late.first_out));
+  endtask
+
+  // Start pairs at every source, with the round robin between the two egresses, then two across
+  // its wrap. Each source's last egress puts its round robin at egress 3 to 7, where the order of the
+  // two egresses differs from the order of a round robin at egress 0 or 1.
+  task automatic run_start_pairs();
+    int last_egress[PORTS] = '{3, 4, 5, 6, 2, 3, 3, 2};
+    int last;
+    $display("[%0d] start pairs: start after %0d faults", cycle, model.faults);
+    for (int source = 0; source < PORTS; source++) begin
+      last = last_egress[source];
+      start_pair(source, last, (last + 1) % PORTS, (last + 7) % PORTS, '{(source + 1) % PORTS, (source + 7) % PORTS});
+    end
+    start_pair(2, 6, 0, 6, '{3, 4});
+    start_pair(5, 0, 7, 0, '{3, 6});
+    $display("[%0d] start pairs: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // Two egresses drain stored 65-byte frames of one source while the source takes 40 more of them. The second
