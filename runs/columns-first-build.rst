@@ -29,8 +29,8 @@ Hold, final stage             no parasitics  +15.0 ps       +12.2 ps
 The switch core at 39% routed clean in 364 s of detailed route. Its final
 figures come from extracted wires. The slice's global route overflows on
 M2 (96.2%) and M4 (92.0%), and the router stopped after its first round
-with 446,535 violations, saying that 84,060 nets meet in far more places
-than rounds can part. Without a clean route the slice has no extraction,
+with 446,535 violations left on 84,060 nets (the router's own lines are in
+the tools' log excerpts). Without a clean route the slice has no extraction,
 and its final figures are placement estimates.
 
 The top's global route has no overflow on any layer. The wires between
@@ -39,9 +39,10 @@ M4, and the streams cross only the die's edge margin. In the first full
 pass the top left 226,911 violations. All 13 violations left now are
 shorts at the switch core's south edge, where the top's M5 and M6 wires
 land on the switch core's clock, reset and control pins on M5, next to the
-switch core's own wiring. A scripted second route of the nine nets, with
-their wires taken up, ended at 13 again, so the cause is the pins' layer
-and place, not the router's luck. Moving those pins to M6 on the switch
+switch core's own wiring. A trial of the timing ECO stage that also took
+up the wires of the nine nets in violation and routed them again ended at
+13 too, so the cause is the pins' layer and place, not the router's luck.
+That trial is not kept in the flow, since it changed nothing. Moving those pins to M6 on the switch
 core's west edge, beside the other facing pins, is the next step.
 
 The top's worst setup path is the stream input ingress2_tvalid into
@@ -67,7 +68,8 @@ static drop 0.19% on VDD and 0.20% on VSS, DRC and LVS clean::
           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
 
 The mutants ran again on the testbench of ede898a with the same 24 of 30,
-and 15 of the 20 control mutants.
+and 15 of the 20 control mutants. With the directed phases of 6101ca9 they
+catch 29 of 30 and 18 of 20.
 
 Top (commit ede898a, groups): the extraction is now read, so power, drop and
 every timing check run. Power is 5.77 mW of the top's own cells on the
@@ -87,15 +89,40 @@ is 0.34% against 0.8%. The die meets its area goal::
           fail rules/Short/M6: 4
   PASS  gatesim      24 of 24 items passed
 
+The top's mutants catch 25 of 30 (16 of 20 control ones), the same on the
+testbench of 6101ca9. Its DRC, on 308 of the die's 1,536 windows, counts
+15,174 markers in 8 rules that stock blocks never break, against 31,918 in
+15 rules in the first full pass, and the markers that the report names lie
+inside the slices::
+
+  OPEN  drc          3 of 11 items passed
+          fail rule/M4.S.2: 8852 of 'Min. horizontal spacing between M4 : 40nm' at (9.31, 93.28) in psc_top ...
+          fail rule/V4.S.1-2-3: 4605 of 'Min. spacing between V4 : 33nm' at (8.41, 97.24) in psc_top ...
+          note: the deck ran on 308 of the die's 1536 windows; --seed draws others
+
 The slice's minimum period comes from its timing view, which was written
 from placement estimates because the slice has no extraction. The flat
 timing links 391,220 leaf cells and reads the top's extraction, then stops
 on the slice's, like the slice's own timing.
 
-Slice (whole run, commit ede898a): the extraction of the unfinished routes
-is refused (SS.spef line 4,009,000), so no timing, power or drop is judged,
-and LVS finds 116 shorts and 1,023 of 84,060 nets open. Equivalence, the
-RTL check, structure, crossings, placement, grid, bench and coverage pass.
+Slice (whole run, commit ede898a, its mutants and gate-level runs on the
+testbench of 6101ca9, which was checked out while the run went on): the
+extraction of the unfinished routes is refused (SS.spef line 4,009,000), so
+no timing, power or drop is judged. Routing counts 1,232 of 84,058 signal
+nets open, LVS 116 shorts and 1,023 open nets, and the DRC deck, on 57 of
+285 windows, markers in seven rules (M4.S.2 5,528, V4.S.1-2-3 2,861, M5.S.2
+570 and four more). Equivalence, the RTL check, structure, crossings,
+placement, grid, macros, bench, coverage and the gate-level runs pass. The
+mutants catch 22 of 30 and 17 of 20 control ones.
 
 Not run in this pass: the top's LVS, because the slices' layouts hold the
 shorts and opens above and the last attempt was killed at 47.9 GB.
+
+CI
+--
+
+A clean clone of commit fb2c4e7 ran ``.ci/run`` with an empty HOME and
+3 threads: 14 steps passed and none failed, in 1,954 s. The machine was
+running three sign-off runs and a DRC at the time, so the figure does not
+show whether the side-by-side steps bring CI back toward 20 minutes. The
+partition views alone took 457 s.

@@ -20,3 +20,18 @@ psc_switch,setup_slack_ns,0.026632
 psc_switch,synth_cells,29425
 psc_switch,timed_endpoints,17414
 psc_switch,wire_length_um,620041.6
+psc_top,bench_latency_cycles,17
+psc_top,bench_line_rate_pct,100
+psc_top,cell_area_um2,3083.6
+psc_top,core_area_um2,147141.4
+psc_top,die_area_um2,147209
+psc_top,excepted_endpoints,302
+psc_top,exceptions,17
+psc_top,hold_slack_ns,-0.071395
+psc_top,max_delays_ns,11.12
+psc_top,period_ns,1.12
+psc_top,power_mw,5.77218
+psc_top,setup_slack_ns,-0.071449
+psc_top,synth_cells,14685
+psc_top,timed_endpoints,30489
+psc_top,wire_length_um,188205.9
