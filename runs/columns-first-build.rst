@@ -42,8 +42,9 @@ land on the switch core's clock, reset and control pins on M5, next to the
 switch core's own wiring. A trial of the timing ECO stage that also took
 up the wires of the nine nets in violation and routed them again ended at
 13 too, so the cause is the pins' layer and place, not the router's luck.
-That trial is not kept in the flow, since it changed nothing. Moving those pins to M6 on the switch
-core's west edge, beside the other facing pins, is the next step.
+That trial is not kept in the flow, since it changed nothing. Moving
+those pins to M6 on the switch core's west edge, beside the other facing
+pins, is the next step.
 
 The top's worst setup path is the stream input ingress2_tvalid into
 u_slice1 (R26). The top's own clock tree reaches its registers at about

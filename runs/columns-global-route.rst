@@ -18,17 +18,16 @@ Slice
 =====  =====================================================  ========  =========  =========  =========  =========
 Run    Floorplan                                              Street    Channels   Overflow   Wire (um)  Setup
 =====  =====================================================  ========  =========  =========  =========  =========
-A      16 um channels, small RAMs together at the south        81%       27%        165,412    1,009,113  -401.8 ps
+A      16 um channels, small RAMs together at the south       81%       27%        165,412    1,009,113  -401.8 ps
        edge's middle, channels hold their banks' fan-in
 A2     as A, without the channel regions                      81%       none       155,140    1,152,415  -322.2 ps
-B      16 um channels, small RAMs spread, channels also        70%       44-52%     383,896    1,281,398  -451.1 ps
+B      16 um channels, small RAMs spread, channels also       70%       44-52%     383,896    1,281,398  -451.1 ps
        hold their banks' fan-out and the logic whose
        inputs all come from there
-C      12 um channels (banks 0 and 2, 1 and 3 paired),         61%       68-71%     278,549    1,212,446  -337.6 ps
+C      12 um channels (banks 0 and 2, 1 and 3 paired),        61%       68-71%     278,549    1,212,446  -337.6 ps
        rule of B with a fan-out of one level
-C2     as C, fan-in only but with the rule of B                61%       66-69%     about      1,224,253  -378.8 ps
-                                                                                    291,000
-D      12 um channels, channels hold their banks' fan-in       72%       38%        121,549    979,725    -297.5 ps
+C2     as C, fan-in only but with the rule of B               61%       66-69%     291,719    1,224,253  -378.8 ps
+D      12 um channels, channels hold their banks' fan-in      72%       38%        121,549    979,725    -297.5 ps
        alone, small RAMs spread
 =====  =====================================================  ========  =========  =========  =========  =========
 

@@ -77,19 +77,19 @@ Fix of R25, 741fc66                   psc_switch  route      -59.2     not run  
 Fix of R25, 741fc66                   psc_slice   route      -299.7    not run   -6.6       41,454    173,536  not recorded
 Bank pairs by parity                  psc_switch  route      +5.3      not run   +7.7       20,288    0        not recorded
 Bank pairs by parity                  psc_slice   placement  -393.6    -16.58    not timed  not run   not run  not recorded
-Columns A, 16 um channels            psc_slice   global     -401.8    not run   not timed  165,412   not run  not recorded
-Columns A2, no channel regions       psc_slice   global     -322.2    not run   not timed  155,140   not run  not recorded
-Columns B, channel fan-out           psc_slice   global     -451.1    not run   not timed  383,896   not run  not recorded
-Columns C, 12 um channels, fan-out   psc_slice   global     -337.6    not run   not timed  278,549   not run  not recorded
-Columns C2, 12 um, wide fan-in rule  psc_slice   global     -378.8    not run   not timed  291,719   not run  not recorded
-Columns D, 12 um, fan-in alone       psc_slice   global     -297.5    not run   not timed  121,549   not run  not recorded
-Columns S1, 149 um tall at 54%       psc_switch  global     -59.4     not run   not timed  130,870   not run  not recorded
-Columns S2, lanes first              psc_switch  global     -44.9     not run   not timed  134,111   not run  not recorded
-Columns S3, 104 um tall at 54%       psc_switch  global     -78.4     not run   not timed  48,710    not run  not recorded
-Columns S4, 104 um tall at 45%       psc_switch  route      -56.7     not run   +7.9       19,168    41,918   not recorded
-Columns, 3a7b9ec                     psc_slice   route      -235.8    not run   -4.6       149,423   446,535  10,749
-Columns at 39%, 7033da7              psc_switch  final      -0.1      -0.0001   +15.0      9,016     0        5,135
-Columns, 3a7b9ec                     psc_top     final      -67.4     -0.80     +12.2      0         13       3,084
+Columns A, 16 um channels             psc_slice   global     -401.8    not run   not timed  165,412   not run  not recorded
+Columns A2, no channel regions        psc_slice   global     -322.2    not run   not timed  155,140   not run  not recorded
+Columns B, channel fan-out            psc_slice   global     -451.1    not run   not timed  383,896   not run  not recorded
+Columns C, 12 um channels, fan-out    psc_slice   global     -337.6    not run   not timed  278,549   not run  not recorded
+Columns C2, 12 um, wide fan-in rule   psc_slice   global     -378.8    not run   not timed  291,719   not run  not recorded
+Columns D, 12 um, fan-in alone        psc_slice   global     -297.5    not run   not timed  121,549   not run  not recorded
+Columns S1, 149 um tall at 54%        psc_switch  global     -59.4     not run   not timed  130,870   not run  not recorded
+Columns S2, lanes first               psc_switch  global     -44.9     not run   not timed  134,111   not run  not recorded
+Columns S3, 104 um tall at 54%        psc_switch  global     -78.4     not run   not timed  48,710    not run  not recorded
+Columns S4, 104 um tall at 45%        psc_switch  route      -56.7     not run   +7.9       19,168    41,918   not recorded
+Columns, 3a7b9ec                      psc_slice   route      -235.8    not run   -4.6       149,423   446,535  10,749
+Columns at 39%, 7033da7               psc_switch  final      -0.1      -0.0001   +15.0      9,016     0        5,135
+Columns, 3a7b9ec                      psc_top     final      -67.4     -0.80     +12.2      0         13       3,084
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
