@@ -70,7 +70,13 @@ static drop 0.19% on VDD and 0.20% on VSS, DRC and LVS clean::
 
 The mutants ran again on the testbench of ede898a with the same 24 of 30,
 and 15 of the 20 control mutants. With the directed phases of 6101ca9 they
-catch 29 of 30 and 18 of 20.
+catch 29 of 30 and 18 of 20. A second whole run, on a checkout of 83828cc
+(that testbench, and runs/signoff.csv with the figures of the first run),
+signs the switch core off::
+
+  PASS  mutants      2 of 2 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS psc_switch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Top (commit ede898a, groups): the extraction is now read, so power, drop and
 every timing check run. Power is 5.77 mW of the top's own cells on the
