@@ -51,14 +51,15 @@ $(BUILD)/%/place.equivalent: $(BUILD)/%/3_place.odb
 
 # Record the content of a stage's inputs. The record is rewritten only when the
 # content changes, so a stage reruns for new content and never for a new date
-# (a fresh checkout or a touched file).
+# (a fresh checkout or a touched file). Each make writes its own temporary
+# record, since CI runs several makes over one build folder at once.
 .PHONY: FORCE
 FORCE:
 
 define content_record
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $@ changed"; fi
+	@record=$@.new.$$$$; sha256sum $(sort $(filter-out FORCE,$^)) > $$record; \
+	if cmp -s $$record $@; then rm -f $$record; else mv -f $$record $@; echo "inputs of $@ changed"; fi
 endef
 
 FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/facing_pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
