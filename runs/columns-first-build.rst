@@ -128,8 +128,12 @@ shorts and opens above and the last attempt was killed at 47.9 GB.
 CI
 --
 
-A clean clone of commit fb2c4e7 ran ``.ci/run`` with an empty HOME and
-3 threads: 14 steps passed and none failed, in 1,954 s. The machine was
-running three sign-off runs and a DRC at the time, so the figure does not
-show whether the side-by-side steps bring CI back toward 20 minutes. The
-partition views alone took 457 s.
+A clean clone of commit fb2c4e7 ran ``.ci/run`` with an empty HOME and 3
+threads while the machine ran three sign-off runs and a DRC: 14 steps passed
+in 1,954 s. Clones of 1c8707f and f72a047 then failed one step each, where
+two makes over one build folder wrote the placed slice's input record at
+once. Each make now writes its own temporary record (commit 768518a). A
+clean clone of 768518a, with an empty HOME, 4 threads and the machine
+otherwise idle, passed all 14 steps in 1,355 s (22.6 minutes, against 26 in
+the first full pass). The top's mutants in the background sign-off call are
+the longest step.
