@@ -652,8 +652,10 @@ height, so its pins land in their own order from 67.46 to 112.46 um. A south
 slice is mirrored, and its top edge stands at 57.24 um, so its pins land in
 reverse order from 56.74 down to 11.74 um. Each edge holds 2,604 facing pins
 on M2 and M4, with a placement blockage of 0.648 um along its whole height.
-The clock, reset, scan and test pins stand on the south edge, toward the
-top's own logic under the switch core.
+The clock, reset, scan and test pins stand on the west edge on M4, from
+0.5 to 10.74 um, under the field of u_slice1's facing pins. The top's wires
+to them come up the channel from the top's own logic under the switch core
+and enter each pin straight, as the facing wires do.
 
 The switch core misses the starting utilization of 54% (Itapua-PSC design
 review, finding R15). The run record "Floorplan in columns at global route"

@@ -15,7 +15,7 @@ set die_aspect 1.5
 # partition's M2 and M4 pins land on the top's tracks, mirrored or not.
 set column_channel_y 9.72
 set switch_channel_x 6.0
-set switch_height 125.28
+set switch_height 179.28
 
 # Slice ports that run to the switch core, by signal group
 set switch_port_patterns {
@@ -24,8 +24,10 @@ set switch_port_patterns {
 
 # Field of the facing pins on a slice's east edge, in the slice's frame, and
 # the height of u_slice0's origin in the switch core's frame. u_slice1's top
-# edge then stands one column channel lower.
+# edge then stands one column channel lower. The slice routes its 1,302
+# facing wires on M2 and M4 alone, so the field is spread over 80 um, about
+# 16 pins a micron, and the switch core is as tall as two fields.
 set facing_field_bottom 0.5
-set facing_field_height 45.0
+set facing_field_height 80.0
 set switch_north_slice_y [expr {round(($switch_height + $column_channel_y) / 2 / 2.16) * 2.16}]
 set switch_south_slice_y [expr {$switch_north_slice_y - $column_channel_y}]

@@ -157,7 +157,7 @@ proc expected_side {name} {
           return "west east"
         }
       }
-      return "south"
+      return "west"
     }
     psc_top {
       if {[regexp {^(ingress|egress)(\d)} $name -> kind port]} {

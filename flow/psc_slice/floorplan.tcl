@@ -36,20 +36,24 @@ set descriptor_width [expr {[$descriptor_master getWidth] / double($dbu)}]
 set descriptor_height [expr {[$descriptor_master getHeight] / double($dbu)}]
 
 # Size the slice. The bank row of four mirrored pairs sets the width, and the
-# utilization target the height. The height is a multiple of 2.16 um, so
-# that a copy mirrored north to south keeps its M2 and M4 pins on the top's
-# tracks.
+# street must hold the field of facing pins with the controls above it and
+# some headroom for the wires that fan out of the field. The utilization
+# target gives the height only where it asks for more. The height is a
+# multiple of 2.16 um, so that a copy mirrored north to south keeps its M2
+# and M4 pins on the top's tracks.
 set site_width 0.054
 set pair_pitch [round_up [expr {2 * $bank_width + $bank_channel}] [expr {2 * $site_width}]]
 set core_width [expr {4 * $pair_pitch}]
 set height_for_target [expr {($macro_area + $standard_cell_area / $utilization_target) / $core_width}]
-set core_height [expr {round($height_for_target / 2.16) * 2.16}]
+set street_least [expr {$facing_field_bottom + $facing_field_height + 0.5 + $control_field_height + $street_headroom}]
+set height_for_street [expr {$bank_height + $macro_gap + $street_least}]
+set core_height [round_up [expr {max($height_for_target, $height_for_street)}] 2.16]
 set core_area [expr {$core_width * $core_height}]
 set street_height [expr {$core_height - $bank_height - $macro_gap}]
 puts [format "floorplan: %.3f x %.2f um, bank channels %.3f um, street %.2f um" \
   $core_width $core_height [expr {$pair_pitch - 2 * $bank_width}] $street_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.2f um tall for %.0f%%" \
-  $standard_cell_area $macro_area $height_for_target [expr {100 * $utilization_target}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.2f um tall for %.0f%%, %.2f um for the street" \
+  $standard_cell_area $macro_area $height_for_target [expr {100 * $utilization_target}] $height_for_street]
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t

@@ -2,7 +2,9 @@
 
 # Floorplan
 set utilization_target 0.56
-set bank_channel 12.0
+# The bank channels are widened until the slices fill the width of the
+# 1.5:1 die that their height sets
+set bank_channel 18.5
 set bank_pairs {{0 2} {1 3}}
 set small_memory_margin 0.2
 set macro_gap 1.08
@@ -16,8 +18,7 @@ set pin_keepout 0.648
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set control_field_height 2.0
-set port_strip_least 2.7
-set port_strip_density 0.5
+set street_headroom 4.7
 
 # Power grid
 set grid_top_layer M5

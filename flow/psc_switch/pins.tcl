@@ -23,8 +23,12 @@ puts "floorplan: [llength $facing_ports] facing pins on the west and east edges"
 edge_keepout $endcap_width $pin_keepout 0 $core_height
 edge_keepout [expr {$core_width - $pin_keepout}] [expr {$core_width - $endcap_width}] 0 $core_height
 
-# Bring clock, reset, scan and test controls in on the south edge, from the
-# top's own logic under the switch core
+# Bring clock, reset, scan and test controls in on the west edge below the
+# field of u_slice1's facing pins, on M4 like the facing pins, so that the
+# top's wires from its own logic under the switch core come up the channel
+# and enter each pin straight, clear of the switch core's own wiring. On the
+# south edge they were vertical M5 pins, and the top's wires that reached
+# them from M6 shorted to that wiring.
 set other_ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -32,4 +36,6 @@ foreach port [get_ports *] {
     lappend other_ports $port
   }
 }
-set_io_pin_constraint -pin_names $other_ports -region bottom:*
+set control_top [expr {$switch_south_slice_y - $facing_field_bottom - $facing_field_height - 1.0}]
+set_io_pin_constraint -pin_names $other_ports -region left:[format %.3f 0.5]-[format %.3f $control_top]
+puts "floorplan: [llength $other_ports] control pins on the west edge, y 0.5 to [format %.2f $control_top] um"

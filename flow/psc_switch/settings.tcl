@@ -1,7 +1,7 @@
 # Switch core settings
 
 # Floorplan
-set utilization_target 0.39
+set utilization_target 0.22
 set row_halo_x 1.0
 set row_halo_y 1.08
 set tap_distance 25
