@@ -196,8 +196,9 @@ top-level testbench.
        40%"). The customer's starting utilization of 54% is therefore
        missed. In the floorplan in columns the switch core is 85.644 x
        125.28 um at 39%, after three outlines at 54% overflowed at global
-       route (run record "Floorplan in columns at global route"), and it
-       routes in detail with no violation left
+       route (run record "Floorplan in columns at global route"). With the
+       facing fields of 80 um that the slice needs (R31), the switch core is
+       106.164 x 179.28 um at 22%
    * - R16
      - With its pins to the switch core in the inner 60 um, the slice
        misses setup after placement by 26.6 ps on 18 endpoints. Nine of
@@ -487,7 +488,8 @@ top-level testbench.
      - Global routes of the slice alone in the new outline, versions A to D,
        with the density of each region (run record "Floorplan in columns at
        global route")
-     - open. Version D is the slice's floorplan. Its channels hold their
+     - not met at 56%: the slice is laid out at 35.6% with a street of
+       87.72 um (R31). At 56%, version D was the best floorplan. Its channels hold their
        banks' own fan-in, and the street holds 7,199 of 8,470 um2 of cells
        in 10,063 um2 (72%), the channels 1,271 um2 in 3,369 um2 (38%).
        Versions with more logic in the channels overflowed the channels
@@ -527,6 +529,26 @@ top-level testbench.
        cycles against the limit of 20. The floorplan in columns answers R26
        with a stream budget of 620 ps at the slice instead of a register at
        the stream pins, so the latency stays at 17 cycles
+   * - R31
+     - The slice leaves its east edge only on M2 and M4, about 33 tracks a
+       micron after the router's adjustments. Its 1,302 facing pins on a
+       field of 45 um are 29 a micron, so the pins alone take almost every
+       track, and the nets that fan out of the field overflow M3 and M5 as
+       well. At 40% the slice still overflowed by 26,141 tracks, most of it
+       behind the east edge. The west register strip took the egress FIFOs
+       (TREADY reaches them within three levels of logic), and all 1,519
+       registers' wires crossed its inner side.
+     - serious
+     - The facing field spans 80 um (16 pins a micron), the slice's street
+       is sized to hold it, the register strips are removed, and the switch
+       core is as tall as two fields and 106 um wide for the crossbar's
+       longer vertical wires. The slice is 35.6% and the switch core 22%,
+       and the die grows to 195,256 um2 at 1.5:1.
+     - Global routes of eleven slice and four switch-core outlines (run
+       record "Facing field and street at global route")
+     - fixed in the floorplan: global overflow of 4,272 tracks in the slice
+       and 6 in the switch core before the clock tree. The starting
+       utilizations and the area goal are missed (R15, R28)
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -595,4 +617,5 @@ Runs of ``test=short_frames`` with seeds other than the default found R23
 to R25, and the first full pass found R26. The floorplan in columns was
 checked against the budgets in the same way, and R27 to R30 are the
 findings. R29 is the channel's side of R27, whose fix is in the read
-grants.
+grants. Global routes of the slice at lower utilizations found R31, which
+changed the floorplan again.

@@ -527,9 +527,9 @@ stream pins at the die edge to the pins that face the switch core.
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is 181.872 x 149.04 um (see Slice under `Sizes and margins`_). Its
+The slice is 207.792 x 172.8 um (see Slice under `Sizes and margins`_). Its
 eight banks stand upright in one row along the north edge, in four mirrored
-pairs whose pins face a common channel of 12.028 um. Port 0 has the two
+pairs whose pins face a common channel of 18.508 um. Port 0 has the two
 western pairs and port 1 the two eastern pairs. Banks 0 and 2 of a port form
 one pair and banks 1 and 3 the other. The read grants never read both banks
 of a pair in one cycle, so each channel carries one read beat down to the
@@ -537,7 +537,7 @@ street, and its escape needs about 295 nets instead of the 420 that two
 beats would need. That fits a channel of 12 um, where two beats would need
 about 16 um (Itapua-PSC design review, findings R27 and R29).
 
-The street is the strip of 63.96 um under the bank row. It carries every
+The street is the strip of 87.72 um under the bank row. It carries every
 east-west wire of the slice, because the banks block M1 to M4 and M5 runs
 vertically, so only M2 and M4 run across the slice there. The stream pins
 stand on the west edge, which lies on the die boundary, and the pins to the
@@ -567,7 +567,7 @@ they lie on horizontal layers.
 The 612 stream pins fill the west edge across the street. From the top down
 they are ingress 0, egress 0, ingress 1 and egress 1, so port 0 stands
 nearest its own banks at the west end. The 1,302 facing pins stand on the
-east edge from 0.5 um up over 45 um, in an order that the switch core
+east edge from 0.5 um up over 80 um, in an order that the switch core
 follows as well (flow/facing_pins.tcl). From the bottom up, each bit of the
 four read lanes and of the two delivered beats comes first, bit by bit, then
 the side bits of the lanes and the delivered beats (byte counts, last flags
@@ -585,75 +585,69 @@ floorplan stage places them for the present netlist.
 =======================  =============================================================
 Item                     Position
 =======================  =============================================================
-Bank row                 y 65.04 to 149.04 um. Port 0: banks 0 (MY) and 2 at x 0 and
-                         28.748 um, banks 1 (MY) and 3 at x 45.468 and 74.216 um.
-                         Port 1: the same at x 90.936, 119.684, 136.404 and 165.152 um
-Bank channels            x 16.72, 62.188, 107.656 and 153.124 um, each 12.028 um wide
-Street                   y 0 to 63.96 um
-Link RAMs                on the south edge, port 0 at x 32.194 um (R0), port 1 at
-                         x 141.318 um (MY)
-Descriptor RAMs          on the south edge, port 0 at x 55.159 and 76.984 um (R0),
-                         port 1 at x 98.808 and 120.633 um (MY)
-Stream pins              west edge, y 0.5 to 63.46 um, M2 and M4
-Facing pins              east edge, y 0.5 to 45.5 um, M2 and M4
-Control and status pins  east edge, y 46.0 to 48.0 um, M2 and M4
-Pin keep-outs            0.648 um along the west and east edges, y 0 to 63.96 um
-West register strip      x 0 to 17.388 um, y 1.08 to 62.88 um
-East register strip      x 172.584 to 181.872 um, y 1.08 to 62.88 um
+Bank row                 y 88.8 to 172.8 um. Port 0: banks 0 (MY) and 2 at x 0 and
+                         35.228 um, banks 1 (MY) and 3 at x 51.948 and 87.176 um.
+                         Port 1: the same at x 103.896, 139.124, 155.844 and
+                         191.072 um
+Bank channels            x 16.72, 68.668, 120.616 and 172.564 um, each 18.508 um wide
+Street                   y 0 to 87.72 um
+Link RAMs                on the south edge, port 0 at x 37.378 um (R0), port 1 at
+                         x 162.054 um (MY)
+Descriptor RAMs          on the south edge, port 0 at x 63.453 and 88.388 um (R0),
+                         port 1 at x 113.324 and 138.259 um (MY)
+Stream pins              west edge, y 0.5 to 87.22 um, M2 and M4
+Facing pins              east edge, y 0.5 to 80.5 um, M2 and M4
+Control and status pins  east edge, y 81.0 to 83.0 um, M2 and M4
+Pin keep-outs            0.648 um along the west and east edges, y 0 to 87.72 um
 =======================  =============================================================
 
-Placement regions hold two kinds of logic. Each bank channel holds the logic
-that feeds its two banks alone, found by connectivity from the banks: the
-hold registers, their clock gates and the write multiplexers. Their nets
-stay in the channel or leave downward into the street. A net to another
-channel or to a small RAM would need a horizontal wire across a bank. Strips
-along the two ends of the street hold the registers at the pins. The west
-strip takes the stream output registers and the registers and clock gates
-within three levels of logic of a stream input, the ingress buffer's clock
-gates that TVALID enables among them. The east strip takes the registers
-that drive the outputs to the switch core. A stream input arrives at the end
-of its budget (see `Die arrangement`_), which leaves about 500 ps inside the
-slice, and an output to the switch core must leave its register within
-300 ps, so neither allows a long wire. Each strip is sized to its registers
-at 50% density. No other cell can enter a region.
+Each bank channel is a placement region that holds the logic that feeds its
+two banks alone, found by connectivity from the banks: the hold registers,
+their clock gates and the write multiplexers. Their nets stay in the channel
+or leave downward into the street. A net to another channel or to a small
+RAM would need a horizontal wire across a bank. The registers at the pins
+are placed by timing alone. Strips that held them at the two ends of the
+street crowded every wire of their registers through the strips' inner
+sides, because the west strip took the egress FIFOs, which TREADY reaches
+within three levels of logic (run record "Facing field and street at global
+route").
 
 The floorplan stage reports the area of each region. The street's free area
-leaves out the small RAMs and a margin around them, and its cells include
-those of the two strips.
+leaves out the small RAMs and a margin around them.
 
 ===================  ================  =========  =======
 Region               Free area         Cell area  Density
 ===================  ================  =========  =======
-Street               10,063 um2        7,199 um2  72%
-Each bank channel    842 um2           318 um2    38%
-Whole slice          14,993 um2        8,470 um2  56.5%
+Street               16,658 um2        7,199 um2  43%
+Each bank channel    1,387 um2         318 um2    23%
+Whole slice          23,793 um2        8,470 um2  35.6%
 ===================  ================  =========  =======
 
-The four channels hold 1,271 um2 of cells in 3,369 um2 (38%). Taking more
-logic into the channels overflowed their own M2 and M4, which serve the
-banks' pins (run record "Floorplan in columns at global route", versions B
-to C2). The street at 72% does not route yet. The global route of this
-floorplan (version D of the same record) overflows by 121,549 tracks, mostly
-on M2 and M4, and the flow's detailed route of the slice ends with
-violations left (Itapua-PSC design review, finding R28). The flow's
-placement of this floorplan meets setup with 34.7 ps to spare, and after the
-clock tree the slice reads -31.0 ps.
+The street is as tall as the field of facing pins needs. The slice can
+leave its east edge only on M2 and M4, which give about 33 tracks a micron
+after the router's adjustments. A field of 45 um (29 pins a micron) took
+almost all of them and overflowed at every utilization down to 40%, while a
+field of 80 um (16 pins a micron) leaves half. The global route of this
+floorplan overflows by 4,272 tracks without a clock tree, against 149,423
+for the slice of 56% with a field of 45 um (run record "Facing field and
+street at global route"). The slice misses the starting utilization of 56%
+(Itapua-PSC design review, finding R28).
 
 Switch core floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The switch core is 85.644 x 125.28 um at 39% (see Switch core under `Sizes
+The switch core is 106.164 x 179.28 um at 22% (see Switch core under `Sizes
 and margins`_). Its facing pins stand on its west and east edges, each at
 the height where the matching slice pin lands across the channel. u_slice0
 and u_slice1 face the west edge, u_slice2 and u_slice3 the east edge, and
 slice *n* takes the *n*-th quarter of each bus. A north slice's origin
-stands 66.96 um above the switch core's, and the slice is not mirrored in
-height, so its pins land in their own order from 67.46 to 112.46 um. A south
-slice is mirrored, and its top edge stands at 57.24 um, so its pins land in
-reverse order from 56.74 down to 11.74 um. Each edge holds 2,604 facing pins
+stands 95.04 um above the switch core's, and the slice is not mirrored in
+height, so its pins land in their own order from 95.54 to 175.54 um. A south
+slice is mirrored, and its top edge stands at 85.32 um, so its pins land in
+reverse order from 84.82 down to 4.82 um. Each edge holds 2,604 facing pins
 on M2 and M4, with a placement blockage of 0.648 um along its whole height.
 The clock, reset, scan and test pins stand on the west edge on M4, from
-0.5 to 10.74 um, under the field of u_slice1's facing pins. The top's wires
+0.5 to 3.82 um, under the field of u_slice1's facing pins. The top's wires
 to them come up the channel from the top's own logic under the switch core
 and enter each pin straight, as the facing wires do.
 
@@ -663,14 +657,22 @@ gives the three attempts at 54% in this arrangement: 51.732 x 149.04 um with
 either pin order first (130,870 and 134,111 tracks of global overflow, with
 M3 and M5 over 113%) and 74.412 x 103.68 um (48,710, at 96% of all tracks).
 A fourth outline, 89.208 x 103.68 um at 45%, ended its detailed route with
-41,918 violations. At 39% the flow's build of the present netlist routes the
-switch core in detail with no violation left.
+41,918 violations. An outline of 85.644 x 125.28 um at 39% routed clean with
+facing fields of 45 um, but those fields do not route in the slice. Every
+bit of the read crossbar joins a north slice's pin at height *y* above the
+centre line with the mirrored south slice's pin at *y* below it, so the
+switch core's vertical wires grow with the fields' height. With fields of
+80 um an outline of 39% overflowed M3 and M5 (run record "Facing field and
+street at global route"), and at 22% the global route has 6 tracks of
+overflow.
 
 Die arrangement
 ~~~~~~~~~~~~~~~
 
-The die is a rectangle with an aspect ratio of 1.5:1, wider than tall, and
-its area must not exceed 150,000 um2.
+The die is a rectangle with an aspect ratio of 1.5:1, wider than tall. The
+specification's goal for its area is 150,000 um2, which holds the starting
+utilizations. The present die misses it, because the partitions are sized
+for their facing fields (see Die under `Sizes and margins`_).
 
 =========  ===========  ===============  =========  ======================
 Instance   Orientation  Column           Bank row   Stream pins
@@ -697,8 +699,7 @@ side, stretches the die to 1.5:1 and centres the columns. Each partition's
 origin must keep its pins on the top's tracks (a north slice on a multiple
 of 2.16 um in height, the west slices' and the switch core's left edges on
 multiples of 0.432 um), and the floorplan stops if one does not. The die of
-the present partitions is derived under `Sizes and margins`_. No floorplan
-of the top in this arrangement has been recorded yet.
+the present partitions is derived under `Sizes and margins`_.
 
 Each stream pin of the die stands on the west or east edge straight across
 the edge margin from its slice's pin, on the same layer and track, so the
@@ -917,74 +918,59 @@ Hold buffering
   the count is an estimate.
 
 Slice
-  The bank row sets the width. A pair takes two banks of 16.72 um and a
-  channel of at least 12 um, rounded up to a double site of 0.108 um, so
-  2 x 16.72 + 12 = 45.44 um becomes 45.468 um. The channels are then
-  12.028 um, and the four pairs are 4 x 45.468 = 181.872 um wide. The
-  floorplan stage measures 8,470 um2 of standard cells with scan in the
-  present netlist, and the 14 macros cover 12,113 um2. At 56% the slice
-  covers 12,113 + 8,470 / 0.56 = 27,238 um2, which is 27,238 / 181.872 =
-  149.76 um tall. The height is rounded to the nearest multiple of 2.16 um,
-  149.04 um, where the netlist fills 56.5%. The street is 149.04 - 84 -
-  1.08 = 63.96 um tall, with a gap of 1.08 um under the banks. The height
-  stays at 149.04 um for 8,286 to 8,506 um2 of cells, so 36 um2 more would
-  make the slice one step taller, and the die follows (see Die below).
+  The field of facing pins sets the height. The field takes 80 um above a
+  gap of 0.5 um, the controls take 2 um above a gap of 0.5 um, and 4.7 um
+  are left above them for the wires that fan out, so the street is at least
+  87.7 um. With the bank row of 84 um and the gap of 1.08 um under it, the
+  slice is 172.78 um tall, rounded up to 172.8 um on the 2.16 um grid, and
+  the street is 87.72 um. The starting utilization of 56% would ask only for
+  131.08 um. The width follows from the die (see Die below). A pair takes
+  two banks of 16.72 um and a channel of 18.5 um, rounded up to a double
+  site of 0.108 um, so 51.94 um becomes 51.948 um, the channels are
+  18.508 um, and the four pairs are 207.792 um wide. The floorplan stage
+  measures 8,470 um2 of standard cells with scan in the present netlist, and
+  the 14 macros cover 12,113 um2, so the slice stands at 8,470 / (207.792 x
+  172.8 - 12,113) = 35.6%.
 
 Bank channels
-  A 12.028 um channel has 334 M3 and 250 M5 tracks. Over a bank, M2 and M4
+  An 18.508 um channel has 514 M3 and 385 M5 tracks. Over a bank, M2 and M4
   are blocked and an M5 track can be reached only above a pin, so the
   bank's wires leave on these tracks. One read beat per pair takes about
-  295 nets, half of the tracks, where two beats would take about 420, or
-  72%. Each channel region leaves 1 um on either side for the banks' halos,
-  so it is 10.028 x 84 = 842 um2.
-
-Port register strips
-  A strip is as tall as the street less 1.08 um at each end, 61.8 um, and
-  its width is set for 50% density over the street's height, at least
-  2.7 um. The west strip's 1,519 registers and clock gates take 17.388 um,
-  and the east strip's 806 registers 9.288 um.
+  295 nets, a third of the tracks. Each channel region leaves 1 um on either
+  side for the banks' halos, so it is 16.508 x 84 = 1,387 um2.
 
 Switch core
-  The height is 125.28 um, a multiple of 2.16 um that spans the facing
-  fields of both slices of a column, 11.74 to 112.46 um in the switch core's
-  own coordinates. The floorplan stage measures 4,186 um2 of cells with
-  scan, and at 39% the width is 4,186 / 0.39 / 125.28 = 85.67 um, taken as
-  85.644 um on the grid of 0.108 um. At the starting 54% it would be
-  61.9 um wide. The die does not get smaller with it, because the die's
-  width is set by its height (see Die below).
+  The height spans the facing fields of both slices of a column, 4.82 to
+  175.54 um in the switch core's own coordinates, with the controls below
+  them, and comes to 179.28 um on the 2.16 um grid. The floorplan stage
+  measures 4,186 um2 of cells with scan, and at 22% the width is 4,186 /
+  0.22 / 179.28 = 106.13 um, taken as 106.164 um on the grid of 0.108 um.
 
 Die
-  The columns are 2 x 149.04 + 9.72 = 307.8 um tall and
-  2 x 181.872 + 2 x 6 + 85.644 = 461.388 um wide. With margins of at least 2 um the height is
-  311.8 um, rounded up to 313.2 um on the 2.16 um grid. The 1.5:1 ratio then
-  sets the width at 469.8 um, rounded up to 470.016 um on the 0.432 um
-  grid, which is more than the 465.388 um that the columns and margins
-  need. The die is therefore 470.016 x 313.2 um, which is 147,209 um2 and
-  98.1% of the limit of 150,000 um2. Centred, the slices stand 3.888 um
-  from the west edge, 4.644 um from the east edge, 3.24 um from the south
-  edge and 2.16 um from the north edge, and the channels beside the switch
-  core come to 6.048 um, because its origin is rounded up to the 0.432 um
-  grid. The middle column is 97.74 um wide and leaves about 18,000 um2
+  The columns are 2 x 172.8 + 9.72 = 355.32 um tall and 2 x 207.792 + 2 x 6
+  + 106.164 = 533.748 um wide. With margins of at least 2 um the height is
+  359.32 um, rounded up to 360.72 um on the 2.16 um grid, and the 1.5:1
+  ratio sets the width at 541.08 um, rounded up to 541.296 um on the
+  0.432 um grid. The die is therefore 541.296 x 360.72 um, which is
+  195,256 um2, 30% over the goal of 150,000 um2. The bank channels of
+  18.5 um were chosen so that the columns fill that width. Centred, the
+  slices stand 3.456 um from the west edge, 3.996 um from the east edge,
+  3.24 um from the south edge and 2.16 um from the north edge, and the
+  channels beside the switch core come to 6.048 um, because its origin is
+  rounded up to the 0.432 um grid. The middle column leaves about 19,000 um2
   above and below the switch core for the top's own logic, which took
-  2,645 um2 in the placement of the first floorplan. These figures are
-  derived by the rules of the top's floorplan from the present partition
-  sizes, and the top's floorplan in the first build in columns measured
-  the same die, 470.016 x 313.2 um, and channels of 6.05 um (run record
-  "Floorplan in columns, first build"). The top's own logic took 3,084 um2
-  there after routing. A slice one
-  step taller (151.2 um) makes the die 476.496 x 317.52 um, which is
-  151,297 um2 and over the limit.
+  3,084 um2 in the first build in columns.
 
 Pins
   Each port has 153 stream pins in and 153 out, so a slice has 612 stream
-  pins. Its west edge has 2,709 pin slots on M2 and M4 from 0.5 to
-  63.46 um, so a stream pin takes one slot in 4.4. The groups to the switch
+  pins. Its west edge has about 3,700 pin slots on M2 and M4 from 0.5 to
+  87.22 um, so a stream pin takes one slot in six. The groups to the switch
   core come to 1,302 pins per slice (806 outputs and 496 inputs, from the
   document "Partition interfaces", section Signal groups). The facing field
-  of 45 um has 1,936 slots, of which the pins take 67%. The switch core has
-  4 x 1,302 = 5,208 facing pins, 2,604 on each of its west and east edges,
-  and the die has 8 x 306 = 2,448 stream pins, 1,224 on each of its west
-  and east edges.
+  of 80 um has about 3,440 slots, of which the pins take 38%. The switch
+  core has 4 x 1,302 = 5,208 facing pins, 2,604 on each of its west and
+  east edges, and the die has 8 x 306 = 2,448 stream pins, 1,224 on each of
+  its west and east edges.
 
 IR drop
   The macros draw 8 x 5 + 6 x 2 = 52 mW per slice and 208 mW in all. The top

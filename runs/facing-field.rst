@@ -1,0 +1,90 @@
+Facing field and street at global route
+=======================================
+
+The slice in columns did not route at 56% (run record "Floorplan in columns,
+first build": 149,423 tracks of global overflow, 446,535 router violations).
+The trials below looked for the cause. Each was placed by the flow's
+floorplan and placement stages on the synthesized netlist of commit 8c6c26e
+and routed globally without a clock tree by
+``scripts/global_route_trial.tcl``, in a build folder of its own, from
+commit 41b4756 with the change named in the table. The outcome is commit
+3b8977e.
+
+Slice
+-----
+
+==========  =====================  ======  =============================  ========  ======  ======  =========
+Trial       Outline (um)           Util.   Change                         Overflow  M2      M4      Setup
+==========  =====================  ======  =============================  ========  ======  ======  =========
+t48         181.872 x 164.16       47.7%   utilization target 48%         63,250    74.6%   77.5%   -170.5 ps
+t44         181.872 x 172.80       43.9%   target 44%                     40,887    66.4%   71.8%   -113.5 ps
+t40         181.872 x 183.60       39.8%   target 40%                     26,141    56.7%   65.1%   -106.9 ps
+t44d        181.872 x 172.80       43.9%   t44, placement density 0.47    41,098    66.6%   72.0%   -174.9 ps
+t44w1       181.872 x 172.80       43.9%   t44, west strip one level      34,362    63.2%   69.1%   -134.7 ps
+t44ns       181.872 x 172.80       43.9%   t44, no register strips        28,103    60.1%   67.0%   -322.0 ps
+t44f        181.872 x 172.80       43.9%   t44, facing field 70 um        33,604    66.4%   71.6%   -131.7 ps
+t30ns       181.872 x 222.48       29.9%   target 30%, no strips          4,319     33.2%   46.5%   -6.3 ps
+t40f90      181.872 x 183.60       39.8%   t40, field 90 um, no strips    6,752     50.0%   60.0%   -79.8 ps
+t44f80      181.872 x 172.80       43.9%   t44, field 80 um, no strips    9,642     55.5%   63.9%   -55.6 ps
+fp          207.792 x 172.80       35.6%   t44f80, channels 18.5 um       4,272     46.0%   57.1%   -140.3 ps
+==========  =====================  ======  =============================  ========  ======  ======  =========
+
+Overflow is the global router's total in tracks, M2 and M4 the usage of
+their capacity, and setup the worst slack on the global routes without a
+clock tree. Trials t44fs (field 70 um, strips at 30% density, 38,543),
+t44fd (field 70 um, density 0.47, 34,499), t48fd (48%, field 70 um, density
+0.51, 53,306) and t48w1 (48%, one-level west strip, 49,117) are left out of
+the table because they changed nothing that the others do not show.
+
+Two detailed routes of the trials, run for a few rounds at five threads each,
+confirmed what the global routes showed: t44 stood at 219,530, 281,675 and
+147,550 violations after its first three rounds and t40 at 170,738,
+198,827, 486,337 and 220,702 after four, with the violations gathered in the
+same places.
+
+Lowering the utilization alone did not cure the slice. At 40% the overflow
+still gathered in three places. The largest was a band 40 um deep behind
+the east edge, over the field of 1,302 facing pins (45 um tall, 29 pins a
+micron). The slice can leave that edge only on M2 and M4, which give about
+33 tracks a micron after the router's adjustments, so the pins alone took
+almost all of them, and the nets that fan out from the field overflowed M3
+and M5 too. The switch core, with 21 pins a micron on each edge and M6 as
+well, routes. The second was the west register strip. It held 1,519
+registers, the egress FIFOs among them, because TREADY reaches them within
+three levels of logic, so all their wires crossed the strip's east side. The
+third was the mouths of the bank channels. Lowering the placement density
+did not help (t44d), which shows that the wires, not the cells, overflowed.
+
+A facing field of 80 to 90 um with no strips brought the slice within reach
+(t40f90, t44f80), and a field of 45 um routed only at 30% (t30ns). The
+slice now stands 172.8 um tall so that its street holds a field of 80 um
+with 4.7 um to spare, and its bank channels widen to 18.5 um so that the
+slices fill the width of the 1.5:1 die. The register strips are gone.
+
+Switch core
+-----------
+
+==========  ==================  ======  ===========================  ========  ======  ======  =========
+Trial       Outline (um)        Util.   Facing fields                Overflow  M3      M5      Setup
+==========  ==================  ======  ===========================  ========  ======  ======  =========
+s162        66.204 x 162.00     39%     70 um                        71,384    90.3%   89.4%   -215.7 ps
+s196a       54.648 x 196.56     39%     90 um                        116,048   88.0%   89.5%   -107.2 ps
+s196b       106.488 x 196.56    20%     90 um                        8         44.4%   42.1%   +9.7 ps
+fp          106.164 x 179.28    22%     80 um                        6         46.6%   43.6%   -15.7 ps
+==========  ==================  ======  ===========================  ========  ======  ======  =========
+
+Every bit of the read crossbar joins a north slice's pin at height *y*
+above the centre line with the mirrored south slice's pin at *y* below it,
+so the switch core's vertical wires grow with the field's height, and a
+narrow core overflows M3 and M5 (s162, s196a). At 106 um wide it routes
+with room to spare. The switch core now stands 179.28 um tall, its fields
+of 80 um facing the slices', and its clock, reset, scan and test pins stand
+on its west edge on M4 below u_slice1's field.
+
+Cost
+----
+
+The slice misses the starting utilization of 56% and the switch core that
+of 54%, and the die grows past the area goal of 150,000 um2 (the figures
+are in the specification, section `Sizes and margins`). The outline keeps
+its 1.5:1 aspect and its channels of at most 10 um.
