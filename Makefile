@@ -152,9 +152,54 @@ $(BUILD)/%/views/done: $(BUILD)/%/$(VIEW_STAGE).odb flow/views.tcl
 	done
 	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
 
-# Hand-off views: the GDS of every level, and the partitions' abstracts and
-# timing views for the top
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) views
+# Abstract and timing views of the top, from its final layout and extraction
+# with the partitions' views below it, one session for each corner
+$(BUILD)/psc_top/views/done: $(BUILD)/psc_top/6_final.odb $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done) flow/handoff.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		CORNERS=$$corner VIEWS=$(@D) $(call layout_environment,psc_top) $(call LAYOUT,flow/handoff.tcl,$(BUILD)/psc_top/views_$$corner.log); \
+	done
+	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
+
+# Hand-off views of both revisions, one folder for each level under
+# build/handoff/<revision>/<level>
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+MODES := func shift
+
+# Files of a level as pairs of source and name: level, GDS, views folder, and
+# the build folder of its netlist and extraction. The kit has one extraction
+# rules file, so the SPEF of every corner is the same extraction.
+handoff_files = $(2)=$(1).gds $(3)/$(1).lef=$(1).lef $(4)/6_final.v=$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1).$(corner).lib=$(1).$(corner).lib $(4)/6_final.spef=$(1).$(corner).spef) \
+	$(foreach mode,$(MODES),constraints/$(1).$(mode).sdc=$(1).$(mode).sdc)
+
+# Copy a level's files into the target's folder. A file that is missing or
+# empty stops the copy and leaves no folder.
+define copy_handoff
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	@missing=0; \
+	for pair in $(1); do \
+		source=$${pair%%=*}; \
+		if [ -s $$source ]; then \
+			cp $$source $(@D)/$${pair##*=}; \
+		else \
+			echo "handoff: $$source is missing or empty"; \
+			missing=$$((missing + 1)); \
+		fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "handoff: $(@D) lacks $$missing of $(words $(1)) files"; rm -rf $(@D); exit 1; fi
+	cd $(@D) && sha256sum $(foreach pair,$(1),$(lastword $(subst =, ,$(pair)))) > $(@F).new
+	mv $@.new $@
+	@echo "handoff: $(@D), $(words $(1)) files"
+endef
+
+$(HANDOFF)/base/%/SHA256SUMS: $(BUILD)/%/6_final.gds $(BUILD)/%/views/done $(BUILD)/%/6_final.odb $(foreach mode,$(MODES),constraints/%.$(mode).sdc)
+	$(call copy_handoff,$(call handoff_files,$*,$(BUILD)/$*/6_final.gds,$(BUILD)/$*/views,$(BUILD)/$*))
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/base/$(level)/SHA256SUMS)
 
 # Layout picture of each level from its GDS
 PICTURES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).png)
@@ -197,11 +242,11 @@ ci:
 	.ci/run
 
 # Full sign-off of every level, partitions first, then of the ECO revision
-signoff: handoff eco
+signoff: final views eco
 	for level in $(LEVELS) $(ECO_LEVELS); do signoff run signoff/$$level.toml -j $(THREADS); done
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
 # The project's own scan shift and reset checks
 include scripts/checks.mk

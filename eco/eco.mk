@@ -85,8 +85,31 @@ $(ECO_TOP)/6_final.gds: $(BUILD)/psc_top/6_final.def flow/stream_gds.py $(eco_pa
 		$(foreach gds,$(gds_cells) $(eco_partition_layouts),--gds $(gds)) \
 		--empty fakeram --empty fakeregfile --out $@
 
-# Hand-off views of the ECO revision
+# Abstract and timing views of the ECO top. Its layout, netlist and extraction
+# are the base top's, and only the slices below it take their ECO views.
+$(ECO_TOP)/views/done: $(BUILD)/psc_top/6_final.odb $(ECO_SLICE)/views/done $(BUILD)/psc_switch/views/done flow/handoff.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		CORNERS=$$corner VIEWS=$(@D) PARTITION_VIEWS="$(ECO_SLICE)/views $(BUILD)/psc_switch/views" $(call layout_environment,psc_top) \
+			$(call LAYOUT,flow/handoff.tcl,$(ECO_TOP)/views_$$corner.log); \
+	done
+	sha256sum $(@D)/*.lef $(@D)/*.lib > $@
+
+# Views of the ECO revision for sign-off
 eco-handoff: $(ECO_SOURCES)/applied $(ECO_SLICE)/synth.v $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/views/done $(ECO_TOP)/6_final.gds
+
+# Hand-off files of the ECO revision. The switch core is the same in both
+# revisions and is handed off with the base.
+$(HANDOFF)/eco/psc_slice/SHA256SUMS: $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/views/done $(ECO_SLICE)/6_final.odb \
+	$(foreach mode,$(MODES),constraints/psc_slice.$(mode).sdc)
+	$(call copy_handoff,$(call handoff_files,psc_slice,$(ECO_SLICE)/6_final.gds,$(ECO_SLICE)/views,$(ECO_SLICE)))
+
+$(HANDOFF)/eco/psc_top/SHA256SUMS: $(ECO_TOP)/6_final.gds $(ECO_TOP)/views/done $(BUILD)/psc_top/6_final.odb \
+	$(foreach mode,$(MODES),constraints/psc_top.$(mode).sdc)
+	$(call copy_handoff,$(call handoff_files,psc_top,$(ECO_TOP)/6_final.gds,$(ECO_TOP)/views,$(BUILD)/psc_top))
+
+handoff: $(HANDOFF)/eco/psc_slice/SHA256SUMS $(HANDOFF)/eco/psc_top/SHA256SUMS
 
 .PHONY: clean-eco
 clean: clean-eco

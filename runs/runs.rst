@@ -134,3 +134,5 @@ Each run that decided something has a record of its own:
 - Bank pairs by parity in the read grants: the parity rule of R27, the
   clash order and start rule that its failing runs asked for, and the
   layout of both partitions built from them.
+- Lockstep run at commit 41b4756: the present RTL against the first
+  accepted RTL on the sustained workload, with no difference at any port.
