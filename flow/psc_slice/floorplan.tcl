@@ -78,16 +78,16 @@ foreach port {0 1} {
 }
 
 # Stand the link and descriptor RAMs on the south edge, spread evenly over
-# the street and away from both pin ends, so that no cut across the street
-# meets more than one of them. Those in the west half face their pins west,
-# the others east.
+# the middle of the street and away from both pin ends, so that no cut
+# across the street meets more than one of them. Each faces its pins toward
+# the middle, away from the crowded pin ends.
 set small_memories [list [lindex $links 0] {*}[lrange $descriptors 0 3] [lindex $links 1]]
 set spacing [expr {$core_width * (1.0 - 2 * $small_memory_margin) / ([llength $small_memories] - 1)}]
 foreach memory $small_memories index {0 1 2 3 4 5} {
   set master [[$block findInst $memory] getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set centre [expr {$core_width * $small_memory_margin + $index * $spacing}]
-  set orientation [expr {$centre < $core_width / 2 ? "R0" : "MY"}]
+  set orientation [expr {$centre < $core_width / 2 ? "MY" : "R0"}]
   place_macro -macro_name $memory -location [list [expr {$centre - $width / 2}] 0] -orientation $orientation -exact
 }
 

@@ -6,7 +6,7 @@ set utilization_target 0.56
 # 1.5:1 die that their height sets
 set bank_channel 18.5
 set bank_pairs {{0 2} {1 3}}
-set small_memory_margin 0.2
+set small_memory_margin 0.3
 set macro_gap 1.08
 set small_memory_gap 5.0
 set fan_in_depth 8
