@@ -547,15 +547,18 @@ east edge, and the delivered beats cross the whole street from the east edge
 to the egress streams.
 
 The link and descriptor RAMs stand upright on the south edge, spread over
-the middle 60% of the width. The street's two pin ends then stay clear, and
+the middle 40% of the width. The street's two pin ends then stay clear, and
 no cut across the street meets more than one of them. From west to east they
 are port 0's link RAM, port 0's two descriptor RAMs, port 1's two descriptor
-RAMs and port 1's link RAM. Those in the west half face their pins west and
-the others east. The small RAMs must not be turned on their side. Their
-supply stripes then run parallel to the slice's M5 straps, and the grid gets
-no vias to them (run record "Slice memories in stacks at the slice's ends").
-Each macro is moved to the nearest origin that puts its pins on tracks
-(flow/tracks.tcl).
+RAMs and port 1's link RAM. Each faces its pins toward the middle of the
+slice, away from the pin ends. Spread over the middle 60% with their pins
+toward the ends, port 1's link RAM and its logic stood where the facing
+field's wires fan out, and the detailed route stalled there (run record
+"Facing field and street at global route"). The small RAMs must not be
+turned on their side. Their supply stripes then run parallel to the slice's
+M5 straps, and the grid gets no vias to them (run record "Slice memories in
+stacks at the slice's ends"). Each macro is moved to the nearest origin that
+puts its pins on tracks (flow/tracks.tcl).
 
 Every signal pin stands on the west or east edge, on M2 or M4. The pin slots
 of an edge are the M2 tracks between the rails and every M4 track, and the
@@ -591,10 +594,10 @@ Bank row                 y 88.8 to 172.8 um. Port 0: banks 0 (MY) and 2 at x 0 a
                          191.072 um
 Bank channels            x 16.72, 68.668, 120.616 and 172.564 um, each 18.508 um wide
 Street                   y 0 to 87.72 um
-Link RAMs                on the south edge, port 0 at x 37.378 um (R0), port 1 at
-                         x 162.054 um (MY)
-Descriptor RAMs          on the south edge, port 0 at x 63.453 and 88.388 um (R0),
-                         port 1 at x 113.324 and 138.259 um (MY)
+Link RAMs                on the south edge, port 0 at x 58.158 um (MY), port 1 at
+                         x 141.274 um (R0)
+Descriptor RAMs          on the south edge, port 0 at x 75.921 and 92.544 um (MY),
+                         port 1 at x 109.168 and 125.791 um (R0)
 Stream pins              west edge, y 0.5 to 87.22 um, M2 and M4
 Facing pins              east edge, y 0.5 to 80.5 um, M2 and M4
 Control and status pins  east edge, y 81.0 to 83.0 um, M2 and M4

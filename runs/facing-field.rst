@@ -81,6 +81,63 @@ with room to spare. The switch core now stands 179.28 um tall, its fields
 of 80 um facing the slices', and its clock, reset, scan and test pins stand
 on its west edge on M4 below u_slice1's field.
 
+First build and the small RAMs
+------------------------------
+
+The flow's build of trial fp (commit 3b8977e) routed the switch core clean
+(setup +26.6 ps, hold +12.7 ps) and the top's global route trial on the
+partitions' abstracts had no overflow. The slice's first global route after
+the clock tree overflowed by 14,582 tracks, and its detailed route
+fell from 78,934 violations to about 12,000 in ten rounds and then stalled
+(11,856 after round 20), so it was stopped. The violations gathered over
+port 1's link RAM and the mouth of bank channel 3 (x 152 to 192 um, y 24 to
+96 um), where the RAM's own logic met the fan-out of the facing field. The
+small RAMs then stood over the middle 60% of the street with their pins
+toward the pin ends.
+
+==========  ====================================================  ========  =========
+Trial       Small RAMs                                            Overflow  Setup
+==========  ====================================================  ========  =========
+fp          middle 60%, pins toward the ends                      4,272     -140.3 ps
+v1          middle 40%, pins toward the ends                      4,515     -85.3 ps
+v2          middle 60%, pins toward the middle                    4,901     -98.3 ps
+v5          middle 40%, pins toward the middle                    1,890     -137.3 ps
+==========  ====================================================  ========  =========
+
+Only both changes together helped at global route. In v5 the crowded spot
+moves 30 um west, away from the facing field, and is weaker. The slice was
+built again from v5 (commit 24cce99). Its global route after the clock tree
+overflowed by 5,904 tracks (was 14,582), but the detailed route fell only
+to 22,105 violations in eight rounds, and the router rested. The
+violations gathered at the mouth of bank channel 3 and in the 9.4 um pockets
+between the small RAMs that now face each other. The route had no
+extraction, so the slice's views rest on placement estimates.
+
+Further trials, each placed, given its clock tree and routed globally with
+the routing stage's repairs, did not find a better floorplan:
+
+==========  ====================================================  ========
+Trial       Change from v5                                        Overflow
+==========  ====================================================  ========
+v6          channels also hold the read select (fan-out of one)   9,100
+vc          controls below the facing field, not above            17,697
+vd          as vc, small RAMs over the middle 50%                 13,953
+ve1         channels of 14.8 um and a column of 14.688 um free    39,626
+            of banks at the east end, with fp's small RAMs
+ve2         as ve1, with v5's small RAMs                          32,431
+sg          scan chains ordered by clock gate                     9,481
+==========  ====================================================  ========
+
+Overflow is that of the routing stage's first global route, after the clock
+tree, against 5,904 for v5. In ve1 and ve2 the placement also missed setup
+by 490 and 344 ps, and hold after the tree by 241 and 217 ps, so they were
+stopped in detailed routing. The slice takes about 6,500 hold buffers after its clock tree and 9,100 after
+the repairs at global route, 1,861 of them at the scan inputs and 3,573 in
+chains behind those. Ordering the chains by clock gate (sg) left the count
+at 6,696, so the scan inputs' hold time, and not the skew between gated
+branches, sets it. The slice remains unrouted, and the floorplan of v5 is
+the one in the repository.
+
 Cost
 ----
 
