@@ -1976,7 +1976,48 @@ module psc_tb;
     run_bank_wait();
     run_stalling_pairs();
     run_start_pairs();
+    run_bank_zero_holds();
     check_cells_free("stored pairs");
+  endtask
+
+  // Frames of one beat put every beat in bank 0. Two egresses read stored frames of one beat from a
+  // source, which reads bank 0 in about every other cycle, and then the frames that the source takes
+  // meanwhile at one beat a cycle, in rounds of a 65-byte frame and three frames of one beat. These
+  // give bank 0 up to five beats in successive cycles, so both of its hold registers fill and the
+  // writer must wait for the bank. Frames under 64 bytes are outside the line-rate guarantee, so
+  // only the frames themselves are checked. A held beat that is lost shows as a frame that carries
+  // another frame's payload. Sources 0, 2, 4 and 6 go first, then the odd ones.
+  task automatic run_bank_zero_holds();
+    int source;
+    $display("[%0d] bank 0 holds: start after %0d faults", cycle, model.faults);
+    model.late_is_fault = 0;
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        egress_hold[(source + 1) % PORTS] = 1;
+        egress_hold[(source + 2) % PORTS] = 1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        for (int k = 0; k < 20; k++)
+          send(source, (source + 1 + k % 2) % PORTS, random_range(0, 7), random_range(4, 16), -1, 1);
+      end
+      wait_ingress_idle("bank 0 holds, backlog", 2000);
+      wait_cycles(20);
+      $display("[%0d] bank 0 holds: sources %0d, %0d, %0d and %0d take runs of bank 0 beats while two egresses read them",
+               cycle, group, 2 + group, 4 + group, 6 + group);
+      for (int i = 0; i < 4; i++) begin
+        source = 2 * i + group;
+        egress_hold[(source + 1) % PORTS] = 0;
+        egress_hold[(source + 2) % PORTS] = 0;
+        for (int k = 0; k < 40; k++)
+          send(source, (source + 1 + k % 2) % PORTS, random_range(0, 7), k % 4 == 0 ? 65 : random_range(4, 16),
+               k == 0 ? cycle + 1 : 0, 1);
+      end
+      wait_drained($sformatf("bank 0 holds, group %0d", group), 3000);
+    end
+    model.check_all_delivered();
+    $display("[%0d] bank 0 holds: end, %0d faults so far", cycle, model.faults);
   endtask
 
   // Two egresses read long stored frames of sources 0 and 4 while both stall at random. A frame that
