@@ -37,14 +37,14 @@
       "+test=latency",
       "+test=shared_source",
       "+test=hotspot",
-      "+test=short_frames",
+      "+test=short_frames +seed=1,2,4",
+      "+test=short_frames +seed=6,7,8",
       "+test=stored_pairs",
       "+test=paused_egress",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,apb_reset",
       "+test=priority",
-      "+test=registers",
-      "+test=length"
+      "+test=registers,length",
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
