@@ -437,8 +437,11 @@ top-level testbench.
        budget is 620 ps, and no register was added. The top's sign-off now
        misses by 71.4 ps where it missed by 421.4 ps, on TVALID into the
        slices' clock gates, and only 30 of 13,976 endpoints miss (run record
-       "Floorplan in columns, first build"). The gates still need a later
-       place in the tree, a smaller fan-out or a register
+       "Floorplan in columns, first build"). With the register strips
+       removed for routing (R31), the top misses by 131.6 ps on TREADY,
+       TVALID and TLAST into the slices, 399 of 13,976 endpoints, on the
+       slice's placement views. The gates still need a later place in the
+       tree, a smaller fan-out or a register
    * - R27
      - In the slice's floorplan in columns, a bank pair whose two banks can
        be read in one cycle sends about 420 nets down its channel (beat and

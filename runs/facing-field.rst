@@ -138,6 +138,71 @@ at 6,696, so the scan inputs' hold time, and not the skew between gated
 branches, sets it. The slice remains unrouted, and the floorplan of v5 is
 the one in the repository.
 
+Sign-off of the build
+---------------------
+
+Sign-off ran on a clean checkout of commit 33807c4 whose ``build`` links to
+the build of 24cce99 (the layout inputs are the same): whole runs of the
+switch core, the slice and the ECO slice with ``--record``, and the top and
+the ECO top in groups, all but the deck checks, with the top's DRC in a run
+of its own. The top's LVS was not run, because the slices' layouts hold
+shorts and open nets. The GDS of the partitions had to be streamed again
+first: ``make`` of the views does not stream the GDS, and a first switch
+core run compared the new database with the GDS of the old outline and
+failed its DRC on 2,260,040 missing shapes.
+
+Switch core, whole run, signed off (setup +34.8 ps at SS, hold +14.0 ps
+at FF, static drop 0.23% on VDD and 0.25% on VSS, DRC and LVS clean,
+mutants 29 of 30 and 18 of 20)::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        30 of 30 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS psc_switch: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+Slice, whole run, every failure on the pending list::
+
+  SIGNOFF OPEN psc_slice (not signed off): 13 passed; open: mutants, routing,
+    power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+    constrained, exceptions
+  OPEN  lvs       fail shorts: 196 shorts; fail opens: 25 of 76249 nets open
+  OPEN  routing   3 of 30 items passed: 25 of 76,247 signal nets open and
+                  24,839 markers in 25 rules
+  OPEN  parasitics  SS.spef line 1518599, syntax error
+  OPEN  drc       3 of 9 items passed, on 76 of the die's 378 windows
+                  (M4.S.2 288, V4.S.1-2-3 133, M5.S.2 66, M3.S.6 33, M4.AUX.3 3,
+                  M2.S.6 1)
+  OPEN  mutants   22 of 30 caught (2 others proved equivalent)
+
+Top, in groups::
+
+  SIGNOFF FAIL psc_top (not signed off): 22 passed; failed: routing, record;
+    open: mutants, slack, levels, goals; not run: drc, lvs
+  OPEN  slack     fail setup/func/SS: -0.13162 ns, egress1_tready to
+                  u_slice0/egress1_tready; 399 of 13976 endpoints miss
+                  fail removal/shift/SS: -0.081492 ns, core_rst_n to
+                  u_control.u_core_reset_sync.sync_stage2
+  FAIL  routing   nothing fails under the pending row psc_top:routing
+
+The top's own routing is clean, so its pending row for the shorts at the
+switch core's control pins is removed, and its record figures were taken
+into ``runs/signoff.csv`` from this run. Power is 6.70 mW of the top's own
+cells at TT and the static drop 0.39% against 0.8%.
+
+ECO slice (``make eco`` on the slice of 24cce99): 48 tie cells swapped, 0
+moved, proved equal to the patched RTL; its route of the changed nets
+reworked the base's violations and left 20,782. The ECO slice's whole
+run and the ECO top's run in groups had not finished when this record was
+written. By then the ECO slice had passed lock, size, structure, design,
+grid, crossings, placement, equivalence, frozen (6 of 6 items), bench,
+macros, rtl, coverage and gatesim, and failed lvs (154 shorts, 14 open
+nets) and routing (14 open nets), both from the base slice's faults. The
+ECO top had passed every check that the top passes and failed slack on the
+same paths as the top (-131.6 ps setup, -81.5 ps removal in shift mode).
+The top's DRC run had not finished either.
+
 Cost
 ----
 

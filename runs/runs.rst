@@ -90,6 +90,13 @@ Columns S4, 104 um tall at 45%        psc_switch  route      -56.7     not run  
 Columns, 3a7b9ec                      psc_slice   route      -235.8    not run   -4.6       149,423   446,535  10,749
 Columns at 39%, 7033da7               psc_switch  final      -0.1      -0.0001   +15.0      9,016     0        5,135
 Columns, 3a7b9ec                      psc_top     final      -67.4     -0.80     +12.2      0         13       3,084
+Field 45 um at 40%, t40               psc_slice   global     -106.9    -1.87     not timed  26,141    not run  not recorded
+Field 80 um at 44%, no strips         psc_slice   global     -55.6     -1.44     not timed  9,642     not run  not recorded
+Field 80 um, 207.792 um wide, fp      psc_slice   global     -140.3    -11.40    not timed  4,272     not run  not recorded
+Field 80 um, fp, 3b8977e              psc_slice   route      -117.3    not run   -1.5       14,582    11,856   not recorded
+Field 80 um at 22%, 3b8977e           psc_switch  final      +26.6     0         +12.7      3         0        5,233
+Field 80 um, small RAMs v5, 24cce99   psc_slice   route      -147.7    not run   -13.8      5,904     22,105   10,205
+Field 80 um, 24cce99                  psc_top     final      -120.7    -6.01     +13.2      1         0        3,419
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -134,5 +141,8 @@ Each run that decided something has a record of its own:
 - Bank pairs by parity in the read grants: the parity rule of R27, the
   clash order and start rule that its failing runs asked for, and the
   layout of both partitions built from them.
+- Facing field and street at global route: why the slice's facing pins
+  span 80 um and the slice stands at 35.6%, the switch core at 22%, and the
+  builds and trials of that floorplan.
 - Lockstep run at commit 41b4756: the present RTL against the first
   accepted RTL on the sustained workload, with no difference at any port.

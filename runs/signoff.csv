@@ -1,37 +1,37 @@
 name,figure,value
 psc_slice,bench_latency_cycles,17
 psc_slice,bench_line_rate_pct,100
-psc_slice,cell_area_um2,10748.9
-psc_slice,core_area_um2,27106.2
-psc_slice,die_area_um2,27106.2
+psc_slice,cell_area_um2,10205.1
+psc_slice,core_area_um2,35906.5
+psc_slice,die_area_um2,35906.5
 psc_slice,synth_cells,54399
-psc_slice,wire_length_um,866600.7
+psc_slice,wire_length_um,855834
 psc_switch,bench_latency_cycles,17
 psc_switch,bench_line_rate_pct,100
-psc_switch,cell_area_um2,5135.2
-psc_switch,core_area_um2,10729.5
-psc_switch,die_area_um2,10729.5
+psc_switch,cell_area_um2,5233.07
+psc_switch,core_area_um2,19033.1
+psc_switch,die_area_um2,19033.1
 psc_switch,excepted_endpoints,2
 psc_switch,exceptions,5
-psc_switch,hold_slack_ns,0.01423
+psc_switch,hold_slack_ns,0.013966
 psc_switch,period_ns,1.12
-psc_switch,power_mw,11.6183
-psc_switch,setup_slack_ns,0.026632
+psc_switch,power_mw,11.6684
+psc_switch,setup_slack_ns,0.034813
 psc_switch,synth_cells,29425
 psc_switch,timed_endpoints,17414
-psc_switch,wire_length_um,620041.6
+psc_switch,wire_length_um,715757
 psc_top,bench_latency_cycles,17
 psc_top,bench_line_rate_pct,100
-psc_top,cell_area_um2,3083.6
-psc_top,core_area_um2,147141.4
-psc_top,die_area_um2,147209
+psc_top,cell_area_um2,3419
+psc_top,core_area_um2,195178
+psc_top,die_area_um2,195256
 psc_top,excepted_endpoints,302
 psc_top,exceptions,17
-psc_top,hold_slack_ns,-0.071395
+psc_top,hold_slack_ns,-0.081492
 psc_top,max_delays_ns,11.12
 psc_top,period_ns,1.12
-psc_top,power_mw,5.77218
-psc_top,setup_slack_ns,-0.071449
+psc_top,power_mw,6.69717
+psc_top,setup_slack_ns,-0.131624
 psc_top,synth_cells,14685
 psc_top,timed_endpoints,30489
-psc_top,wire_length_um,188205.9
+psc_top,wire_length_um,285097
