@@ -193,15 +193,24 @@ cells at TT and the static drop 0.39% against 0.8%.
 
 ECO slice (``make eco`` on the slice of 24cce99): 48 tie cells swapped, 0
 moved, proved equal to the patched RTL; its route of the changed nets
-reworked the base's violations and left 20,782. The ECO slice's whole
-run and the ECO top's run in groups had not finished when this record was
-written. By then the ECO slice had passed lock, size, structure, design,
-grid, crossings, placement, equivalence, frozen (6 of 6 items), bench,
-macros, rtl, coverage and gatesim, and failed lvs (154 shorts, 14 open
-nets) and routing (14 open nets), both from the base slice's faults. The
-ECO top had passed every check that the top passes and failed slack on the
-same paths as the top (-131.6 ps setup, -81.5 ps removal in shift mode).
-The top's DRC run had not finished either.
+reworked the base's violations and left 20,782. The ECO top's run in groups
+ended in SIGNOFF FAIL: it passed every check that the top passes, failed
+slack on the same paths as the top, caught 24 of 30 mutants of the ECO RTL,
+and could not judge three checks. Its frozen check refused to compare the
+base top's database with itself, because the ECO top has no database of
+its own, so cells added and moved were not measured there, and power, drop
+and levels wanted the ECO slice's whole run, which had not finished::
+
+  SIGNOFF FAIL psc_top_eco (not signed off): 21 passed; failed: mutants,
+    frozen, power, ir, slack, levels, goals, record; not run: drc, lvs
+  FAIL  frozen    run frozen.start is the final layout itself
+
+The ECO slice's whole run had not finished when this record was written.
+By then it had passed lock, size, structure, design, grid, crossings,
+placement, equivalence, frozen (6 of 6 items), bench, macros, rtl, coverage
+and gatesim, and failed lvs (154 shorts, 14 open nets) and routing (14 open
+nets), both from the base slice's faults. The top's DRC run had not
+finished either.
 
 Cost
 ----
