@@ -205,12 +205,16 @@ and levels wanted the ECO slice's whole run, which had not finished::
     frozen, power, ir, slack, levels, goals, record; not run: drc, lvs
   FAIL  frozen    run frozen.start is the final layout itself
 
-The ECO slice's whole run had not finished when this record was written.
-By then it had passed lock, size, structure, design, grid, crossings,
-placement, equivalence, frozen (6 of 6 items), bench, macros, rtl, coverage
-and gatesim, and failed lvs (154 shorts, 14 open nets) and routing (14 open
-nets), both from the base slice's faults. The top's DRC run had not
-finished either.
+The ECO slice's whole run ended in SIGNOFF FAIL with 15 checks passed,
+frozen (6 of 6 items) and the goals of cells added and moved (0 of 150 and
+0 of 400) among them. It failed the checks that the base slice fails, for
+the same unfinished routes (LVS 154 shorts and 14 open nets), and caught
+21 of 30 mutants of the ECO RTL. The top's DRC run had not finished when
+this record was written::
+
+  SIGNOFF FAIL psc_slice_eco (not signed off): 15 passed; failed: mutants,
+    routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+    electrical, sdc, constrained, exceptions
 
 Cost
 ----

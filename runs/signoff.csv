@@ -6,6 +6,13 @@ psc_slice,core_area_um2,35906.5
 psc_slice,die_area_um2,35906.5
 psc_slice,synth_cells,54399
 psc_slice,wire_length_um,855834
+psc_slice_eco,bench_latency_cycles,17
+psc_slice_eco,bench_line_rate_pct,100
+psc_slice_eco,cell_area_um2,10205.1
+psc_slice_eco,core_area_um2,35906.5
+psc_slice_eco,die_area_um2,35906.5
+psc_slice_eco,synth_cells,54027
+psc_slice_eco,wire_length_um,856858
 psc_switch,bench_latency_cycles,17
 psc_switch,bench_line_rate_pct,100
 psc_switch,cell_area_um2,5233.07
