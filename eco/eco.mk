@@ -77,7 +77,17 @@ $(ECO_SLICE)/views/done: $(ECO_SLICE)/6_final.odb flow/views.tcl
 eco_partition_layouts := $(ECO_SLICE)/6_final.gds $(BUILD)/psc_switch/6_final.gds
 eco_partition_abstracts := $(ECO_SLICE)/views/psc_slice.lef $(BUILD)/psc_switch/views/psc_switch.lef
 
-$(ECO_TOP)/6_final.gds: $(BUILD)/psc_top/6_final.def flow/stream_gds.py $(eco_partition_layouts) $(ECO_SLICE)/views/done \
+# The ECO top's database is a copy of the base top's, so that its sign-off
+# can compare it with the base layout it must keep
+$(ECO_TOP)/6_final.def: $(BUILD)/psc_top/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/6_final.odb: $(BUILD)/psc_top/6_final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.odb flow/stream_gds.py $(eco_partition_layouts) $(ECO_SLICE)/views/done \
 	$(BUILD)/psc_switch/views/done
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/stream_gds.py --def $< --top psc_top --tech $(PLATFORM)/KLayout/asap7.lyt \

@@ -5,11 +5,11 @@ patience = 3
 [vars]
 build = "build"
 
-# The top's own logic and layout are the base revision's, and only its GDS
-# takes the ECO slices
+# The top's own logic and layout are the base revision's, copied into the
+# ECO top's build folder, and only its GDS takes the ECO slices
 [files]
 synth = "$build/psc_top/synth.v"
-def = "$build/psc_top/6_final.def"
+def = "$build/psc_top_eco/6_final.def"
 gds = "$build/psc_top_eco/6_final.gds"
 
 # The whole top level is frozen
