@@ -63,7 +63,13 @@ puts "eco: $port_buffers ports buffered again"
 
 # Repair hold, then setup, on the extracted wires. Only the new and resized
 # cells move, and their nets are routed again.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement

@@ -32,7 +32,13 @@ estimate_parasitics -global_routing
 repair_design
 puts "route: setup and hold repair on the global routes"
 repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 detailed_placement
 check_placement
 global_connect

@@ -11,3 +11,20 @@ set cts_max_skew 40
 # the blocks' flat timing, which read 4 to 6 ps worse than alone.
 set setup_margin 20
 set hold_margin 10
+
+# Each memory's clock pin takes a buffer of its own beside it, and hold
+# repair may use the kit's delay cells
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The memories' clocks lead the nearest leaf's registers by 40 ps at FF. The
+# bank memories lead their earliest input data by their 50 ps of hold, 8 ps
+# of uncertainty and 12 ps in hand, up to 120 ps before the leaf; the
+# register files' read addresses leave no room for more than 40. The buffer
+# itself takes about 20 ps, and the feeding net may arrive up to 30 ps
+# earlier than needed.
+set memory_clock_lead 40.0
+set memory_early_masters {fakeram_256x128}
+set memory_hold_need 70.0
+set memory_clock_lead_max 120.0
+set memory_clock_buffer_delay 20.0
+set memory_clock_window 30.0
