@@ -61,9 +61,18 @@ set_false_path -to [get_ports scan_out*]
 # Both resets are asserted asynchronously at the pins, so each gets a bound of one period of its clock
 # in place of a budget, and no hold check.
 set_max_delay 1120 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+if {![info exists ::layout_times_reset_removal]} {
+  # No hold check on the asynchronous resets.
+  set_false_path -hold -from [get_ports core_rst_n]
+  # No hold check on the asynchronous resets.
+  set_false_path -hold -from [get_ports apb_rst_n]
+} else {
+  # The layout flow alone times the resets' removal at their synchronizers from the pins, as scan
+  # shift does, so that its hold repair pads those ways; sign-off reads the branch above.
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+}
 
 # Crossings between core_clk and apb_clk
 # The clocks are asynchronous and every crossing passes a synchronizer or a word held across the handshake,

@@ -26,3 +26,7 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.50
 set scan_chains {10 core_clk 11 apb_clk}
+
+# Time the resets' removal at their synchronizers in the layout, as scan
+# shift does (the functional constraints, section Resets)
+set ::layout_times_reset_removal 1
