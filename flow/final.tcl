@@ -24,15 +24,17 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Extract and report timing at both corners
+# Extract and report timing at both corners. Routes with faults are
+# extracted too, their shorted and open nets as drawn, so that the views
+# and the hand-off rest on the drawn wires; the log says so.
 define_process_corner -ext_model_index 0 X
 file delete -force $build/6_final.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "final: no extraction, the routes have faults, so the figures below have no wire parasitics: $message"
-} else {
-  write_spef $build/6_final.spef
-  read_spef $build/6_final.spef
+  puts "final: the routes have faults, extracted with their shorted and open nets as drawn: $message"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 }
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $build/reports/final_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt

@@ -1,0 +1,92 @@
+Memory clocks, delay cells and the slice's route
+================================================
+
+The build of commit 24cce99 left the slice's detailed route at 22,105
+violations, gathered at the mouth of bank channel 3 (run record "Facing
+field and street at global route"). The trials below found the cause and
+took the slice to 21. Each started from the placement of 24cce99, which
+later commits leave unchanged until the clock tree stage, and ran the clock
+tree and routing stages of the commit named, in a build folder of its own,
+at four threads.
+
+The cause
+---------
+
+A query of the routed slice of 24cce99 counted, for each bank channel, the
+cells standing in it and the nets with pins both in it and in the street:
+
+==========  ======  =============  ===========
+Channel     Cells   Hold buffers   Mouth nets
+==========  ======  =============  ===========
+0           3,135   654            680
+1           3,361   872            659
+2           3,161   687            660
+3           4,445   1,973          1,115
+==========  ======  =============  ===========
+
+An 18.5 um mouth holds about 760 vertical tracks on M3 and M5 after the
+router's adjustments, so channel 3 was 46% over and the others just under.
+Of channel 3's extra nets, 234 came from hold buffers in the street that
+drove the write data of port 1's banks 1 and 3, and 249 from gates in the
+channel that fed those buffers: each write input's hold chain left the
+channel and came back. The memories' clock pins stand at the top of their
+84 um edge, and hung on the nearest leaf of the tree each memory was clocked
+76 to 138 ps after the leaf's registers, while its inputs ask 50 ps of hold.
+Hold repair then added up to ten buffers to each write input, 1,594 in all,
+and the slice took 9,130 hold buffers, 4,519 of them at scan inputs behind
+chains of the kit's smallest buffer (about 11 ps each at FF).
+
+Trials
+------
+
+==========  ====================================================  ============  ==========  ===========
+Trial       Change                                                Tree's hold   Channel 3   Route
+                                                                  buffers       mouth nets  violations
+==========  ====================================================  ============  ==========  ===========
+24cce99     as built                                              6,211         1,115       22,105
+a           each memory clock pin on a buffer of its own, 40 ps   2,194         924         1,725
+            before the nearest leaf; delay cells for hold
+b           as a, the bank memories also clocked early enough     2,314         642         21
+            for their earliest input data, up to 120 ps
+skew        as a, tree skew bound 15 ps instead of 40             2,817         not run     not run
+c           as b, port 1's link memory facing east                not counted   not counted 63 (stopped)
+d           as b, soft blockages of 4 um behind each small        not counted   not counted 51
+            memory
+==========  ====================================================  ============  ==========  ===========
+
+Tree's hold buffers are those that the clock tree stage adds; the routing
+stage adds about 2,500 more in every trial. The slice of fd33bae holds
+4,859 hold cells in 70,818 cells (9,130 in 79,118 before), 4,184 of them
+the kit's smallest delay cell; 4,180 chains end at scan inputs and 11 at
+memory inputs (1,594 before). Trial a's memories of port 1's
+banks 1 and 3 were still clocked at 226 ps at FF, after their write data,
+and channel 3 kept 924 mouth nets; trial b clocks them at 186 ps and brings
+the mouth to the others' level (611 to 642). A tighter skew bound gave more
+hold buffers and 16 ps of setup at the tree stage, and was dropped. Trial c
+was stopped at 63 violations after 40 minutes, when b had reached 21.
+
+Trial b is commit 78703a5, and the build of commit fd33bae is that trial
+again: its detailed route fell from 19,854 violations to 419 in six rounds
+and to 21 when its hour ran out, all at the north-east corner of port 1's
+link memory (x 149.4 to 150.8 um, y 27.6 to 28.5 um), where the router
+reports more nets than tracks. The cells in the pocket west of that memory
+and above it connect to a strip of multiplexers and registers east of it,
+and every such net rounds the corner, since the memory blocks M1 to M4 and
+stands on the die's edge.
+
+Attempts to mend the 21 on the routed database, each on a copy:
+
+======================================================  ======================
+Attempt                                                 Violations left
+======================================================  ======================
+the router's local repair (finish_route)                21
+further rounds of detailed routing                      18 to 45, no progress
+the same with wires off the tracks (-spread_off_track)  17 to 45, no progress
+the same with another seed of the router (-or_seed 7)   17 to 47, no progress
+the 85 cells within 1.5 um of a violation moved aside   1,258
+by a blockage, their nets routed again
+======================================================  ======================
+
+The floorplan trials c and d, which move logic away from that corner, left
+more. The slice's layout is therefore the build of fd33bae with its 21
+violations, and its sign-off is recorded below.
