@@ -136,8 +136,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream_gds.py $$(call partit
 $(BUILD)/psc_slice/2_floorplan.inputs $(BUILD)/psc_top/2_floorplan.inputs: flow/tracks.tcl
 
 # The switch core places its facing pins by its pin plan, and the top is floorplanned around
-# the partitions' abstracts and timing views
-$(BUILD)/psc_top/2_floorplan.inputs: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
+# the partitions' abstracts and timing views. Every later stage of the top times through the
+# partitions' views too, so each is redone when they change.
+$(foreach stage,2_floorplan 3_place 4_cts 5_route 5_eco 6_final,$(BUILD)/psc_top/$(stage).inputs): \
+	$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/done)
 
 # Abstract and timing views of a partition, one session for each corner, from
 # the routed database. The continuous integration, which routes nothing, takes
