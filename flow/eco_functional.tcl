@@ -111,24 +111,28 @@ check_placement
 # than these nets.
 global_route -end_incremental -congestion_report_file $build/reports/eco_functional_congestion.rpt
 puts "eco_functional: detailed route of the changed nets"
+# The changed nets route within minutes. A base that the route left with
+# violations would keep the router at them for the whole of the routing
+# stage's time, so the ECO's route is bounded more tightly.
 detailed_route -output_drc $build/reports/eco_functional_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
-  -droute_end_iter $route_iterations -droute_time_limit $route_seconds -verbose 1
+  -droute_end_iter $route_iterations -droute_time_limit [expr {min($route_seconds, 900)}] -verbose 1
 
 # Save the ECO revision before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Extract and report timing at both corners
+# Extract and report timing at both corners. Routes with faults are
+# extracted too, their shorted and open nets as drawn, as in the final stage.
 define_process_corner -ext_model_index 0 X
 file delete -force $build/6_final.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "eco_functional: no extraction, the routes have faults, so the figures below have no wire parasitics: $message"
-} else {
-  write_spef $build/6_final.spef
-  read_spef $build/6_final.spef
+  puts "eco_functional: the routes have faults, extracted with their shorted and open nets as drawn: $message"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 }
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $build/reports/final_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold.txt
 set markers 0
