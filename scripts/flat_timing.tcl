@@ -214,7 +214,10 @@ if {$parasitics eq "spef"} {
   set ::clock_tree_built 1
 }
 say "reading $constraints"
-read_sdc $constraints
+if {[catch {read_sdc $constraints} message]} {
+  puts $::errorInfo
+  give_up "the constraints could not be read: $message"
+}
 if {$parasitics eq "spef"} {
   set_propagated_clock [all_clocks]
 }
