@@ -240,7 +240,7 @@ proc loads_of {name} {
     set net [get_nets -quiet $name]
   }
   set loads 0
-  if {[llength $driver] != 1 || [llength $net] == 0} {
+  if {[llength $driver] != 1 || [llength $net] != 1 || $net eq "NULL"} {
     return $loads
   }
   set driver [get_full_name $driver]
