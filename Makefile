@@ -107,7 +107,7 @@ $(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(c
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/eco.tcl,$(@D)/5_eco.log)
 
-$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_eco.odb flow/final.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_eco.odb flow/final.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
 	$(content_record)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs

@@ -129,7 +129,8 @@ define_process_corner -ext_model_index 0 X
 file delete -force $build/6_final.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco_functional: the routes have faults, extracted with their shorted and open nets as drawn: $message"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  source $project/tools/layout_hooks.tcl
+  extract_routes_with_faults $platform/rcx_patterns.rules
 }
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
