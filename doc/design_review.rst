@@ -432,16 +432,21 @@ top-level testbench.
        congestion.
      - Setup of the slice and the top in the first full pass (run record
        "First full pass")
-     - open. The floorplan in columns takes the second fix. The stream pins
+     - met on the build of 0b945cf, narrowly. The floorplan in columns
+       takes the second fix. The stream pins
        stand at the slice's die-edge end of the street, the slice's stream
-       budget is 620 ps, and no register was added. The top's sign-off now
-       misses by 71.4 ps where it missed by 421.4 ps, on TVALID into the
-       slices' clock gates, and only 30 of 13,976 endpoints miss (run record
+       budget is 620 ps, and no register was added. The top's sign-off then
+       missed by 71.4 ps where it had missed by 421.4 ps, on TVALID into the
+       slices' clock gates, and only 30 of 13,976 endpoints missed (run record
        "Floorplan in columns, first build"). With the register strips
-       removed for routing (R31), the top misses by 131.6 ps on TREADY,
+       removed for routing (R31), the top missed by 131.6 ps on TREADY,
        TVALID and TLAST into the slices, 399 of 13,976 endpoints, on the
-       slice's placement views. The gates still need a later place in the
-       tree, a smaller fan-out or a register
+       slice's placement views. On the build of 0b945cf, with the slice's
+       new memory clocks (R32) and its views from its extracted wires, and
+       with every stage of the top redone against those views, the top
+       meets setup on every stream input (sign-off in groups, worst +9.2 ps
+       at TVALID into u_slice0), but these inputs remain the top's worst
+       paths and keep little margin. The gates themselves are unchanged
    * - R27
      - In the slice's floorplan in columns, a bank pair whose two banks can
        be read in one cycle sends about 420 nets down its channel (beat and
@@ -552,6 +557,65 @@ top-level testbench.
      - fixed in the floorplan: global overflow of 4,272 tracks in the slice
        and 6 in the switch core before the clock tree. The starting
        utilizations and the area goal are missed (R15, R28)
+   * - R32
+     - Each memory's clock pin stands at the far end of its 84 um edge, and
+       hung on the nearest leaf of the register tree the memory was clocked
+       76 to 138 ps after that leaf's registers, while its inputs ask 50 ps
+       of hold. Hold repair added up to ten buffers to each write input,
+       1,594 in all, and the slice took 9,130 hold buffers, most of them
+       chains of the kit's smallest buffer at scan inputs. In bank channel 3
+       the write inputs' chains left the channel and came back, so 1,115
+       nets crossed its 18.5 um mouth, which holds about 760 vertical
+       tracks, against about 660 at the other channels, and the detailed
+       route stalled at 22,105 violations.
+     - serious
+     - Each memory's clock pin takes a buffer of its own beside it, fed from
+       the nearest net of the tree whose arrival clocks the memory 40 ps
+       before the nearest leaf's registers, and the bank memories earlier
+       still where their earliest input data need it, up to 120 ps. Hold
+       repair may use the kit's delay cells.
+     - Trials of the clock tree and routing stages (run record "Memory
+       clocks, delay cells and the slice's route") and the slice's whole
+       sign-off run on the build of fd33bae
+     - fixed in the flow: 2,314 hold buffers after the tree instead of
+       6,211, 642 nets at channel 3's mouth, and 21 router violations left
+       instead of 22,105, all at one corner of port 1's link memory, where
+       the router reports more nets than tracks. That corner is open
+   * - R33
+     - Port 1's descriptor memory B (``g_port[1].u_sequencer.u_ram_b``, a
+       register file 6.08 um wide) stands under one VSS strap of the slice's M5 grid, whose straps repeat every
+       5.4 um, and its VSS drops by 2.11% against the partition's 1.2%;
+       the same memory of port 0 stands under two.
+     - serious
+     - Straps over the small memories at half the pitch, so that each
+       takes at least two of each supply.
+     - The slice's whole sign-off run on the build of fd33bae (check ir)
+     - open: found in this build, the first whose slice was extracted. The
+       grid is made with the floorplan, so the fix needs the slice's layout
+       again
+   * - R34
+     - The slice's clock slew at the registers reaches 118.5 ps at TT
+       against the specification's 60 ps, at 1,381 of 11,413 clock pins.
+       The leaf nets of the clock gates' trees span up to 40 um (the tree's
+       cluster diameter) with about 21 registers each, and their wires take
+       the edge from 26 ps at the leaf buffer to 94 ps at the far registers.
+     - serious
+     - A smaller cluster diameter for the slice's tree, or a wider rule on
+       its leaf nets.
+     - The slice's whole sign-off run on the build of fd33bae (check
+       clocks)
+     - open: found in the same run as R33. The fix needs the slice's clock
+       tree and routes again
+   * - R35
+     - The top's static drop reaches 3.83% on VDD and 2.00% on VSS against
+       0.8%, inside u_slice2 and u_slice1, once the slices' power (119.7 mW
+       each) comes from their own sign-off. The top's grid was judged while
+       the slices had no power figure, on the top's own 6.7 mW (0.39%).
+     - serious
+     - More straps over the slices on the top's upper layers, or more supply
+       points, sized for about 485 mW.
+     - The top's run of power, drop and levels on the build of 0b945cf
+     - open: found in this pass. The grid is made with the top's floorplan
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -621,4 +685,7 @@ to R25, and the first full pass found R26. The floorplan in columns was
 checked against the budgets in the same way, and R27 to R30 are the
 findings. R29 is the channel's side of R27, whose fix is in the read
 grants. Global routes of the slice at lower utilizations found R31, which
-changed the floorplan again.
+changed the floorplan again. A count of the cells and nets at the mouths of
+the routed slice's bank channels found R32, and the slice's first sign-off
+run on extracted wires found R33 and R34, and the top's drop with the
+slices' power found R35.

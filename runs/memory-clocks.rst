@@ -49,8 +49,8 @@ a           each memory clock pin on a buffer of its own, 40 ps   2,194         
 b           as a, the bank memories also clocked early enough     2,314         642         21
             for their earliest input data, up to 120 ps
 skew        as a, tree skew bound 15 ps instead of 40             2,817         not run     not run
-c           as b, port 1's link memory facing east                not counted   not counted 63 (stopped)
-d           as b, soft blockages of 4 um behind each small        not counted   not counted 51
+c           as b, port 1's link memory facing east                not counted   not run     63 (stopped)
+d           as b, soft blockages of 4 um behind each small        not counted   not run     51
             memory
 ==========  ====================================================  ============  ==========  ===========
 
@@ -79,10 +79,10 @@ Attempts to mend the 21 on the routed database, each on a copy:
 ======================================================  ======================
 Attempt                                                 Violations left
 ======================================================  ======================
-the router's local repair (finish_route)                21
+the router's local repair of markers                    21
 further rounds of detailed routing                      18 to 45, no progress
-the same with wires off the tracks (-spread_off_track)  17 to 45, no progress
-the same with another seed of the router (-or_seed 7)   17 to 47, no progress
+the same with wires allowed off the tracks              17 to 45, no progress
+the same with another seed of the router                17 to 47, no progress
 the 85 cells within 1.5 um of a violation moved aside   1,258
 by a blockage, their nets routed again
 ======================================================  ======================
@@ -90,3 +90,82 @@ by a blockage, their nets routed again
 The floorplan trials c and d, which move logic away from that corner, left
 more. The slice's layout is therefore the build of fd33bae with its 21
 violations, and its sign-off is recorded below.
+
+Sign-off
+--------
+
+The slice ran whole, with ``--record``, on a clean checkout of commit
+fd33bae, whose slice layout the builds of c8ae5ab and 0b945cf keep (they
+add the extraction of routes with faults and the views that rest on it).
+Sign-off extracts afresh and, with 7 shorts left in place of 196, its
+timer read the parasitics, so the slice is timed, its power and drop
+judged, for the first time::
+
+  SIGNOFF FAIL psc_slice (not signed off): 13 passed; failed: power, drc,
+    corners, parasitics, sdc, constrained, exceptions; open: mutants,
+    routing, ir, lvs, slack, clocks, electrical
+  OPEN  routing   21 markers in 7 rules, 15 shorts, all at 149.4-152.0 um,
+                  27.6-30.0 um; no open net
+  OPEN  lvs       7 shorts
+  OPEN  slack     fail output_setup/func/SS: -0.031843 ns, lane_data[161];
+                  34 of 1116 endpoints miss
+                  fail setup/func/SS: -0.000138 ns, read_grant_valid[2] to
+                  g_port[1].u_source.u_writer.free_cells[8]
+  OPEN  clocks    fail slew/func/TT: 118.47 ps (at most 60); 1381 of 11413
+                  pins over
+  OPEN  ir        fail drop/VSS: 2.1089 % (at most 1.2), at
+                  g_port[1].u_sequencer.u_ram_b.u_regfile
+  OPEN  mutants   23 of 30 caught (2 others proved equivalent)
+
+Every check listed as failed failed only because the pending list of fd33bae
+still held a row under which nothing fails any more (extraction, corners,
+power, DRC, SDC, constraints and exceptions); those rows are removed. Hold
+passes in both modes at every corner (+7.5 ps), power is 119.7 mW, and DRC
+passes on the 76 windows drawn.
+
+The top was built again from its floorplan against the slice's views from
+its extracted wires (commit 0b945cf) and ran in groups, all but power, drop,
+levels and the decks, on a clean checkout of that commit; power, drop and
+levels ran afterwards in a run of their own, and DRC in a third::
+
+  SIGNOFF PARTIAL psc_top (not signed off): 21 passed; open: mutants,
+    slack, goals
+  OPEN  slack     fail min_period/func/SS: -0.016631 ns, u_slice0/core_clk;
+                  4 of 4 endpoints miss
+  PASS  routing   6 of 6 items passed
+
+  SIGNOFF FAIL psc_top (not signed off): 1 passed; failed: ir; open: levels
+  PASS  power     4 of 4 items passed (484.36 mW)
+  FAIL  ir        fail drop/VDD: 3.825 % (at most 0.8), 26.8 mV at u_slice2
+                  fail drop/VSS: 2.0043 % (at most 0.8), 14 mV at u_slice1
+  OPEN  levels    fail psc_slice: report.json says FAIL
+                  fail psc_switch: no run of its own has judged this GDS
+
+Setup of the top's own paths passes by 9.2 ps, the stream inputs into the
+slices' clock gates among the worst (R26), and hold by 6.1 ps, the core
+reset's removal in shift included (it missed by 81.5 ps before the flow
+timed it). The one miss is the slices' clock pin, whose timing view gives a
+minimum period 16.6 ps over 1.12 ns, which is the slice's own setup miss as
+the flow's extraction reads it.
+
+The drop is new: until this run the slices had no power figure, and the
+top's drop of 0.39% counted its own 6.7 mW alone (R35).
+
+The ECO (``make eco`` at commit 183b924) swapped the 48 tie cells of the
+rank tables in the routed slice, added none and moved none (the count of
+``scripts/eco_changes.py`` reads the 48 swapped ties as added: 48 of 150,
+0 of 400), and its netlist was proved equal to the patched RTL. Its route,
+now bounded at 15 minutes, left 18 violations at the base's corner. The ECO
+top ran in groups on a clean checkout of 183b924, with a database of its
+own copied from the base top::
+
+  SIGNOFF FAIL psc_top_eco (not signed off): 18 passed; failed: goals;
+    open: frozen, slack
+  OPEN  frozen    error run: frozen.start is the final layout itself
+  FAIL  goals     error cells_added: this run measured no figure
+                  cells_added
+
+The frozen check compares the ECO top's DEF with the base top's, finds them
+equal and refuses, so the goals of cells added and moved get no figure; the
+project's count between the two DEFs gives 0 and 0. The pending list carries
+both with reasons that start with "tool:".

@@ -97,6 +97,11 @@ Field 80 um, fp, 3b8977e              psc_slice   route      -117.3    not run  
 Field 80 um at 22%, 3b8977e           psc_switch  final      +26.6     0         +12.7      3         0        5,233
 Field 80 um, small RAMs v5, 24cce99   psc_slice   route      -147.7    not run   -13.8      5,904     22,105   10,205
 Field 80 um, 24cce99                  psc_top     final      -120.7    -6.01     +13.2      1         0        3,419
+Memory clock buffers, trial a         psc_slice   route      -48.8     not run   +5.6       4,998     1,725    not recorded
+Memories ahead of data, fd33bae       psc_slice   route      -70.1     not run   +9.9       2,582     21       9,791
+Link memory facing east, trial c      psc_slice   route      -50.8     not run   +11.7      3,081     63       not recorded
+Strips behind small RAMs, trial d     psc_slice   route      -89.5     not run   +11.2      2,034     51       not recorded
+Slice's extracted views, 0b945cf      psc_top     final      +5.5      0         +5.0       0         0        3,040
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -146,3 +151,7 @@ Each run that decided something has a record of its own:
   builds and trials of that floorplan.
 - Lockstep run at commit 41b4756: the present RTL against the first
   accepted RTL on the sustained workload, with no difference at any port.
+- Memory clocks, delay cells and the slice's route: why the slice's detailed
+  route stalled at the mouth of bank channel 3, the memory clocks and hold
+  cells that took it from 22,105 violations to 21, and the sign-off of that
+  build.
