@@ -169,3 +169,29 @@ The frozen check compares the ECO top's DEF with the base top's, finds them
 equal and refuses, so the goals of cells added and moved get no figure; the
 project's count between the two DEFs gives 0 and 0. The pending list carries
 both with reasons that start with "tool:".
+
+The top's DRC ran in a run of its own on the same checkout and passes on
+the 407 windows drawn of the die's 2,035, its 168,269 markers all in rules
+that stock blocks break too::
+
+  FAIL  drc       3 of 4 items passed
+                  fail pending/*: nothing fails under the pending row
+                  psc_top*:drc: remove the row
+
+The project's flat timing (``make flat-timing``) then read the sign-off
+runs' netlists and extractions of all three levels, 347,989 leaf cells,
+one session of about 30 minutes for each corner and mode::
+
+  flat_timing: ss func extracted: setup 4.2 ps, hold 27.3 ps, across
+    partitions 6.2 / 51.3 ps, 0 unannotated: PASS
+  flat_timing: ss shift extracted: setup 1846.7 ps, hold 37.2 ps: PASS
+  flat_timing: ff func extracted: setup 230.5 ps, hold 7.5 ps: PASS
+  flat_timing: tt func extracted: setup 154.0 ps, hold 17.1 ps: PASS
+
+Flat, the slice's lane outputs that miss its 820 ps output budget by
+31.8 ps reach the switch core with 6.2 ps to spare. FF and TT in shift were
+not run. The first sessions stopped with a bare error after reading the
+constraints. The cause was the script's own: its count of drivers without
+parasitics asked a driver that has no net for its pins (mended in commit
+aa8580c; commit 5334367, which first suspected the constraints, makes a
+failure to read them name its cause).
