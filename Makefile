@@ -95,13 +95,13 @@ $(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(c
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/cts.tcl,$(@D)/4_cts.log)
 
-$(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+$(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) tools/layout_hooks.tcl FORCE
 	$(content_record)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/route.tcl,$(@D)/5_route.log)
 
-$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc FORCE
+$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
 	$(content_record)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.inputs

@@ -16,8 +16,8 @@ load_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Take the wires' parasitics from the routing stage's extraction, since
-# extracting here would drop the router's patches. Routes with shorts have
-# none, and then the ECO is left out and the routed design passes on as it is.
+# extracting here would drop the router's patches. Routes with shorts or
+# opens are extracted there with the faulty nets as drawn.
 if {![file exists $build/5_route.spef]} {
   puts "eco: skipped, the routing stage has no extraction because its routes have faults"
   write_db $build/5_eco.odb
@@ -83,7 +83,11 @@ detailed_route -output_drc $build/reports/eco_drc.rpt \
 # Save the stage and report on fresh extraction
 write_db $build/5_eco.odb
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "eco: the routes have faults, extracted with their shorted and open nets as drawn: $message"
+  source $project/tools/layout_hooks.tcl
+  extract_routes_with_faults $platform/rcx_patterns.rules
+}
 write_spef $build/5_eco.spef
 read_spef $build/5_eco.spef
 puts [format "eco: done, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]

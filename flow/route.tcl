@@ -62,12 +62,15 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
 write_db $build/5_route.odb
 file delete -force $build/5_route.spef
 define_process_corner -ext_model_index 0 X
+# Routes with shorts or opens are extracted with the faulty nets as drawn,
+# so that the timing ECO still sees every other net's wires
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "route: no extraction, the routes have faults: $message"
-} else {
-  write_spef $build/5_route.spef
-  read_spef $build/5_route.spef
+  puts "route: the routes have faults, extracted with their shorted and open nets as drawn: $message"
+  source $project/tools/layout_hooks.tcl
+  extract_routes_with_faults $platform/rcx_patterns.rules
 }
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc.rpt]]]]
