@@ -102,5 +102,9 @@ for cell in list(layout.top_cells()):
 if len(layout.top_cells()) != 1:
     sys.exit(f"stream_gds: {len(layout.top_cells())} top cells remain")
 
-layout.write(arguments.out)
+# Write no time stamps, so that the same layout always gives the same file
+# and a level rebuilt unchanged keeps the GDS that its sign-off judged
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print(f"stream_gds: wrote {arguments.out}, {layout.cells()} cells")
