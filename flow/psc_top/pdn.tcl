@@ -19,9 +19,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $mesh_cut_pitch
 
-# Tie the slices' M5 supply straps to the M6 mesh that crosses them
+# Lay M6 straps of both rails over each slice, at a quarter of the mesh's
+# pitch, and tie the slice's M5 supply straps to them and them to the M7 mesh
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells psc_slice -halo [list $row_halo_x $row_halo_y]
+add_pdn_stripe -grid slices -layer M6 -width $slice_m6_width -pitch $slice_m6_pitch -offset $slice_m6_offset
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $mesh_cut_pitch
 
 # Tie the switch core's M6 supply straps to the M7 mesh that crosses them
 define_pdn_grid -name switch -voltage_domains CORE -macro -cells psc_switch -halo [list $row_halo_x $row_halo_y]

@@ -16,6 +16,12 @@ set rail_strap_pitch 5.4
 set rail_strap_offset 1.3
 set mesh_width 0.544
 set mesh_pitch 10.8
+# Over each slice the top lays M6 straps of its own at a quarter of the mesh
+# pitch, which carry the slice's 119.7 mW from the M7 mesh to its M5 straps
+# (run record "The top's power grid")
+set slice_m6_width 0.544
+set slice_m6_pitch 2.7
+set slice_m6_offset 0.5
 set mesh_offset 2.0
 set mesh_cut_pitch 0.078
 
