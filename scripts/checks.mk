@@ -24,7 +24,8 @@ reset-x:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIMULATOR)" scripts/reset_x.sh --design $(RESET_X_DESIGN) --build $(BUILD)/reset-x
 
 # Static drop of the top with each partition's current spread along its
-# supply straps, on the sign-off run's power of each instance. DROP_SEGMENT=0
+# supply straps, on the sign-off run's power of each instance and each
+# partition's power from its own run. DROP_SEGMENT=0
 # reads the partitions' abstracts as they are, the model that sign-off judges.
 # The limit is the top's, from its locked limits.
 DROP_SEGMENT ?= 5.4
@@ -38,5 +39,6 @@ distributed-drop:
 	$(PYTHON_EXE) scripts/distributed_drop.py --def $(DROP_TOP)/6_final.def \
 		$(foreach lef,$(filter-out $(PLATFORM)/lef/fakeram% $(PLATFORM)/lef/fakeregfile%,$(gds_lefs)),--lef $(lef)) \
 		$(foreach level,$(DROP_PARTITIONS),--block-lef $(level)/views/$(notdir $(level)).lef) \
-		--instances $(DROP_POWER) --rc $(PLATFORM)/setRC.tcl --limit $(DROP_LIMIT) --segment $(DROP_SEGMENT) \
+		--instances $(DROP_POWER) \
+		$(foreach level,$(DROP_PARTITIONS),--block-power $(notdir $(level))=$(BUILD)/signoff/$(notdir $(level))/report.json) --rc $(PLATFORM)/setRC.tcl --limit $(DROP_LIMIT) --segment $(DROP_SEGMENT) \
 		--work $(BUILD)/distributed-drop-$(DROP_SEGMENT)

@@ -25,6 +25,7 @@ supply, 1 when one is not, 2 when the check cannot run.
 
 import argparse
 import csv
+import json
 import os
 import re
 import subprocess
@@ -123,6 +124,8 @@ def main():
     parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--instances", required=True, help="the sign-off run's power of each instance (TSV)")
+    parser.add_argument("--block-power", action="append", default=[],
+                        help="MASTER=REPORT: each instance of a hardened block takes the power of its own sign-off run's report")
     parser.add_argument("--rc", required=True, help="the kit's wire values")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit", type=float, required=True, help="percent of the supply")
@@ -138,6 +141,16 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     ohms = sheet_resistances(arguments.rc, arguments.lef[0])
     powers = instance_powers(arguments.instances)
+    block_watts = {}
+    for entry in arguments.block_power:
+        master, _, report = entry.partition("=")
+        if not os.path.isfile(report):
+            fail_to_run(f"{report} is missing")
+        milliwatts = json.load(open(report)).get("figures", {}).get("power_mw")
+        if not milliwatts or milliwatts <= 0:
+            fail_to_run(f"{report} gives no power for {master}")
+        block_watts[master] = milliwatts * 1e-3
+        print(f"distributed_drop: each {master} draws {milliwatts:.2f} mW, from {report}")
 
     block_lefs = []
     for lef in arguments.block_lef:
@@ -158,6 +171,8 @@ def main():
         for layer, value in sorted(ohms.items()):
             tcl.write(f"[$tech findLayer {layer}] setResistance {value:.6g}\n")
         tcl.write("set powered 0\n")
+        for master, watts in block_watts.items():
+            tcl.write(f"foreach inst [$block getInsts] {{ if {{[[$inst getMaster] getName] eq \"{master}\"}} {{ dict set ::powers [string map {{\\\\ {{}}}} [$inst getName]] {watts:.9g}; puts \"distributed_drop: [$inst getName] is a {master}\" }} }}\n")
         tcl.write("foreach inst [$block getInsts] {\n"
                   "  set name [string map {\\\\ {}} [$inst getName]]\n"
                   "  if {[dict exists $::powers $name]} {\n"
@@ -183,6 +198,9 @@ def main():
     text = open(log).read()
     if code != 0 or "[ERROR" in text:
         fail_to_run(f"the solver stopped; see {log}")
+    for master in block_watts:
+        if f"is a {master}" not in text:
+            fail_to_run(f"the layout has no instance of {master}")
     powered = re.search(r"distributed_drop: (\d+) instances powered", text)
     if not powered or int(powered.group(1)) == 0:
         fail_to_run(f"no instance of {arguments.instances} is in the layout")
