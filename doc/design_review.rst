@@ -589,10 +589,15 @@ top-level testbench.
      - serious
      - Straps over the small memories at half the pitch, so that each
        takes at least two of each supply.
-     - The slice's whole sign-off run on the build of fd33bae (check ir)
-     - open: found in this build, the first whose slice was extracted. The
-       grid is made with the floorplan, so the fix needs the slice's layout
-       again
+     - The slice's whole sign-off run on the build of fd33bae (check ir);
+       trials D and F of the run record "Rebuild, slice trials and the
+       top's power grid"
+     - open: straps over the small memories at half the pitch lost their
+       ground straps in the grid generator, and shifting the small memories
+       by up to 1.06 um, so that each rail's straps reach every point of
+       their supply stripes within 2.95 um, narrowed the pocket beside port
+       1's link memory and left the slice's route with 4,517 to 10,182
+       violations
    * - R34
      - The slice's clock slew at the registers reaches 118.5 ps at TT
        against the specification's 60 ps, at 1,381 of 11,413 clock pins.
@@ -603,9 +608,13 @@ top-level testbench.
      - A smaller cluster diameter for the slice's tree, or a wider rule on
        its leaf nets.
      - The slice's whole sign-off run on the build of fd33bae (check
-       clocks)
-     - open: found in the same run as R33. The fix needs the slice's clock
-       tree and routes again
+       clocks); trials B and E of the run record "Rebuild, slice trials and
+       the top's power grid"
+     - open: clusters of 20 um and 16 sinks crowded bank channel 0's mouth
+       and stopped the route at 2,071 violations, and a bound on the clock
+       slew in the tree builder changed nothing, because the builder's own
+       estimate of the leaf nets already met it; the routed leaf nets are
+       slower than the tree builder estimates
    * - R35
      - The top's static drop reaches 3.83% on VDD and 2.00% on VSS against
        0.8%, inside u_slice2 and u_slice1, once the slices' power (119.7 mW
@@ -613,9 +622,19 @@ top-level testbench.
        the slices had no power figure, on the top's own 6.7 mW (0.39%).
      - serious
      - More straps over the slices on the top's upper layers, or more supply
-       points, sized for about 485 mW.
-     - The top's run of power, drop and levels on the build of 0b945cf
-     - open: found in this pass. The grid is made with the top's floorplan
+       points, sized for about 485 mW. The solver that judges the drop takes
+       a partition's power at the middle of each of its supply pin shapes,
+       and the slice's are its full-height M5 straps, so each slice's current
+       enters on one line across its middle; the top's grid is judged there.
+     - The top's run of power, drop and levels on the build of 0b945cf;
+       the grids of the run record "Rebuild, slice trials and the top's
+       power grid", in the judged model and with each slice's current spread
+       along its straps (``make distributed-drop``)
+     - open in the judged model: the top lays M6 straps of both rails over
+       each slice at 2.7 um (commit 55a5445), which took the judged model
+       from 3.83% and 2.00% to 1.18% and 0.97% on the floorplan, and the
+       model with the current spread to 0.08% and 0.07%; no grid tried met
+       0.8% in the judged model on both rails
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL

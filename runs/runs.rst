@@ -102,6 +102,12 @@ Memories ahead of data, fd33bae       psc_slice   route      -70.1     not run  
 Link memory facing east, trial c      psc_slice   route      -50.8     not run   +11.7      3,081     63       not recorded
 Strips behind small RAMs, trial d     psc_slice   route      -89.5     not run   +11.2      2,034     51       not recorded
 Slice's extracted views, 0b945cf      psc_top     final      +5.5      0         +5.0       0         0        3,040
+Rebuild, 528936a                      psc_slice   final      -33.0     -0.13     +9.0       2,497     21       9,896
+Thinned corners, clusters, trial B    psc_slice   route      -66.7     not run   +4.1       4,516     2,071    not recorded
+Thinned corners, shift, trial D       psc_slice   route      -84.5     not run   -0.5       9,781     10,182   not recorded
+Memory shift, trial F                 psc_slice   global     -140.5    not run   +11.4      6,206     4,517    not recorded
+Mesh at 5.4 um, trial                 psc_top     final      -2.5      -0.01     +8.0       1         0        3,036
+Slices' M6 straps, 55a5445            psc_top     final      +21.4     0         +5.0       1         0        3,066
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -155,3 +161,7 @@ Each run that decided something has a record of its own:
   route stalled at the mouth of bank channel 3, the memory clocks and hold
   cells that took it from 22,105 violations to 21, and the sign-off of that
   build.
+- Rebuild, slice trials and the top's power grid: every level built again
+  on a new machine, the slice trials for R32 to R34 that made its route
+  worse, and the top's M6 straps over the slices for R35, with the drop in
+  the judged model and with each slice's current spread along its straps.
