@@ -147,6 +147,31 @@ drop and levels, once the slice's run had ended, in a third::
   OPEN  levels    fail psc_slice: build/signoff/psc_slice/report.json says
                   FAIL
 
+LVS of the merged layout ran in a fourth run, in 23 minutes beside other
+runs; it passes, and fails only on the pending row that still named it::
+
+  FAIL  lvs       7 of 8 items passed
+                  fail pending/*: nothing fails under the pending row
+                  psc_top*:lvs: remove the row
+                  note: traced to their pins, and not checked inside:
+                  psc_slice, psc_switch
+
+The project's flat timing read the sign-off runs' netlists and extractions
+of all three levels (``make flat-timing``, one session a corner and mode)::
+
+  ss func extracted: setup 8.6 ps, hold 29.2 ps, across partitions 8.6 /
+    48.3 ps, 0 unannotated: PASS
+  ss shift extracted: setup 1844.3 ps, hold 41.6 ps: PASS
+  ff func extracted: setup 232.5 ps, hold 7.5 ps: PASS
+  ff shift extracted: setup 1907.4 ps, hold 8.7 ps: PASS
+  tt func extracted: setup 153.4 ps, hold 18.4 ps: PASS
+  tt shift extracted: setup 1884.7 ps, hold 18.7 ps: PASS
+
+The floorplan check, the shift through all twelve scan chains, the reset
+check and the SLVT share and latency (``make check-floorplan scan-shift
+reset-x check-targets``) pass on this build, the floorplan check with the
+missed utilizations and die area listed.
+
 ``make distributed-drop`` on the same layout and the runs' powers::
 
   distributed_drop: VDD 0.38% (2.65 mV) at FILLER_506_6015 (324.9720,
@@ -160,6 +185,21 @@ and with ``DROP_SEGMENT=0``, the abstracts read whole::
     limit 0.8%, segments 0 um: FAIL
   distributed_drop: VSS 0.98% (6.83 mV) at u_slice0 (107.3560, 272.1580),
     limit 0.8%, segments 0 um: FAIL
+
+The ECO slice ran whole, with ``--record``, on the same checkout of
+1c0d7b7. Its frozen check and its goals of cells added and moved pass, and
+it opens the base slice's items, with the ECO route's faults at the same
+corner::
+
+  SIGNOFF FAIL psc_slice_eco (not signed off): 21 passed; failed: drc;
+    open: mutants, routing, ir, lvs, slack, clocks, electrical
+  PASS  frozen    6 of 6 items passed
+  PASS  goals     2 of 2 items passed
+  OPEN  lvs       47 shorts
+  FAIL  drc       14 markers (M4.S.2, M5.S.2, V4.S.1-2-3) at x 140 to 152 um,
+                  y 27 to 32 um
+  OPEN  mutants   22 of 30 caught (2 others proved equivalent)
+  figures: power_mw=119.89 setup_slack_ns=-0.011241 hold_slack_ns=0.007487
 
 The frozen check of the ECO top, tried again with this build, still refuses
 to compare the ECO top with the base top ("frozen.start is the final layout
