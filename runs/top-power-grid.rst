@@ -201,6 +201,14 @@ corner::
   OPEN  mutants   22 of 30 caught (2 others proved equivalent)
   figures: power_mw=119.89 setup_slack_ns=-0.011241 hold_slack_ns=0.007487
 
-The frozen check of the ECO top, tried again with this build, still refuses
-to compare the ECO top with the base top ("frozen.start is the final layout
-itself"), so the pending rows that name it keep their reason.
+The ECO top, a copy of the base top's layout over the ECO slices, ran on
+the checkout of 523244b in two runs, without mutants, coverage, gate-level
+simulation, DRC and LVS: all it ran passes but slack (the ECO slices' views
+give a minimum period 28.0 ps over 1.12 ns), the drop (the same 1.18% and
+0.98%), levels, the frozen check and the goals that rest on it; power is
+496.5 mW. Its frozen check, tried again with this build, still
+refuses to compare the ECO top with the base top::
+
+  OPEN  frozen    error run: frozen.start is the final layout itself
+
+so the pending rows that name it keep their reason.
