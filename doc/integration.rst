@@ -139,8 +139,9 @@ Power grid
 ----------
 
 The top's grid has M5 straps over its own rows and an M6 and M7 mesh over
-the whole die. The mesh picks up the slices' M5 straps on M6 and the switch
-core's M6 straps on M7. The macro's supply pins are the M7 straps, 0.544 um
+the whole die. Over each slice the top lays M6 straps of both rails of its
+own, every 2.7 um, which pick up the slice's M5 straps and join the M7
+mesh; the mesh picks up the switch core's M6 straps on M7. The macro's supply pins are the M7 straps, 0.544 um
 wide and running north to south over the whole die, each net every 10.8 um
 and the two nets 5.4 um apart. Connect your grid to them from M8.
 
@@ -154,7 +155,11 @@ psc_slice   M1 to M5     M5            1.2%
 psc_switch  M1 to M6     M6            1.2%
 ==========  ===========  ============  ==============
 
-The drop of your own grid up to the M7 straps adds to these, so the macro
+The top's own figure rests on a model: the sign-off command takes each
+slice's power on one line across its middle and reads 1.18% on VDD and
+0.98% on VSS, and the project's model, which spreads each slice's current
+along its straps, reads 0.38% and 0.24% (``make distributed-drop``). The
+drop of your own grid up to the M7 straps adds to these, so the macro
 meets 2% only if you deliver the supply at the straps without drop of your
 own. The analysis takes 5 mW for every 256x128 memory and 2 mW for every
 1R1W memory, 208 mW for the 56 memories in all.

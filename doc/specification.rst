@@ -724,7 +724,9 @@ psc_top      M1 to M7     M7                  0.8%
 ===========  ===========  ==================  ==============
 
 The top routes over the slices on M6 and M7 and over the switch core on M7.
-The static IR-drop limit of 2% per rail is split between the levels,
+Its M6 and M7 mesh repeats every 10.8 um, and over each slice it lays M6
+straps of both rails every 2.7 um that join the slice's M5 straps to the
+M7 mesh (design review, R35). The static IR-drop limit of 2% per rail is split between the levels,
 because a partition's drop adds to the drop of the top grid that feeds it.
 The analysis takes 5 mW for every 256x128 macro and 2 mW for every 1R1W
 macro. SLVT cells are held to 28% of all cells, and LVT is not limited.
