@@ -212,3 +212,10 @@ refuses to compare the ECO top with the base top::
   OPEN  frozen    error run: frozen.start is the final layout itself
 
 so the pending rows that name it keep their reason.
+
+At the end, the top ran whole, with ``--record``, on a clean checkout of
+commit 98c2246, whose top layout is the same::
+
+  SIGNOFF OPEN psc_top (not signed off): 24 passed; open: mutants, ir,
+    slack, levels, goals; not applicable: frozen, antenna, rebuilt,
+    faults, record
