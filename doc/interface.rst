@@ -91,8 +91,10 @@ TREADY does not depend on TVALID. Apart from the reset gating it is driven by
 a register, and it is low only for the following reasons:
 
 * core_rst_n is low, or the core domain is still leaving reset, or the port
-  has not yet built its free list (STATUS[8+p] is 0). The free list is built
-  about 70 core_clk cycles after core_rst_n rises.
+  has not yet built its free list (STATUS[8+p] is 0). TREADY rises no later
+  than the 71st core_clk edge after core_rst_n rises. The top-level
+  simulation shows the 70th, and the reset synchronizer can take one edge
+  more for a rise close to an edge.
 * The next beat would be the first beat of a frame, and the port's descriptor
   queue (four frames) is full. This is how a congested egress holds back its
   sources.
@@ -110,9 +112,9 @@ a register, and it is low only for the following reasons:
   cell's own entry, and the ninth beat, which ends a cell, waits for that
   write. Such frames are still accepted faster than line rate (10 cycles
   against 10.6 to 11.7 on the wire), and the next frame still arrives at
-  line rate as defined under `Frames on an egress port`_. Frames that come
-  from the line at line rate have at least one idle cycle between them and
-  are not affected.
+  line rate as defined under `Frames on an egress port`_. Frames that
+  arrive at line rate can meet this case too, and the port then falls one
+  cycle behind the line for that cycle.
 * Frames of 65 to 80 bytes (five beats) arrive faster than line rate while
   two egresses read such frames from the port back to back. The two
   egresses' frame starts can then read bank 0 in two cycles of three, and
@@ -163,8 +165,9 @@ Frames on an egress port
 
 An egress frame carries the bytes of the ingress frame in the same order
 and at the same positions. TUSER[2:0] is the source port and TUSER[5:3] the
-class. TKEEP follows the ingress rule above, and TLAST marks the last beat.
-Bytes outside TKEEP on the last beat are not specified.
+class, on every beat of the frame. TKEEP follows the ingress rule above, and
+TLAST marks the last beat. Bytes outside TKEEP on the last beat are not
+specified, but they stay stable with the rest of TDATA while the beat waits.
 
 Once TVALID is high, TDATA, TKEEP, TLAST and TUSER stay stable and TVALID
 stays high until the beat is taken, except when core_rst_n falls. The MAC may
@@ -176,8 +179,9 @@ TVALID can fall between beats of a frame, because the core never sends a byte
 that has not yet arrived at the ingress and a frame is cut through while it
 arrives. The guarantee for the MAC is the following. Let the second beat of a
 frame (beat 1) be taken at core_clk edge *t*. If the frame arrives at its
-ingress at line rate or faster, the egress TREADY stays high, and no more
-than two egresses read frames of the same source at once, then beat *k* (for
+ingress at line rate or faster, the egress TREADY stays high from the edge
+that takes beat 1 until the frame's last beat is taken, and no more than two
+egresses read frames of the same source at once, then beat *k* (for
 *k* from 2 on) is taken no later than edge *t* + floor(16 *k* / 14). A MAC
 that starts to send at the second beat and then sends 14 bytes a cycle
 therefore never runs dry. A frame arrives at line rate or faster when its
@@ -188,9 +192,8 @@ Order of frames at an egress port
 ---------------------------------
 
 Each egress port has a sequencer, which holds the descriptors of up to
-SEQUENCER_DEPTH frames that wait for that egress (32 planned, and set between
-24 and 48 by the first synthesis). The egress reads at most two frames from
-their sources at once, the frame that it is reading and one next frame. It
+SEQUENCER_DEPTH (24) frames that wait for that egress. The egress reads at
+most two frames from their sources at once, the frame that it is reading and one next frame. It
 takes a next frame as soon as it has none. That is when the last beat of the
 frame that it is reading has been read and the next frame takes its place, or
 in the cycle after a descriptor enters the sequencer of an egress without a
@@ -230,7 +233,9 @@ You can rely on these consequences:
   the sequencer is full does not compete yet. Otherwise a frame's descriptor
   is held in the sequencer no later than 20 core_clk cycles after its first
   64 bytes (or all of a shorter frame) have been accepted, and never before,
-  unless an older descriptor of the same source still waits ahead of it.
+  unless an older descriptor of the same source still waits ahead of it,
+  and the 20 cycles then count from the cycle in which that older
+  descriptor is held in its sequencer.
 * A frame whose descriptor enters the sequencer after the egress has taken
   its next frame waits behind the frame being read and that next frame,
   whatever its class. A class 7 frame that arrives while the egress reads a
@@ -269,7 +274,9 @@ Two egresses reading one source
   source at line rate at the same time, and reads never hold back that
   source's ingress while its frames arrive at line rate. Frames of 65 to 80
   bytes that arrive faster can be held back, but never below line rate (see
-  `Frames on an ingress port`_). A third egress that needs the same source
+  `Frames on an ingress port`_). Stored short frames that one of them reads
+  back to back beside a frame of the other can be read below line rate (see
+  `Throughput and latency`_). A third egress that needs the same source
   waits for its next frame until one of the two frames under way has been
   read.
 
@@ -300,9 +307,20 @@ cycles. Each port can accept and send one 16-byte beat per cycle, 14% more
 than line rate.
 
 Every ingress port accepts and every egress port sends at line rate, for
-frames of 64 to 9,216 bytes, when no egress is offered more than line rate on
-average and no more than two egresses read one source at once. The sustained
-workload run measures this as ``FIGURE line_rate_pct``, which must be 100.
+frames of 64 to 9,216 bytes, on the sustained workload's rotation, which
+offers every egress exactly line rate, with no more than two egresses reading
+one source at once. The sustained workload run measures this as ``FIGURE
+line_rate_pct``, which must be 100. An egress that is offered more than line
+rate within a shorter interval holds back its sources, although the long-run
+load is below line rate. A 9,216-byte frame keeps an egress for 660 cycles,
+for example, and short frames that another source sends to it meanwhile fill
+its sequencer.
+
+While a frame of another egress is under way at the same source, each frame
+start of an egress that reads stored frames of that source back to back can
+wait up to three cycles, so short frames are read below line rate (a 65-byte
+frame in eight cycles against 6.07 on the line), and the source's TREADY can
+fall at a frame start while such an egress catches up.
 
 The latency from first beat in to first beat out is at most 20 cycles without
 contention, and the design plans 16. Latency counts the core_clk edges from
@@ -351,11 +369,11 @@ APB-domain register (ID, STATUS, CLOCK_CONTROL)            0 or 1               
 core-domain register, core domain running                  2 to 8                        0         normal
 core-domain register, core domain in reset                 0 or 1                        1         write dropped, PRDATA 0
 unmapped address                                           0 or 1                        1         write dropped, PRDATA 0
-write to a read-only register                              as for its domain             0         ignored
+write to a read-only register, its domain running          as for its domain             0         ignored
 =========================================================  ============================  ========  ===========================
 
-While apb_rst_n is high, PSLVERR is low and PRDATA is 0 at every apb_clk
-edge except the one that completes a transfer (PSEL, PENABLE and PREADY
+While the APB domain is out of reset, PSLVERR is low and PRDATA is 0 at
+every apb_clk edge except the one that completes a transfer (PSEL, PENABLE and PREADY
 high). PRDATA is not specified in the completing cycle of a write.
 
 Core-domain registers are reached through a request and acknowledge handshake
