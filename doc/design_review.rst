@@ -635,6 +635,61 @@ top-level testbench.
        from 3.83% and 2.00% to 1.18% and 0.97% on the floorplan, and the
        model with the current spread to 0.08% and 0.07%; no grid tried met
        0.8% in the judged model on both rails
+   * - R36
+     - An egress stops for good after the first two cells of a stored frame
+       of three cells or more. The reader context counts a newest cell whose
+       size came with the head entry before that cell's own link entry has
+       been read, so the switch core grants its last beat and frees it. The
+       walk that would name the next cell waits behind head reads, fetches
+       and other contexts' walks at the link RAM's read port, and once the
+       context has read past the cell it is never asked for again. The
+       source then stops reading its other frames one at a time, and in the
+       end every ingress holds TREADY low until a core reset. Random traffic
+       of legal frames met it in 4 of 720 runs, in both revisions.
+     - serious
+     - Count the last beat of such a cell only once its entry has been read,
+       and bound the wait of that walk at the read port.
+     - none yet
+     - open: not mended
+   * - R37
+     - The first beat of a frame's third cell leaves up to four cycles late
+       (beat 8 at edge *t* + 11 against *t* + 9) while the other egress that
+       reads the source takes frames shorter than 64 bytes, whose starts
+       each take a head read. The walks that find the third and later cells
+       wait behind head reads, fetches, other contexts' walks and the
+       context's own next-frame walk, and the timing argument of the
+       specification, section Source reader, covers only beat 4.
+     - serious
+     - An order at the read port that bounds these walks, with the timing
+       argument extended to every cell of the frame.
+     - none yet
+     - open: not mended
+   * - R38
+     - A TICK_INTERVAL write launched just before STATUS[0] rises ends with
+       PSLVERR, but its request reaches the core bridge after the core has
+       left reset and takes effect (6 of 32 such writes), so software that
+       sees PSLVERR and takes the register to be 16 is wrong. The APB slave
+       decides the outcome from the synchronized core state although its
+       request is already on its way.
+     - serious
+     - A launched access waits for the bridge's acknowledge and takes its
+       outcome from the bridge, which answers with an error while it is in
+       reset.
+     - none yet
+     - open: not mended
+   * - R39
+     - An APB reset can repeat the last core-domain write. The APB slave's
+       synchronous resets take the synchronizer's output, which asserts
+       asynchronously, so the request toggle and its fields can take the
+       reset on different apb_clk edges, and for one cycle the core bridge
+       sees a new request with the old fields (an extra snapshot, or
+       TICK_INTERVAL rewritten).
+     - serious
+     - Register the synchronized APB reset in apb_clk before any
+       synchronous reset uses it, and keep the asynchronous term only in
+       apb_pready.
+     - none yet
+     - open: not mended
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
@@ -707,4 +762,6 @@ grants. Global routes of the slice at lower utilizations found R31, which
 changed the floorplan again. A count of the cells and nets at the mouths of
 the routed slice's bank channels found R32, and the slice's first sign-off
 run on extracted wires found R33 and R34, and the top's drop with the
-slices' power found R35.
+slices' power found R35. Random traffic of legal frames found R36, a
+directed case of two egresses at one source found R37, and accesses around
+short core resets and an analysis of the APB reset found R38 and R39.
