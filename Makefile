@@ -223,9 +223,13 @@ $(BUILD)/%/floorplan.checked: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl
 	$(call layout_environment,$*) $(call LAYOUT,scripts/check_floorplan.tcl,$(@D)/floorplan_checks.log)
 	touch $@
 
-# Testbench on the RTL, in the two-state simulator that sign-off also uses
+# Testbench on the RTL, in the two-state simulator that sign-off also uses, then the
+# control unit's own testbench. Both always run, and either failing fails the target.
 bench:
-	VERILATE="$(VERILATOR_COMMAND)" JOBS=$(THREADS) scripts/run_bench.sh
+	status=0; \
+	VERILATE="$(VERILATOR_COMMAND)" JOBS=$(THREADS) scripts/run_bench.sh || status=1; \
+	VERILATE="$(VERILATOR_COMMAND)" JOBS=$(THREADS) scripts/run_unit.sh control_tb || status=1; \
+	exit $$status
 
 # Every egress in every cycle against the first accepted RTL, on the sustained workload
 lockstep:

@@ -44,7 +44,8 @@
       "+test=core_reset,apb_reset",
       "+test=priority",
       "+test=registers,length",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=core_reset_write"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -675,7 +675,8 @@ top-level testbench.
      - A launched access waits for the bridge's acknowledge and takes its
        outcome from the bridge, which answers with an error while it is in
        reset.
-     - none yet
+     - Bench run core_reset_write: 312 writes of TICK_INTERVAL and
+       SNAPSHOT across core resets of 3 to 14 cycles
      - open: not mended
    * - R39
      - An APB reset can repeat the last core-domain write. The APB slave's
@@ -688,7 +689,9 @@ top-level testbench.
      - Register the synchronized APB reset in apb_clk before any
        synchronous reset uses it, and keep the asynchronous term only in
        apb_pready.
-     - none yet
+     - The control unit's testbench (``make bench``), whose APB resets
+       after a SNAPSHOT or TICK_INTERVAL write hold the request fields
+       through one edge whenever the slave's reset changes between edges
      - open: not mended
 
 The sequencer's restructuring for timing is proved by the lockstep run

@@ -2522,6 +2522,144 @@ module psc_tb;
     $display("[%0d] late class 7: end, %0d faults so far", cycle, model.faults);
   endtask
 
+  // Core-domain writes that meet the end of a short core reset
+  // A write whose setup phase starts 4 to 10 ns before the release can launch its request while STATUS[0] is still
+  // 0, and the request can reach the core after it has left reset. Whatever the outcome, it must agree with the
+  // register: no effect after PSLVERR, the write done after a normal end.
+  int reset_write_refused[2];
+  int reset_write_normal[2];
+  int reset_write_refused_done[2];
+  int reset_write_normal_lost[2];
+
+  task automatic reset_write_trial(bit snapshot_write, int pulse_cycles, real lead_ns, logic [31:0] value);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int waits;
+    int polls;
+    real pulse_ns;
+    string what;
+    address = snapshot_write ? ADDRESS_SNAPSHOT : ADDRESS_TICK_INTERVAL;
+    pulse_ns = pulse_cycles * period_ns;
+    what = $sformatf("core reset write: %s write of %0d, setup %0.1f ns before the release of a %0d-cycle reset",
+                     snapshot_write ? "SNAPSHOT" : "TICK_INTERVAL", value, lead_ns, pulse_cycles);
+
+    // Place the setup phase at 21 ns from this edge, and the reset around it
+    @(posedge apb_clk);
+    fork
+      begin
+        #15.0;
+        apb_access(1, address, value, data, error, waits);
+      end
+      begin
+        #(21.0 + lead_ns - pulse_ns);
+        core_rst_n = 1'b0;
+        model.core_reset();
+        for (int p = 0; p < PORTS; p++)
+          stall_pending[p] = 0;
+        counting = 0;
+        #(pulse_ns);
+        core_rst_n = 1'b1;
+        counting = 1;
+      end
+      begin
+        #(21.0 + lead_ns - pulse_ns);
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++)
+          drivers[p].abort();
+
+        // Offer frames into the reset ports, so that their back-pressure counters run from the release
+        if (snapshot_write)
+          for (int p = 0; p < PORTS; p += 2)
+            send(p, (p + 5) % PORTS, 4, 256, -1, 1);
+      end
+    join
+    if (waits > 8)
+      model.fault($sformatf("%s: ended after %0d wait states, expected at most 8", what, waits));
+    if (error)
+      reset_write_refused[snapshot_write]++;
+    else
+      reset_write_normal[snapshot_write]++;
+
+    // Wait for the core domain, then look for the write's effect
+    polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 20);
+    if (status[0] !== 1'b0)
+      model.fault($sformatf("%s: STATUS[0] still 1 after %0d reads", what, polls));
+    if (!snapshot_write) begin
+      apb_read(ADDRESS_TICK_INTERVAL, data);
+      if (data !== (error ? 32'(TICK_INTERVAL_RESET) : value)) begin
+        if (error)
+          reset_write_refused_done[0]++;
+        else
+          reset_write_normal_lost[0]++;
+        model.fault($sformatf("%s: ended with PSLVERR %0d, then TICK_INTERVAL reads %0d, expected %0d", what, error,
+                              data, error ? TICK_INTERVAL_RESET : value));
+      end
+    end
+    else begin
+      // A refused copy leaves every snapshot at 0. A copy that was carried out cannot hold more cycles than the
+      // model has counted since the release.
+      for (int p = 0; p < PORTS; p += 2) begin
+        apb_read(counter_address(p, BACKPRESSURE_CYCLES), data);
+        if (error && data !== 32'h0) begin
+          reset_write_refused_done[1]++;
+          model.fault($sformatf("%s: ended with PSLVERR, then BACKPRESSURE_CYCLES[%0d] reads %0d, expected 0", what,
+                                p, data));
+          break;
+        end
+        if (!error && data > 32'(model.count[p][BACKPRESSURE_CYCLES])) begin
+          reset_write_normal_lost[1]++;
+          model.fault($sformatf("%s: BACKPRESSURE_CYCLES[%0d] reads %0d, more than the %0d cycles counted", what, p,
+                                data, model.count[p][BACKPRESSURE_CYCLES]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_core_reset_write();
+    int trial;
+    string names[2] = '{"TICK_INTERVAL", "SNAPSHOT"};
+
+    // Allow for 312 trials of up to 40 apb_clk cycles
+    cycle_limit = 120000;
+    power_up();
+    for (int kind = 0; kind < 2; kind++) begin
+      reset_write_refused[kind] = 0;
+      reset_write_normal[kind] = 0;
+      reset_write_refused_done[kind] = 0;
+      reset_write_normal_lost[kind] = 0;
+    end
+
+    // Sweep the pulse length and the lead of the setup phase in steps of 0.5 ns
+    trial = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("[%0d] core reset write: %s writes, resets of 3 to 14 cycles, setup 4.0 to 10.0 ns before release",
+               cycle, names[kind]);
+      for (int pulse_cycles = 3; pulse_cycles <= 14; pulse_cycles++)
+        for (int step = 0; step <= 12; step++) begin
+          reset_write_trial(kind == 1, pulse_cycles, 4.0 + 0.5 * step, kind == 1 ? 32'h1 : 32'(1 + trial % 15));
+          trial++;
+        end
+      $display("[%0d] core reset write: %0d %s writes ended with PSLVERR, %0d of them with effect", cycle,
+               reset_write_refused[kind], names[kind], reset_write_refused_done[kind]);
+      $display("[%0d] core reset write: %0d %s writes ended normally, %0d of them with a wrong result", cycle,
+               reset_write_normal[kind], names[kind], reset_write_normal_lost[kind]);
+      if (reset_write_refused[kind] == 0 || reset_write_normal[kind] == 0)
+        model.fault($sformatf("core reset write: the %s sweep did not reach both outcomes", names[kind]));
+    end
+
+    // The frames offered in the last trial arrive, and the counters agree with the model
+    wait_drained("core reset write", 6000);
+    model.check_all_delivered();
+    check_counters("core reset write", 3);
+  endtask
+
   // Split a plusarg list at its commas
   function automatic void split_list(string text, ref string items[$]);
     int first;
@@ -2641,6 +2779,7 @@ module psc_tb;
           "length": run_length();
           "ordering": run_ordering();
           "stored_pairs": run_short_stored_pairs();
+          "core_reset_write": run_core_reset_write();
           default: model.fault($sformatf("unknown test %s", test_name));
         endcase
         if (t < names.size() - 1 || k < seed_texts.size() - 1)

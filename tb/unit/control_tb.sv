@@ -34,6 +34,7 @@ module control_tb;
   logic                         apb_pready;
   logic                         apb_pslverr;
   logic                         core_rst_sync_n;
+  logic [1:0]                   port_gate_n;
   logic [TICK_BITS-1:0]         arrival_tick;
   logic                         clock_enable_force;
   logic [PORTS-1:0]             ingress_valid = '0;
@@ -232,6 +233,38 @@ module control_tb;
   always @(posedge apb_clk) begin
     if (!dut.apb_rst_sync_n && dut.u_apb_slave.acknowledge_sync != dut.u_apb_slave.request_toggle) begin
       requests_after_apb_reset++;
+    end
+  end
+
+  // Model flops that resolve an asynchronous reset on different edges
+  // A change of the APB slave's synchronous reset between apb_clk edges reaches each flop at its own edge. The
+  // request fields are held here through the next edge while the request toggle takes the reset, which is the
+  // worst split: for one cycle the toggle reads 0 while the fields still carry the last access.
+  realtime     apb_edge_time = -1.0;
+  bit          reset_split_model = 1'b0;
+  int          reset_splits = 0;
+  logic        held_write;
+  logic [6:0]  held_address;
+  logic [15:0] held_data;
+
+  always @(posedge apb_clk) begin
+    apb_edge_time = $realtime;
+  end
+
+  always @(dut.u_apb_slave.rst_n) begin
+    if (reset_split_model && $realtime != apb_edge_time) begin
+      reset_splits++;
+      held_write = dut.u_apb_slave.request_write;
+      held_address = dut.u_apb_slave.request_address;
+      held_data = dut.u_apb_slave.request_data;
+      force dut.u_apb_slave.request_write = held_write;
+      force dut.u_apb_slave.request_address = held_address;
+      force dut.u_apb_slave.request_data = held_data;
+      @(posedge apb_clk);
+      #(2.0 * APB_HALF - 0.05);
+      release dut.u_apb_slave.request_write;
+      release dut.u_apb_slave.request_address;
+      release dut.u_apb_slave.request_data;
     end
   end
 
@@ -706,6 +739,110 @@ module control_tb;
     traffic_on = 1'b0;
   endtask
 
+  // Count the snapshots that the core takes
+  int core_snapshots = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.snapshot_take) begin
+      core_snapshots++;
+    end
+  end
+
+  // Make a core-domain write the last access, with the request toggle left at 1
+  task automatic last_write_toggle_high(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] value;
+    bit          error;
+    if (dut.u_apb_slave.request_toggle) begin
+      apb_read(counter_address(0, 0), value, error);
+    end
+    expect_write(address, data, what);
+    check(dut.u_apb_slave.request_toggle === 1'b1, {what, ": request toggle left at 1"});
+  endtask
+
+  // Assert the APB reset shortly before an apb_clk edge, then release it
+  task automatic apb_reset_before_edge(input real lead);
+    @(posedge apb_clk);
+    #(2.0 * APB_HALF - lead);
+    apb_rst_n = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #3.3;
+    apb_rst_n = 1'b1;
+    repeat (6) @(posedge apb_clk);
+  endtask
+
+  // Reset the APB domain after a completed core-domain write
+  task automatic test_apb_reset_repeat();
+    real         leads [3] = '{0.05, 0.2, 0.6};
+    longint      first;
+    longint      last;
+    int          match_count;
+    int          snapshots_before;
+    int          splits_before;
+    int unsigned window [$][PORTS][6];
+
+    traffic_on = 1'b1;
+    tick_check_on = 1'b0;
+    splits_before = reset_splits;
+    repeat (100) @(posedge core_clk);
+
+    $display("APB reset: after a SNAPSHOT write");
+    foreach (leads[trial]) begin
+      expect_write(TICK_INTERVAL, 32'h0100, "TICK_INTERVAL before the APB reset");
+      last_write_toggle_high(SNAPSHOT, 32'd1, "SNAPSHOT before the APB reset");
+      last = core_cycle;
+      first = transfer_start_cycle - 1;
+      window.delete();
+      for (longint cycle = first; cycle <= last; cycle++) begin
+        window.push_back(history[cycle % HISTORY]);
+      end
+      snapshots_before = core_snapshots;
+      apb_reset_before_edge(leads[trial]);
+      check(core_snapshots == snapshots_before,
+            $sformatf("APB reset %0.2f ns before an edge takes %0d snapshots of its own", leads[trial],
+                      core_snapshots - snapshots_before));
+      read_all_counters();
+      match_count = 0;
+      foreach (window[index]) begin
+        if (window[index] == read_counts) begin
+          match_count++;
+        end
+      end
+      check(match_count > 0, $sformatf("APB reset %0.2f ns before an edge: snapshot still that of the last write",
+                                       leads[trial]));
+    end
+
+    $display("APB reset: after a TICK_INTERVAL write");
+    foreach (leads[trial]) begin
+      expect_write(SNAPSHOT, 32'd1, "SNAPSHOT before the APB reset");
+      last_write_toggle_high(TICK_INTERVAL, 32'h0100, "TICK_INTERVAL before the APB reset");
+      snapshots_before = core_snapshots;
+      apb_reset_before_edge(leads[trial]);
+      check(core_snapshots == snapshots_before, "APB reset after a TICK_INTERVAL write takes no snapshot");
+      expect_read(TICK_INTERVAL, 32'h0100, $sformatf("TICK_INTERVAL after an APB reset %0.2f ns before an edge",
+                                                      leads[trial]));
+    end
+
+    // A core reset between the write and the APB reset returns TICK_INTERVAL to 16, which shows a repeated write
+    $display("APB reset: after a TICK_INTERVAL write and a core reset");
+    foreach (leads[trial]) begin
+      last_write_toggle_high(TICK_INTERVAL, 32'h0100, "TICK_INTERVAL before the resets");
+      #0.37;
+      core_rst_n = 1'b0;
+      repeat (3) @(posedge apb_clk);
+      #0.71;
+      core_rst_n = 1'b1;
+      wait_core_running();
+      apb_reset_before_edge(leads[trial]);
+      expect_read(TICK_INTERVAL, 32'd16, $sformatf("TICK_INTERVAL after a core reset and an APB reset %0.2f ns before an edge",
+                                                   leads[trial]));
+    end
+
+    $display("APB reset: %0d changes of the slave's reset between apb_clk edges held the request fields",
+             reset_splits - splits_before);
+    expect_write(TICK_INTERVAL, 32'd16, "TICK_INTERVAL 16");
+    traffic_on = 1'b0;
+  endtask
+
   // Run the tests
   initial begin
     int unsigned seed;
@@ -715,12 +852,14 @@ module control_tb;
     $display("control unit test, seed %0d", random_state);
     power_up();
     outputs_known_check = 1'b1;
+    reset_split_model = 1'b1;
     test_registers();
     test_counters();
     test_tick();
     test_core_reset_idle();
     test_core_reset_sweep();
     test_apb_reset_sweep();
+    test_apb_reset_repeat();
     check(ready_outside_access == 0, $sformatf("PREADY high outside an access phase %0d times", ready_outside_access));
     check(ready_in_reset == 0, $sformatf("PREADY high during an APB reset %0d times", ready_in_reset));
     check(unknown_outputs == 0, $sformatf("outputs unknown after reset %0d times", unknown_outputs));
