@@ -672,12 +672,18 @@ top-level testbench.
        decides the outcome from the synchronized core state although its
        request is already on its way.
      - serious
-     - A launched access waits for the bridge's acknowledge and takes its
-       outcome from the bridge, which answers with an error while it is in
-       reset.
+     - Only an access that has not sent its request ends at once with
+       PSLVERR while the synchronized core state shows reset. Once sent, an
+       access waits for the bridge's acknowledge and takes PSLVERR and its
+       read data from the bridge, which answers every request with an error
+       and without effect while it is in reset, also one that arrives during
+       the reset or was captured before it. The bridge's acknowledge follows
+       the synchronized request through a core reset, so the two toggles
+       stay in step. The interface specification, section Access timing
+       and errors, gives the outcome from the core.
      - Bench run core_reset_write: 312 writes of TICK_INTERVAL and
        SNAPSHOT across core resets of 3 to 14 cycles
-     - open: not mended
+     - mended
    * - R39
      - An APB reset can repeat the last core-domain write. The APB slave's
        synchronous resets take the synchronizer's output, which asserts
@@ -686,13 +692,21 @@ top-level testbench.
        sees a new request with the old fields (an extra snapshot, or
        TICK_INTERVAL rewritten).
      - serious
-     - Register the synchronized APB reset in apb_clk before any
-       synchronous reset uses it, and keep the asynchronous term only in
-       apb_pready.
+     - The synchronized APB reset is registered once more in apb_clk, held
+       released by test_mode, and every synchronous reset of the APB slave
+       takes that copy, so the toggle and its fields take the reset on the
+       same edge. Only apb_pready takes the synchronizer's output. The APB
+       domain leaves reset one apb_clk cycle later, within four cycles
+       (the interface specification, section Leaving APB reset). Note
+       that an APB reset after a finished access makes the core carry out
+       a read of TICK_INTERVAL, which nothing sees, and the slave's next
+       launch waits for its acknowledge. That acknowledge returns within
+       about 6 ns of the reset's edge, a few ns before the slave first
+       compares it at 100 MHz. Timing does not check this margin.
      - The control unit's testbench (``make bench``), whose APB resets
        after a SNAPSHOT or TICK_INTERVAL write hold the request fields
        through one edge whenever the slave's reset changes between edges
-     - open: not mended
+     - mended
 
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL

@@ -367,6 +367,7 @@ Access                                                     Wait states          
 =========================================================  ============================  ========  ===========================
 APB-domain register (ID, STATUS, CLOCK_CONTROL)            0 or 1                        0         normal
 core-domain register, core domain running                  2 to 8                        0         normal
+core-domain register, core reset reaches the request       2 to 8                        1         write dropped, PRDATA 0
 core-domain register, core domain in reset                 0 or 1                        1         write dropped, PRDATA 0
 unmapped address                                           0 or 1                        1         write dropped, PRDATA 0
 write to a read-only register, its domain running          as for its domain             0         ignored
@@ -381,11 +382,12 @@ into core_clk, which explains the wait states. The number depends on the
 phase of the two clocks. The APB port sees the core domain as in reset while
 STATUS[0] is 1. STATUS[0] rises within three apb_clk cycles after core_rst_n
 falls, and falls within three apb_clk cycles after the core domain has left
-reset (see `Resets`_). A core-domain access that is still waiting for the
-core when STATUS[0] rises ends with PSLVERR in the same way. If it was a
-write, it may or may not have taken effect, but the core reset returns the
-register to its reset value anyway. The core never repeats an access or
-makes one up by itself.
+reset (see `Resets`_). A core-domain access that starts while STATUS[0] is 1
+ends at once with PSLVERR. A core-domain access that is still waiting for
+the core when STATUS[0] rises takes its outcome from the core, within the
+wait states of a running core domain. It ends with PSLVERR and PRDATA 0,
+without effect, if the core reset reached its request first, and normally
+otherwise. The core never repeats an access or makes one up by itself.
 
 TICK_INTERVAL and the arrival tick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +453,8 @@ Core reset
   frame, so the MAC must abort its frame too. The arrival tick, TICK_INTERVAL,
   SNAPSHOT, the counters and their snapshots return to their reset values.
   CLOCK_CONTROL keeps its value, and APB accesses to APB-domain registers work
-  throughout. Core-domain accesses end with PSLVERR as described above.
+  throughout. A core-domain access that the core reset reaches ends with
+  PSLVERR and has no effect (see `Access timing and errors`_).
 
 Leaving core reset
   The core domain leaves reset within three core_clk cycles after core_rst_n
@@ -473,9 +476,12 @@ APB reset
   their values.
 
 Leaving APB reset
-  The APB domain leaves reset within three apb_clk cycles after apb_rst_n
-  rises. An access that starts in the first cycle after apb_rst_n rises waits
-  with PREADY low until then and completes normally.
+  The APB domain leaves reset within four apb_clk cycles after apb_rst_n
+  rises. An access that starts earlier, such as one in the first cycle after
+  apb_rst_n rises, waits with PREADY low until then. From then on it takes
+  the wait states and the outcome given under `Access timing and errors`_,
+  so the first access after an APB reset or power-up can take more wait
+  states than the table shows.
 
 Power-up
   Hold both resets low for at least eight cycles of each clock, with both

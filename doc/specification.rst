@@ -444,8 +444,11 @@ Top
 An APB3 slave on apb_clk holds ID, STATUS and CLOCK_CONTROL. TICK_INTERVAL,
 SNAPSHOT and the 48 counters with their snapshot registers are on core_clk,
 and they are reached through a request and acknowledge toggle handshake with
-two-stage synchronizers each way. While the core domain is in reset, an
-access to them completes at once with PSLVERR. The counters take their
+two-stage synchronizers each way. An access that finds the core domain in
+reset completes at once with PSLVERR. Once an access has sent its request,
+it waits for the acknowledge and takes PSLVERR and its read data from the
+core side, which answers every request with an error while it is in reset.
+The counters take their
 events from the pins after the port gating, registered once.
 
 The arrival tick counter advances once every TICK_INTERVAL core cycles and
@@ -459,7 +462,9 @@ reset goes to every partition, which registers it once more and uses it as
 a synchronous reset. Two more synchronizers of the core reset, one beside
 the west pins and one beside the east pins, gate the ingress TREADY and
 egress TVALID of their side together with the slice's built flag, and
-apb_pready is gated with the synchronized APB reset. A side's synchronizer
+apb_pready is gated with the synchronized APB reset. The APB slave registers
+its synchronized reset once more, like the partitions, so that the request
+toggle and its fields take the reset on the same edge. A side's synchronizer
 may release a cycle apart from the partitions' reset, which no port can see,
 because every port stays closed until its slice reports its free list built
 about 66 cycles later. Because the synchronizers assert asynchronously, a

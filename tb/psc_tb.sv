@@ -358,6 +358,13 @@ module psc_tb;
   longint access_start_cycle;
   longint access_end_cycle;
 
+  // Count apb_clk edges since apb_rst_n rose
+  int apb_released_edges;
+  int access_released_edges;
+
+  always @(posedge apb_clk)
+    apb_released_edges <= apb_rst_n === 1'b1 ? apb_released_edges + 1 : 0;
+
   // With apb_back_to_back set, PSEL stays high after a transfer and the next setup phase follows at
   // once, as APB3 allows.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -375,6 +382,7 @@ module psc_tb;
     @(posedge apb_clk);
     #1.0;
     apb_penable = 1'b1;
+    access_released_edges = apb_released_edges;
     waits = 0;
     @(posedge apb_clk);
     while (apb_pready !== 1'b1) begin
@@ -411,6 +419,10 @@ module psc_tb;
 
   function automatic void check_outcome(string what, logic [11:0] address, access_kind_t kind, bit write,
                                         logic [31:0] read_data, bit error, int waits);
+    // Leave out the waits on the first four apb_clk edges after apb_rst_n rises, while the APB
+    // domain may still be in reset
+    int in_reset_waits = access_released_edges < 4 ? 4 - access_released_edges : 0;
+    waits -= in_reset_waits < waits ? in_reset_waits : waits;
     case (kind)
       APB_DOMAIN: begin
         if (error || waits > 1)

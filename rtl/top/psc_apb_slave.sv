@@ -3,6 +3,7 @@
 module psc_apb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -94,8 +95,10 @@ module psc_apb_slave (
 
   // Run each transfer
   // Local registers and errors answer in the setup phase, so the access phase has no wait
-  // state. A core access launches a request when the handshake is idle, and completes when
-  // the acknowledge matches it again, or at once with an error while the core is in reset.
+  // state. A core access launches a request when the handshake is idle and the core is
+  // running, or ends at once with an error while the core is in reset. Once launched, it
+  // always waits for the acknowledge and takes its outcome from the bridge, because the core
+  // state seen here lags the request, and a core reset can begin or end while it is in flight.
   logic pending;
   logic completing;
   logic channel_idle;
@@ -127,10 +130,6 @@ module psc_apb_slave (
         end else if (!hit_core) begin
           completing <= 1'b1;
           apb_pslverr <= 1'b1;
-        end else if (!core_running) begin
-          completing <= 1'b1;
-          apb_pslverr <= 1'b1;
-          pending <= 1'b0;
         end else if (pending) begin
           if (channel_idle) begin
             completing <= 1'b1;
@@ -138,6 +137,9 @@ module psc_apb_slave (
             apb_prdata <= response_error ? 32'd0 : response_data;
             pending <= 1'b0;
           end
+        end else if (!core_running) begin
+          completing <= 1'b1;
+          apb_pslverr <= 1'b1;
         end else if (launch) begin
           pending <= 1'b1;
         end
@@ -164,6 +166,8 @@ module psc_apb_slave (
   end
 
   // Hold PREADY low from the moment the APB reset is asserted
-  assign apb_pready = completing & apb_penable & rst_n;
+  // The synchronous resets above take the registered copy, one apb_clk edge later, so PREADY
+  // alone takes the reset that asserts asynchronously.
+  assign apb_pready = completing & apb_penable & rst_async_n;
 
 endmodule

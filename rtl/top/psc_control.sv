@@ -77,6 +77,19 @@ module psc_control
     .reset_out_n (port_gate_n[1])
   );
 
+  // Register the APB reset once more
+  // The synchronizer asserts asynchronously, so its output would reach the request toggle and
+  // its fields on different apb_clk edges. This copy lets every synchronous reset of the APB
+  // slave take the same edge, and test mode holds it released as the synchronizer does.
+  logic apb_reset_registered_n;
+  logic apb_reset_n;
+
+  always_ff @(posedge apb_clk) begin
+    apb_reset_registered_n <= apb_rst_sync_n;
+  end
+
+  assign apb_reset_n = apb_reset_registered_n | test_mode;
+
   // Register the core reset once more, as every partition does
   // This keeps the asynchronous assertion at the pin away from the counters' wide fan-out.
   logic core_reset_n;
@@ -97,7 +110,8 @@ module psc_control
 
   psc_apb_slave u_apb_slave (
     .clk                (apb_clk),
-    .rst_n              (apb_rst_sync_n),
+    .rst_n              (apb_reset_n),
+    .rst_async_n        (apb_rst_sync_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
