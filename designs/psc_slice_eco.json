@@ -45,7 +45,10 @@
       "+test=priority",
       "+test=registers,length",
       "+test=ordering",
-      "+test=core_reset_write"
+      "+test=core_reset_write",
+      "+test=random_frames +seed=39,60,116",
+      "+test=stored_walks",
+      "+test=third_cells +seed=2,3,4"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

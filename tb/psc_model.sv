@@ -219,6 +219,21 @@ package psc_model;
       longest_low[port] = 0;
     endfunction
 
+    // A frame of 1 to 3 bytes carries only the low bytes of its identifier, and the rest of word 0 is
+    // not specified. Take the oldest waiting frame of its source, class and length whose low bytes match.
+    function int short_frame_id(int port, logic [31:0] word, logic [15:0] keep, logic [5:0] user);
+      int key;
+      int bytes;
+      logic [31:0] mask;
+      bytes = count_ones(keep);
+      mask = (32'h1 << (8 * bytes)) - 32'h1;
+      key = order_key(user[2:0], user[5:3], port);
+      foreach (order_queue[key][i])
+        if (frames[order_queue[key][i]].length == bytes && ((order_queue[key][i] ^ word) & mask) == 0)
+          return order_queue[key][i];
+      return word;
+    endfunction
+
     // egress events
     function void egress_beat(int port, longint cycle, logic [127:0] data, logic [15:0] keep, bit last,
                               logic [5:0] user, bit ready_held);
@@ -242,6 +257,8 @@ package psc_model;
         frame_user[port] = user;
         guarantee_holds[port] = ready_held;
         id = data[31:0];
+        if (last && count_ones(keep) < 4)
+          id = short_frame_id(port, data[31:0], keep, user);
         current_known[port] = 0;
         if (!frames.exists(id)) begin
           fault($sformatf("egress %0d: frame with unknown tag %08h from source %0d class %0d", port, data[31:0],

@@ -2672,6 +2672,323 @@ module psc_tb;
     check_counters("core reset write", 3);
   endtask
 
+  // Egress progress watch
+  // An egress that owes frames and offers no beat for progress_limit cycles ends the run.
+  bit progress_watch;
+  int progress_limit;
+  longint quiet_cycles[PORTS];
+
+  function automatic void report_owed(int port, string what);
+    int owed;
+    int first;
+    owed = 0;
+    first = -1;
+    foreach (model.frames[id])
+      if (model.frames[id].egress == port && !model.frames[id].delivered && !model.frames[id].dropped) begin
+        owed++;
+        if (first < 0)
+          first = id;
+      end
+    if (owed == 0)
+      return;
+    model.fault($sformatf("%s: egress %0d owes %0d frames and has offered no beat for %0d cycles, first owed frame %0d from source %0d (%0d bytes, %0d beats sent, in at cycle %0d)",
+                          what, port, owed, quiet_cycles[port], first, model.frames[first].source,
+                          model.frames[first].length,
+                          model.in_frame[port] && model.current_known[port] && model.current[port].id == first ?
+                          model.beat[port] : 0, model.frames[first].first_in));
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!progress_watch || egress_tvalid[p] === 1'b1)
+        quiet_cycles[p] = 0;
+      else
+        quiet_cycles[p]++;
+    end
+    if (progress_watch)
+      for (int p = 0; p < PORTS; p++)
+        if (quiet_cycles[p] >= progress_limit) begin
+          report_owed(p, "progress watch");
+          if (model.faults > 0) begin
+            for (int q = 0; q < PORTS; q++)
+              $display("  ingress %0d TREADY %b, egress %0d TVALID %b, %0d cycles without a beat", q,
+                       ingress_tready[q], q, egress_tvalid[q], quiet_cycles[q]);
+            finish_test();
+          end
+          quiet_cycles[p] = 0;
+        end
+  end
+
+  // Wait until every accepted frame has left, and name the egresses that still owe frames if not
+  task automatic wait_delivered(string what, int limit);
+    longint start;
+    start = cycle;
+    while (!(drivers_idle() && model.outstanding() == 0)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        for (int p = 0; p < PORTS; p++)
+          report_owed(p, what);
+        model.fault($sformatf("%s: %0d frames still outstanding after %0d cycles", what, model.outstanding(), limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int random_length();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 30)
+      return random_range(1, 63);
+    if (pick < 60)
+      return random_range(64, 300);
+    if (pick < 85)
+      return random_range(301, 3000);
+    return random_range(3001, 9216);
+  endfunction
+
+  // Random legal frames
+  // In every phase egress A and a random set of other egresses are paused. A is loaded with a long
+  // frame and a short one from source R, and source S stores a frame of three or more cells for it
+  // behind them and 16 to 24 short frames for each other paused egress. Every other source sends
+  // frames of 1 to 9,216 bytes with random gaps to random egresses other than A, and the egresses
+  // other than A stall TREADY at random. A is released after a random time, and each other paused
+  // egress at its own time around the moment when A reaches the stored frame. Every accepted frame
+  // must leave its egress once and intact, and an egress that owes frames must not stop.
+  task automatic run_random_frames();
+    int stall_rates[5] = '{0, 0, 0, 5, 30};
+    longint hold_until[PORTS];
+    int egress_a;
+    int source;
+    int other;
+    int long_length;
+    longint released_at;
+    longint when;
+    power_up();
+    progress_watch = 1;
+    progress_limit = 5000;
+    cycle_limit = cycle + 300000;
+    $display("[%0d] random frames: seed %0d", cycle, seed);
+    for (int phase = 0; phase < 8; phase++) begin
+      egress_a = random_range(0, PORTS - 1);
+      source = random_range(0, PORTS - 1);
+      other = (source + random_range(1, PORTS - 1)) % PORTS;
+      long_length = random_range(1500, 9216);
+      for (int p = 0; p < PORTS; p++) begin
+        egress_stall_percent[p] = p == egress_a ? 0 : stall_rates[random_range(0, 4)];
+        egress_hold[p] = p == egress_a || random_range(0, 7) > 0;
+      end
+      wait_cycles(2);
+
+      // stored frame for A behind a long one, beside short frames of its source
+      send(other, egress_a, 5, long_length, cycle + 1, 1);
+      send(other, egress_a, 5, 64, -1, 1);
+      for (int e = 0; e < PORTS; e++)
+        if (e != egress_a && egress_hold[e])
+          for (int k = random_range(16, 24); k > 0; k--)
+            send(source, e, random_range(0, 7), random_range(1, k % 4 == 0 ? 64 : 16), -1, 1);
+      send(source, egress_a, 1, random_range(129, 3000), cycle + beats_of(long_length) + random_range(30, 60), 1);
+
+      // random frames on every other source, to every egress but A
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == source)
+          continue;
+        when = cycle + random_range(0, 100);
+        for (int k = 0; k < 10; k++) begin
+          when += random_range(0, 1) ? 0 : random_range(1, 400);
+          send(p, (egress_a + random_range(1, PORTS - 1)) % PORTS, random_range(0, 7), random_length(), when,
+               random_range(0, 3) == 0);
+        end
+      end
+
+      // release A, then the others around the end of its long frame
+      wait_cycles(beats_of(long_length) + random_range(100, 600));
+      released_at = cycle;
+      egress_hold[egress_a] = 0;
+      for (int p = 0; p < PORTS; p++)
+        hold_until[p] = released_at + beats_of(long_length) - random_range(0, 60);
+      while (cycle < released_at + beats_of(long_length)) begin
+        for (int p = 0; p < PORTS; p++)
+          if (cycle >= hold_until[p])
+            egress_hold[p] = 0;
+        @(posedge core_clk);
+      end
+      for (int p = 0; p < PORTS; p++)
+        egress_hold[p] = 0;
+      wait_delivered($sformatf("random frames, phase %0d", phase), 30000);
+      $display("[%0d] random frames: phase %0d, %0d frames in, %0d out, %0d faults", cycle, phase,
+               model.started_frames, model.delivered_frames, model.faults);
+      if (model.faults > 0)
+        break;
+    end
+    for (int p = 0; p < PORTS; p++)
+      egress_stall_percent[p] = 0;
+    model.check_all_delivered();
+    if (model.faults == 0)
+      check_cells_free("random frames");
+    progress_watch = 0;
+  endtask
+
+  // Stored frame of three or more cells taken beside frame starts of other egresses
+  // Egress A reads a long frame and a short one from source R while source S stores a frame of at
+  // least three cells for it. A takes that frame from S when the long one ends. The other egresses
+  // hold frames of one beat from S and are released around that moment at random offsets, so that
+  // their frame starts and walks meet the walks of A at the source. Every frame must still leave,
+  // so a stop shows as an egress that owes frames and sends nothing.
+  task automatic stored_walk_round(int source, int other, int egress_a, int long_length, int stored_length,
+                                   int short_count);
+    longint released_at;
+    int offsets[PORTS];
+    for (int e = 0; e < PORTS; e++)
+      egress_hold[e] = 1;
+    wait_cycles(2);
+    send(other, egress_a, 3, long_length, cycle + 1, 1);
+    send(other, egress_a, 3, 64, -1, 1);
+    for (int k = 0; k < short_count; k++)
+      for (int e = 0; e < PORTS; e++)
+        if (e != egress_a)
+          send(source, e, 2, random_range(4, 16), k == 0 && e == 0 ? cycle + 1 : 0, 1);
+    send(source, egress_a, 1, stored_length, cycle + beats_of(long_length) + 40, 1);
+    wait_ingress_idle("stored walks, load", 3000);
+    wait_cycles(20);
+
+    // release A, then every other egress at its own offset
+    for (int e = 0; e < PORTS; e++)
+      offsets[e] = beats_of(long_length) - 40 + random_range(0, 36);
+    released_at = cycle;
+    egress_hold[egress_a] = 0;
+    while (cycle < released_at + beats_of(long_length) + 4) begin
+      for (int e = 0; e < PORTS; e++)
+        if (cycle >= released_at + offsets[e])
+          egress_hold[e] = 0;
+      @(posedge core_clk);
+    end
+    for (int e = 0; e < PORTS; e++)
+      egress_hold[e] = 0;
+  endtask
+
+  task automatic run_stored_walks();
+    int stored_lengths[6] = '{134, 140, 533, 1135, 2741, 200};
+    int source;
+    int long_length;
+    int stored_length;
+    power_up();
+    progress_watch = 1;
+    progress_limit = 5000;
+    cycle_limit = cycle + 400000;
+    $display("[%0d] stored walks: a stored frame of three or more cells taken beside frame starts of other egresses",
+             cycle);
+    for (int round = 0; round < 64; round++) begin
+      long_length = random_range(500, 2000);
+      stored_length = round < 6 ? stored_lengths[round] : random_range(129, 3000);
+      source = round % PORTS;
+      stored_walk_round(source, (source + 1) % PORTS, (source + 2) % PORTS, long_length, stored_length, 22);
+      wait_delivered($sformatf("stored walks, round %0d", round), 4000);
+      if (model.faults > 0) begin
+        $display("[%0d] stored walks: stopped after round %0d", cycle, round);
+        break;
+      end
+      if (round % 8 == 7)
+        $display("[%0d] stored walks: %0d rounds, %0d frames out, %0d faults", cycle, round + 1,
+                 model.delivered_frames, model.faults);
+    end
+    model.check_all_delivered();
+    progress_watch = 0;
+  endtask
+
+  // Third cells beside short frame starts
+  // Source S takes frames at one beat a cycle for two paused egresses, A with frames of 129 to 260
+  // bytes and B with frames of 1 to 48 bytes. It first sends lead_count frames to B, enough to fill
+  // the sequencer of B, so that the frames of A behind them wait in the descriptor queue of S. It
+  // then sends 15 frames to A in runs of a_run frames, each run followed by b_between frames to B.
+  // A is released, then B after a swept offset, both with TREADY high, and no other egress reads S.
+  // Frames of A then start while the frame starts of B take head reads at S, and every beat of every
+  // frame of A must meet the line-rate guarantee. Four sources are loaded at once, source 2g for
+  // egresses 2g + 1 and 2g + 2.
+  task automatic third_cell_round(int offsets[4], int a_shortest, int a_longest, int b_shortest, int b_longest,
+                                  int lead_count, int a_run, int b_between, bit exact);
+    int source;
+    int egress_a;
+    int egress_b;
+    for (int group = 0; group < 4; group++) begin
+      egress_hold[2 * group + 1] = 1;
+      egress_hold[(2 * group + 2) % PORTS] = 1;
+    end
+    wait_cycles(2);
+    for (int group = 0; group < 4; group++) begin
+      source = 2 * group;
+      egress_a = 2 * group + 1;
+      egress_b = (2 * group + 2) % PORTS;
+      for (int k = 0; k < lead_count; k++)
+        send(source, egress_b, 4, random_range(b_shortest, b_longest), k == 0 ? cycle + 1 : 0, 1);
+      for (int k = 0; k < 15; k++) begin
+        send(source, egress_a, 4, exact && k == 0 ? 218 : random_range(a_shortest, a_longest),
+             k == 0 && lead_count == 0 ? cycle + 1 : 0, 1);
+        if (k % a_run == a_run - 1)
+          for (int j = 0; j < b_between; j++)
+            send(source, egress_b, 4, random_range(b_shortest, b_longest), -1, 1);
+      end
+    end
+
+    // The lead frames hold back the ingress until B is released, so the load is not waited for.
+    if (lead_count > 0)
+      wait_cycles(300);
+    else begin
+      wait_ingress_idle("third cells, load", 3000);
+      wait_cycles(20);
+    end
+
+    // release every A, then each B at its own offset
+    for (int group = 0; group < 4; group++)
+      egress_hold[2 * group + 1] = 0;
+    for (int step = 0; step <= 24; step++) begin
+      for (int group = 0; group < 4; group++)
+        if (offsets[group] == step)
+          egress_hold[(2 * group + 2) % PORTS] = 0;
+      @(posedge core_clk);
+    end
+    wait_delivered("third cells", 4000);
+  endtask
+
+  task automatic run_third_cells();
+    int a_bands[4][2] = '{'{129, 260}, '{129, 144}, '{129, 176}, '{200, 260}};
+    int b_bands[3][2] = '{'{1, 48}, '{1, 16}, '{1, 3}};
+    int lead_counts[4] = '{0, 26, 28, 30};
+    int offsets[4];
+    int round;
+    int faults_before;
+    int checked;
+    power_up();
+    progress_watch = 1;
+    progress_limit = 5000;
+    cycle_limit = cycle + 400000;
+    model.late_is_fault = 1;
+    $display("[%0d] third cells: frames of 129 to 260 bytes read beside frame starts of 1 to 48 bytes", cycle);
+    round = 0;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 3; b++) begin
+        faults_before = model.faults;
+        for (int first = 0; first <= 20; first += 4) begin
+          for (int group = 0; group < 4; group++)
+            offsets[group] = (first + group) % 21;
+          third_cell_round(offsets, a_bands[a][0], a_bands[a][1], b_bands[b][0], b_bands[b][1], lead_counts[round % 4],
+                           1 + round / 4 % 2, round % 4 == 0 ? 1 : 1 + round % 6, round == 0);
+          round++;
+        end
+        $display("[%0d] third cells: A frames of %0d to %0d bytes, B frames of %0d to %0d bytes, %0d faults", cycle,
+                 a_bands[a][0], a_bands[a][1], b_bands[b][0], b_bands[b][1], model.faults - faults_before);
+      end
+    model.check_all_delivered();
+    progress_watch = 0;
+
+    // count the frames of A that the guarantee covers
+    checked = 0;
+    foreach (model.frames[id])
+      if (model.frames[id].egress % 2 == 1 && model.frames[id].line_rate_in && model.frames[id].delivered)
+        checked++;
+    $display("[%0d] third cells: %0d frames of A arrived at line rate and are covered by the guarantee",
+             cycle, checked);
+  endtask
+
   // Split a plusarg list at its commas
   function automatic void split_list(string text, ref string items[$]);
     int first;
@@ -2792,6 +3109,9 @@ module psc_tb;
           "ordering": run_ordering();
           "stored_pairs": run_short_stored_pairs();
           "core_reset_write": run_core_reset_write();
+          "random_frames": run_random_frames();
+          "stored_walks": run_stored_walks();
+          "third_cells": run_third_cells();
           default: model.fault($sformatf("unknown test %s", test_name));
         endcase
         if (t < names.size() - 1 || k < seed_texts.size() - 1)
