@@ -647,10 +647,15 @@ top-level testbench.
        end every ingress holds TREADY low until a core reset. Random traffic
        of legal frames met it in 4 of 720 runs, in both revisions.
      - serious
-     - Count the last beat of such a cell only once its entry has been read,
-       and bound the wait of that walk at the read port.
-     - none yet
-     - open: not mended
+     - The reader context counts such a cell less its last beat and adds
+       that beat when the walk has read the cell's entry, so the cell is
+       never freed before the entry that names the next cell is read. The
+       walks of a frame being read are owed and go ahead of held head reads
+       and fetches at the read port (see R37).
+     - the reader context's assertion that no grant frees the newest cell
+       of a frame, other than its last, before its entry is read;
+       testbench: to be added
+     - mended
    * - R37
      - The first beat of a frame's third cell leaves up to four cycles late
        (beat 8 at edge *t* + 11 against *t* + 9) while the other egress that
@@ -660,10 +665,17 @@ top-level testbench.
        context's own next-frame walk, and the timing argument of the
        specification, section Source reader, covers only beat 4.
      - serious
-     - An order at the read port that bounds these walks, with the timing
-       argument extended to every cell of the frame.
-     - none yet
-     - open: not mended
+     - The read port takes, in order, head reads of starts that cannot
+       wait, owed walks (a register per context), a held head read, urgent
+       fetches, other walks and other fetches. A start for a context whose
+       frame has a full cell that is not its last past the one being read
+       waits in a held slot of one entry, and the context keeps its frame's final beat out of
+       the report until that head entry arrives. The specification, section
+       Source reader, derives the deadline of every cell and counts the
+       cycles that the two walks before the third cell can lose.
+     - the reader context's assertion that no frame ends while the next
+       frame's head read is held; testbench: to be added
+     - mended
    * - R38
      - A TICK_INTERVAL write launched just before STATUS[0] rises ends with
        PSLVERR, but its request reaches the core bridge after the core has
@@ -713,7 +725,8 @@ The sequencer's restructuring for timing is proved by the lockstep run
 with the sustained workload and fails at the first cycle in which any egress
 port differs. The first accepted RTL gets the fix of R25 as a patch before
 the run, and then the read grants' rules of R27 as a second patch, because
-both move egress beats on purpose.
+both move egress beats on purpose. The mend of R36 and R37 moves no egress
+beat of the sustained workload and needs no patch.
 
 These parts of the plan were also checked and found sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per

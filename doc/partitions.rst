@@ -248,9 +248,9 @@ After a reset the link list chains all 256 cells into the free list in 64
 word writes, and status_built rises when that is done. A port frees up to
 two cells per cycle. Freed cells go back to the writer directly while it has
 room for them, and to the tail of the free list otherwise. The read port
-serves, in this order, the head entry of a frame start, a fetch from the
-free list when the writer is short of cells, and the contexts' walks. The
-write port serves, in this order, the build, the writer, the size of a
+serves the head entries of frame starts, fetches from the free list and the
+contexts' walks, in the order given in the specification, section "Source
+reader". The write port serves, in this order, the build, the writer, the size of a
 second cell and the tail of the free list.
 
 Reset

@@ -134,11 +134,10 @@ chains all 256 cells into the free list and then raises the port's built
 flag, which opens TREADY. Writing 64 words takes about 66 cycles.
 
 The writer and the readers share the RAM's one read and one write port. The
-read port serves, in this order, the head entry of a frame start, a fetch
-from the free list when the writer is short of cells, and the contexts'
-walks (see `Source reader`_ for their order). The write port serves the
-build, then the writer, then the size of a second cell (below), then the
-tail of the free list.
+read port serves the head entries of frame starts, fetches from the free
+list and the contexts' walks, in the order given under `Source reader`_. The
+write port serves the build, then the writer, then the size of a second cell
+(below), then the tail of the free list.
 
 A port frees up to two cells per cycle, one on each lane, because both
 grants of a source may end a cell. Freed cells go back to the writer while
@@ -202,18 +201,53 @@ lanes, each with the beat, its byte count and the last flag.
 A context holds up to four cells of its frame. The newest one can have its
 size known before its entry, when the size came with the head entry. Such a
 cell is counted in the report once none of its beats is in the writer's open
-cell or hold registers, and its entry is read later only for its next field.
-A frame of two cells then needs no walk at all, and a longer frame walks from
-its second cell on, one read per cell.
+cell or hold registers. If it is the frame's last cell, it is counted whole
+and its entry is never read, so a frame of two cells needs no walk at all.
+Otherwise it is counted less its last beat, and that beat is added when the
+walk has read the cell's entry. The grant of a cell's last beat frees the
+cell, and once freed, its entry can be rewritten by the free list or the
+writer, so a cell must never be freed before the entry that names the next
+cell has been read. An assertion in the reader context checks this. A frame
+of three cells or more walks from its second cell on, one read per cell.
 
-The read port takes one walk per cycle, after head reads and fetches. A walk
-is urgent when its context holds at most two cells of its current frame,
-counting the one being read, and urgent walks go first. Among walks of equal urgency
-the order is a round robin. Without the urgency, an egress that reads a
-frame of 129 to 144 bytes close behind the writer, beside a long frame of
-the same source and the head reads of other egresses, waited up to four
-cycles for its two walks and took the frame's last beat one cycle late
-(seed 8 of ``test=short_frames``).
+The read port takes one read per cycle, in this order:
+
+=====  ===============================  ===========================================
+Order  Read                             Taken when
+=====  ===============================  ===========================================
+1      head read of a frame start       the start cannot wait in the held slot
+2      owed walk                        the context's current frame needs the walk
+3      held head read                   a start waits in the held slot
+4      urgent fetch                     the writer holds fewer than two free cells
+5      other walk                       the next frame's second cell
+6      other fetch                      the writer has room for a free cell
+=====  ===============================  ===========================================
+
+A walk of the current frame is owed while the frame holds at most two
+counted cells past the one being read. The ring holds at most three cells
+past that one, and the newest is the one walked, so every walk of the
+current frame is owed. Among walks of one order, those of a context
+that holds at most two cells of its current frame, counting the one being
+read, go first, and then a round robin decides. The owed flag is a register,
+so the order is settled before the late walk requests arrive.
+
+A start for a context that is reading a frame with at least six beats left
+can wait in the held slot, which has one entry. The frame has six beats left
+when a full cell that is not the frame's last lies past the cell being read.
+While the start waits, the context keeps the final beat of its current frame
+out of its report, so the switch core cannot grant the next frame's first
+beat before the head entry arrives. The held read normally follows within a
+few cycles, long before that beat is counted. A second start that could wait
+finds the slot taken and is read at once, like every other start.
+
+An urgent fetch waits behind owed walks and a held head read. A frame under
+way needs one walk per cell, which is one in four cycles once its ring is
+ahead, and at most two frames of a source are under way. A context that is
+not being read asks for at most three walks after its start, and then its
+ring is full. A fetch turns urgent when the writer holds fewer than two free
+cells, and a cell lasts the writer at least four beats. The fetch takes the
+first cycle that no head read, owed walk or held head read claims. The
+sustained workload keeps 100% of line rate with this order.
 
 The switch core grants beats 0 to 3 of a frame without a report and beat 4
 only once the report counts the second cell. The table follows a frame start
@@ -236,12 +270,13 @@ Cycle      Step
 
 Beat 4 therefore follows beat 3 without a gap. The interface specification
 lets beat 4 leave up to 4 cycles after beat 1, so it has one cycle to spare.
-The head read is the first claim on the read port and never waits, and no
-other read is on this path, so no traffic at the source can delay beat 4. A
-start for a context that is still reading a frame is held as its next
-frame. Its head entry is read at once in the same way, and its second cell
-is counted in the cycle after the frame moves up, or after the head entry
-arrives if that is later, which keeps the timing of the table.
+The head read of a start for an idle context is the first claim on the read
+port and never waits, and no other read is on this path, so no traffic at
+the source can delay beat 4. A start for a context that is still reading a
+frame is held as its next frame. Its head entry is read at once or from the
+held slot, and its second cell is counted in the cycle after the frame moves
+up, or after the head entry arrives if that is later, which keeps the timing
+of the table.
 
 This holds when the size write is in the RAM by the edge before the head
 read. Count edges from the one that accepts beat 0. A frame that arrives at
@@ -258,6 +293,49 @@ that case. For a frame that arrives more slowly the head entry can still
 show 0. The context then reads the second cell's entry with its walk, as it
 does for every later cell, and the interface specification makes no
 line-rate promise for such a frame.
+
+Beats 7 and later depend on walks. Let the egress take beat 1 at edge *t*
+and let the slice see its grant in cycle *G*, at *s*\ +2 or later. A beat
+leaves the egress at least 4 cycles after its grant, and the output takes
+one beat per edge in order, so a grant of beat *k* by *G* + floor(16\ *k* /
+14) keeps the egress deadline *t* + floor(16\ *k* / 14). A walk granted in
+cycle *w* is taken in *w*\ +1, where it adds the last beat of a cell counted
+ahead or counts the whole cell, and those beats can be granted from *w*\ +4.
+The next cell enters the ring in *w*\ +2, and its walk can be granted from
+then on. Call the walks of cells 1, 2, 3 and so on *w*\ :sub:`1`, *w*\
+:sub:`2`, *w*\ :sub:`3`. The deadlines follow cell by cell:
+
+=======  ============  ==========================  =======================
+Cell     Beats         Deadline of first beat      Walk needed by
+=======  ============  ==========================  =======================
+1        4 to 7        beat 7 by *G*\ +8           *w*\ :sub:`1` by *G*\ +4
+2        8 to 11       beat 8 by *G*\ +9           *w*\ :sub:`2` by *G*\ +5
+3        12 to 15      beat 12 by *G*\ +13         *w*\ :sub:`3` by *G*\ +9
+*n*      4\ *n* on     *G* + floor(64\ *n* / 14)   4 cycles before that
+=======  ============  ==========================  =======================
+
+The first walk can be granted in *s*\ +2 and each later one two cycles after
+the one before, so the walks of cells 1 and 2 have 3 cycles to spare
+between them, cell 3 has 5, and every later cell has more, because the
+deadlines move by 4.57 cycles a cell and the walks by 2. The ring of four
+cells does not limit this, because a cell enters it about eight cycles
+before its walk is due. Cell 2 is therefore the one to bound.
+
+Both of its walks are owed, so only head reads of starts that cannot wait
+and, in turn, the owed walks of other contexts take the read port ahead of
+them. Take at most two egresses, A and B, reading the source, with A's frame
+starting at an idle context. A's own next start waits in the held slot,
+because A's frame has a full second cell, unless a start of B holds the
+slot. B holds at most two frames in the read grants. A frame that B takes
+after one of them ends reaches the source at least four cycles after that
+frame's last grant, and the start rule keeps B from taking the first beat of
+a frame in the two cycles after A's first beat, so each of B's two places
+starts at most one frame at the source between *s*\ +2 and *s*\ +7. A walk of B is granted at most once ahead of each walk of A,
+because a context that was granted a walk does not ask in the next cycle,
+and B asks for walks only from two cycles after its own start. Working
+through the ways in which two starts and two walks of B fall into these six
+cycles, A loses at most three of them, which meets the deadline of beat 8
+exactly. This count was made by hand and has not been checked by a model.
 
 Sequencer
 ~~~~~~~~~
@@ -1100,7 +1178,9 @@ the wiring that these need. Every other change since the first accepted RTL,
 the sequencer's restructuring above all, is still compared cycle by cycle.
 The urgent walk order of the same fix is not in the patch and is compared
 like any other change, because it moves no egress beat of the sustained
-workload. A second patch (``tests/cases/lockstep/bank_parity_reference.patch``)
+workload. The read order of findings R36 and R37 (owed walks, the held slot
+and the last beat of a cell counted ahead) moves no egress beat of the
+sustained workload either, so it has no patch. A second patch (``tests/cases/lockstep/bank_parity_reference.patch``)
 then gives the reference the read grants' rules of finding R27: two grants
 of a source on banks of different parity, the frame granted in the last
 cycle first in a clash, and the start rule of two cycles. These move egress
@@ -1131,14 +1211,17 @@ TKEEP and TUSER (four-state reset check), the spill queue of the free list
 their own (sign-off's RTL check), and the reset input of the assertions
 (sign-off's gate-level simulation, in two steps). From this commit on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit message gives it. Three changes came in this way. The reset
+commit message gives it. Five changes came in this way. The reset
 synchronizers hold their synchronized reset released in test mode (the
 top's crossing check). Finding R25 was fixed with a link list that takes two
 freed cells per cycle and urgent walks first (the testbench's short_frames
 run). For finding R27, from the review of the slice's floorplan in columns,
 the bank pairs are banks 0 and 2 and banks 1 and 3, and the read grants give
 a source's two reads in a cycle to banks of different parity, with the clash
-order and the start rule that keep the testbench's runs passing. Finding R24
+order and the start rule that keep the testbench's runs passing. Findings
+R36 and R37 were mended in the source reader with the read order, the held
+slot and the last beat of a cell counted ahead, as described under `Source
+reader`_, and findings R38 and R39 in the APB slave (see `Top`_). Finding R24
 was settled in the interface specification, without an RTL change. The
 floorplan in columns needed no other RTL change. It answers finding R26 with
 stream pins at the die-edge end of the street instead of a register at each

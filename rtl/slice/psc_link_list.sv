@@ -26,7 +26,11 @@ module psc_link_list
 
   input  logic                         head_read,
   input  logic [CELL_BITS-1:0]         head_read_cell,
+  input  logic                         held_read,
+  input  logic [CELL_BITS-1:0]         held_read_cell,
+  output logic                         held_granted,
   input  logic                         walk_request,
+  input  logic                         walk_owed,
   input  logic [CELL_BITS-1:0]         walk_cell,
   output logic                         walk_granted,
 
@@ -164,8 +168,9 @@ module psc_link_list
   assign append_cell = spill[spill_first];
 
   // Choose the read for both outcomes of allocate, and take the right one last
-  // The walk request and its cell come late from the reader's checks, so the head read and the fetch share the
-  // early address and the walk cell enters at the last gate.
+  // The order is a head read that cannot wait, an owed walk, a held head read, an urgent fetch, other walks and
+  // then other fetches. The walk request and its cell come late from the reader's checks, so the head reads and
+  // the fetch share the early address and the walk cell enters at the last gate.
   logic                        read_enable;
   logic [CELL_BITS-1:0]        read_cell;
   logic [CELL_BITS-1:0]        early_cell;
@@ -177,17 +182,19 @@ module psc_link_list
   assign fetch_urgent = prefetch_used < 3'd2;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_fetch_able
-    assign fetch_able_if[outcome] = !head_read & built & !chain_empty & !free_any & room_if[outcome] & (spill_used == '0);
+    assign fetch_able_if[outcome] = !head_read & !held_read & built & !chain_empty & !free_any & room_if[outcome]
+                                  & (spill_used == '0);
   end
 
   assign fetch_able = fetch_able_if[allocate];
   assign fetch_if_walk = fetch_able & fetch_urgent;
-  assign fetch = walk_request ? fetch_if_walk : fetch_able;
-  assign walk_granted = walk_request & !head_read & !fetch_if_walk;
-  assign early_cell = head_read ? head_read_cell : chain_head_now;
-  assign read_cell = (head_read | fetch) ? early_cell : walk_cell;
+  assign fetch = walk_request ? fetch_if_walk & !walk_owed : fetch_able;
+  assign held_granted = held_read & !head_read & !walk_owed;
+  assign walk_granted = walk_request & !head_read & (walk_owed | (!held_read & !fetch_if_walk));
+  assign early_cell = head_read ? head_read_cell : held_read ? held_read_cell : chain_head_now;
+  assign read_cell = walk_granted ? walk_cell : early_cell;
 
-  assign read_enable = head_read | fetch_read | walk_granted;
+  assign read_enable = head_read | held_granted | fetch_read | walk_granted;
 
   // Choose the write: the build, then the writer, then a second cell's size, then the free list's tail
   // The writer's write comes late from place, so it picks between its own fields and the other two at the last gate.
@@ -291,7 +298,7 @@ module psc_link_list
       read_was_walk <= 1'b0;
     end
     else begin
-      read_was_head <= head_read;
+      read_was_head <= head_read | held_granted;
       read_was_walk <= walk_granted;
     end
     if (read_enable) begin

@@ -33,7 +33,9 @@ module psc_reader_context
   output logic [CELL_BITS-1:0]           walk_cell,
   output logic [2:0]                     walk_target,
   output logic [FRAME_TAG_BITS-1:0]      walk_tag,
+  output logic                           walk_owed,
   input  logic                           walk_granted,
+  output logic                           start_can_wait,
 
   output logic [REPORT_BITS-1:0]         report_count,
   output logic                           report_end,
@@ -51,6 +53,8 @@ module psc_reader_context
 
   // The newest cell of a frame is the only one whose entry can still be missing
   // Its size can be known ahead of its entry, from the head entry, and is counted once the cell is in the banks.
+  // A cell that is not the frame's last is then counted less its last beat, because the grant of that beat frees
+  // the cell, and the beat is added when the entry that names the next cell has been read.
   typedef struct packed {
     logic                 known;
     logic                 pending;
@@ -96,8 +100,14 @@ module psc_reader_context
   logic [2:0] ring_read;
   logic [2:0] ring_write;
   logic [2:0] ring_tail;
+  logic [2:0] ring_used;
 
   assign ring_tail = ring_write - 3'd1;
+  assign ring_used = ring_write - ring_read;
+
+  // Final beat of the current frame held back from the report while the next frame's head read waits
+  logic final_withheld;
+  logic upcoming_late;
 
   // Next frame: its head and second cell
   frame_t     upcoming;
@@ -135,7 +145,7 @@ module psc_reader_context
   assign walk_request = current_walk ? walk_ready & !(tail.sized & tail.last) : upcoming_walk & walk_ready;
 
   // Mark the walk of a frame with at most one cell past the one being read
-  assign walk_urgent = current_walk & (3'(ring_write - ring_read) <= 3'd2);
+  assign walk_urgent = current_walk & (ring_used <= 3'd2);
 
   // Count a sized newest cell once it is in the banks
   assign count_tail = current_walk & tail.sized & !tail.counted & tail_ready;
@@ -157,9 +167,15 @@ module psc_reader_context
   cell_t      upcoming_second_next;
   tail_t      upcoming_second_tail_next;
   logic       upcoming_second_valid_next;
+  logic       final_withheld_next;
+  logic       upcoming_late_next;
+  logic       walk_owed_next;
+  logic       start_can_wait_next;
   logic       released;
+  logic       hold_final;
 
   assign released = grant & grant_frame_end;
+  assign hold_final = upcoming_late | (start & start_can_wait);
 
   always_comb begin
     logic                 to_upcoming;
@@ -168,6 +184,8 @@ module psc_reader_context
     logic [2:0]           beats;
     logic                 current_size_seen;
     logic                 upcoming_size_seen;
+    logic [2:0]           tail_beats;
+    logic [2:0]           used_next;
 
     current_next = current;
     ring_next = ring;
@@ -180,6 +198,8 @@ module psc_reader_context
     upcoming_second_next = upcoming_second;
     upcoming_second_tail_next = upcoming_second_tail;
     upcoming_second_valid_next = upcoming_second_valid;
+    final_withheld_next = final_withheld;
+    upcoming_late_next = upcoming_late;
 
     // Mark the walk that was sent
     if (walk_granted) begin
@@ -191,13 +211,27 @@ module psc_reader_context
       end
     end
 
-    // Count the newest cell from the size that came with the head entry
+    // Count the newest cell from the size that came with the head entry, a full cell less its last beat
     // A walk or head read of the newest cell is never in flight while its size is counted, so this and the
     // capture below never add in the same cycle.
+    tail_beats = cell_beats(tail.last, ring[ring_tail[1:0]].bytes);
     if (count_tail) begin
-      current_next.readable = current.readable + REPORT_BITS'(cell_beats(tail.last, ring[ring_tail[1:0]].bytes));
-      current_next.ended = current.ended | tail.last;
+      if (!tail.last | hold_final) begin
+        current_next.readable = current.readable + REPORT_BITS'(tail_beats - 3'd1);
+      end
+      else begin
+        current_next.readable = current.readable + REPORT_BITS'(tail_beats);
+      end
+      current_next.ended = current.ended | (tail.last & !hold_final);
+      final_withheld_next = tail.last & hold_final;
       tail_next.counted = 1'b1;
+    end
+
+    // Add the held final beat once the next frame's head entry is in
+    if (final_withheld & !upcoming_late) begin
+      current_next.readable = current.readable + REPORT_BITS'(1);
+      current_next.ended = 1'b1;
+      final_withheld_next = 1'b0;
     end
 
     // Take a link entry, following the frame if it has moved up since the read
@@ -214,6 +248,7 @@ module psc_reader_context
         upcoming_head_tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
                                     last: capture_entry[7], next: capture_entry[15:8]};
         upcoming_size_seen = !capture_entry[7] & (capture_entry[6:0] != '0);
+        upcoming_late_next = 1'b0;
       end
       else begin
         upcoming_second_next.last = capture_entry[7];
@@ -229,7 +264,14 @@ module psc_reader_context
       ring_next[ring_tail[1:0]].bytes = capture_entry[6:1];
       tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
                     last: capture_entry[7], next: capture_entry[15:8]};
-      if (!tail.counted) begin
+      if (tail.counted) begin
+        current_next.readable = current.readable + REPORT_BITS'(1);
+      end
+      else if (capture_entry[7] & hold_final) begin
+        current_next.readable = current.readable + REPORT_BITS'(beats - 3'd1);
+        final_withheld_next = 1'b1;
+      end
+      else begin
         current_next.readable = current.readable + REPORT_BITS'(beats);
         current_next.ended = current.ended | capture_entry[7];
       end
@@ -267,6 +309,8 @@ module psc_reader_context
         ring_read_next = '0;
         ring_write_next = upcoming_second_valid_next ? 3'd2 : 3'd1;
         upcoming_next.active = 1'b0;
+        final_withheld_next = 1'b0;
+        upcoming_late_next = 1'b0;
       end
       else if (start) begin
         current_next = '{active: 1'b1, tag: start_tag, readable: '0, ended: 1'b0};
@@ -274,6 +318,7 @@ module psc_reader_context
         tail_next = TAIL_READING;
         ring_read_next = '0;
         ring_write_next = 3'd1;
+        final_withheld_next = 1'b0;
       end
     end
 
@@ -297,7 +342,20 @@ module psc_reader_context
       upcoming_head_next.id = start_head;
       upcoming_head_tail_next = TAIL_READING;
       upcoming_second_valid_next = 1'b0;
+      upcoming_late_next = start_can_wait;
     end
+
+    // Owe a walk to a frame with at most two counted cells past the one being read
+    used_next = ring_write_next - ring_read_next;
+    walk_owed_next = current_next.active & (used_next != '0) & !tail_next.known & !tail_next.pending
+                   & !tail_next.last & !((used_next == 3'd4) & tail_next.counted);
+
+    // Let the next frame's head read wait while the current frame has a full cell past the one being read
+    // That leaves at least six beats to read, and the final beat is not counted yet, so the switch core cannot
+    // reach the next frame's first beat before the head entry arrives.
+    start_can_wait_next = current_next.active & !current_next.ended & !final_withheld_next & !upcoming_next.active
+                          & ((used_next >= 3'd3)
+                             | ((used_next == 3'd2) & (tail_next.known | tail_next.sized) & !tail_next.last));
   end
 
   always_ff @(posedge clk) begin
@@ -310,6 +368,10 @@ module psc_reader_context
       ring_read <= '0;
       ring_write <= '0;
       upcoming_second_valid <= 1'b0;
+      final_withheld <= 1'b0;
+      upcoming_late <= 1'b0;
+      walk_owed <= 1'b0;
+      start_can_wait <= 1'b0;
     end
     else begin
       current <= current_next;
@@ -320,6 +382,10 @@ module psc_reader_context
       ring_read <= ring_read_next;
       ring_write <= ring_write_next;
       upcoming_second_valid <= upcoming_second_valid_next;
+      final_withheld <= final_withheld_next;
+      upcoming_late <= upcoming_late_next;
+      walk_owed <= walk_owed_next;
+      start_can_wait <= start_can_wait_next;
     end
     ring <= ring_next;
     tail_cell <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
@@ -347,6 +413,10 @@ module psc_reader_context
                 & !tail.known & ((tail.last != capture_entry[7])
                                  | (tail.last & (ring[ring_tail[1:0]].bytes != capture_entry[6:1])))))
         else $error("second cell size in the head entry differs from the cell's own entry");
+      assert (!(grant & grant_cell_end & !grant_frame_end & (ring_used == 3'd1) & !tail.known))
+        else $error("reader context freed a cell before reading the entry that names the next cell");
+      assert (!(grant & grant_frame_end & upcoming_late))
+        else $error("reader context ended a frame before the next frame's head entry was read");
     end
   end
 

@@ -161,7 +161,11 @@ module psc_source_port
   // Link list
   logic                        head_read;
   logic [CELL_BITS-1:0]        head_read_cell;
+  logic                        held_read;
+  logic [CELL_BITS-1:0]        held_read_cell;
+  logic                        held_granted;
   logic                        walk_request;
+  logic                        walk_owed;
   logic [CELL_BITS-1:0]        walk_cell;
   logic                        walk_granted;
   logic                        read_done_head;
@@ -188,7 +192,11 @@ module psc_source_port
     .spill_high      (spill_high),
     .head_read       (head_read),
     .head_read_cell  (head_read_cell),
+    .held_read       (held_read),
+    .held_read_cell  (held_read_cell),
+    .held_granted    (held_granted),
     .walk_request    (walk_request),
+    .walk_owed       (walk_owed),
     .walk_cell       (walk_cell),
     .walk_granted    (walk_granted),
     .read_done_head  (read_done_head),
@@ -221,7 +229,11 @@ module psc_source_port
     .hold_cell          (hold_cell),
     .head_read          (head_read),
     .head_read_cell     (head_read_cell),
+    .held_read          (held_read),
+    .held_read_cell     (held_read_cell),
+    .held_granted       (held_granted),
     .walk_request       (walk_request),
+    .walk_owed          (walk_owed),
     .walk_cell          (walk_cell),
     .walk_granted       (walk_granted),
     .read_done_head     (read_done_head),

@@ -30,7 +30,11 @@ module psc_source_reader
 
   output logic                                  head_read,
   output logic [CELL_BITS-1:0]                  head_read_cell,
+  output logic                                  held_read,
+  output logic [CELL_BITS-1:0]                  held_read_cell,
+  input  logic                                  held_granted,
   output logic                                  walk_request,
+  output logic                                  walk_owed,
   output logic [CELL_BITS-1:0]                  walk_cell,
   input  logic                                  walk_granted,
   input  logic                                  read_done_head,
@@ -65,6 +69,8 @@ module psc_source_reader
   logic [PORTS-1:0][2:0]                 context_walk_target;
   logic [PORTS-1:0][FRAME_TAG_BITS-1:0]  context_walk_tag;
   logic [PORTS-1:0]                      context_walk_granted;
+  logic [PORTS-1:0]                      context_walk_owed;
+  logic [PORTS-1:0]                      context_can_wait;
 
   // Read tags, one cycle behind the link RAM read
   logic [PORT_BITS-1:0]       head_egress;
@@ -123,21 +129,50 @@ module psc_source_reader
       .walk_cell       (context_walk_cell[egress]),
       .walk_target     (context_walk_target[egress]),
       .walk_tag        (context_walk_tag[egress]),
+      .walk_owed       (context_walk_owed[egress]),
       .walk_granted    (context_walk_granted[egress]),
+      .start_can_wait  (context_can_wait[egress]),
       .report_count    (report_count[egress]),
       .report_end      (report_end[egress]),
       .report_tag      (report_tag[egress])
     );
   end
 
-  // Head read of every frame start
-  assign head_read = start_valid;
-  assign head_read_cell = start_head;
+  // Head read of every frame start, or of a next frame that can wait in the held slot
+  // A start is held only while its context reads a frame with at least six beats left, whose final beat the
+  // context keeps out of its report until this head entry is in. A second start that could wait finds the slot
+  // taken and is read at once.
+  logic                       start_defer;
+  logic                       held_valid;
+  logic [PORT_BITS-1:0]       held_egress;
+  logic [CELL_BITS-1:0]       held_cell;
+  logic [FRAME_TAG_BITS-1:0]  held_tag;
 
-  // Walk reads, one per cycle, urgent walks first and then in round robin
-  // A walk is urgent while its context holds at most one cell past the one being read. The requests come late
-  // from the walk checks, so their order is worked out from registered state and each request meets it in one
-  // AND-OR. The mask marks the contexts from the one after the last grant on, and starts as all ones.
+  assign start_defer = start_valid & context_can_wait[start_egress] & !held_valid;
+  assign head_read = start_valid & !start_defer;
+  assign head_read_cell = start_head;
+  assign held_read = held_valid;
+  assign held_read_cell = held_cell;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end
+    else begin
+      held_valid <= start_defer | (held_valid & !held_granted);
+    end
+    if (start_defer) begin
+      held_egress <= start_egress;
+      held_cell <= start_head;
+      held_tag <= start_tag;
+    end
+  end
+
+  // Walk reads, one per cycle, owed walks first, then urgent walks, then in round robin
+  // A walk is owed while its context's current frame holds at most two counted cells past the one being read,
+  // and urgent while it holds at most one cell past it. The requests come late from the walk checks, so their order is worked out from registered
+  // state and each request meets it in one AND-OR. The mask marks the contexts from the one after the last
+  // grant on, and starts as all ones.
   logic [PORTS-1:0]            walk_mask;
   logic [PORTS-1:0][PORTS-1:0] walk_ahead;
   logic [PORTS-1:0]            walk_onehot;
@@ -149,10 +184,10 @@ module psc_source_reader
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       for (int other = 0; other < PORTS; other++) begin
-        logic [1:0] rank_egress;
-        logic [1:0] rank_other;
-        rank_egress = {context_walk_urgent[egress], walk_mask[egress]};
-        rank_other = {context_walk_urgent[other], walk_mask[other]};
+        logic [2:0] rank_egress;
+        logic [2:0] rank_other;
+        rank_egress = {context_walk_owed[egress], context_walk_urgent[egress], walk_mask[egress]};
+        rank_other = {context_walk_owed[other], context_walk_urgent[other], walk_mask[other]};
         walk_ahead[egress][other] = (other != egress)
                                   & ((rank_other > rank_egress) | ((rank_other == rank_egress) & (other < egress)));
       end
@@ -160,6 +195,7 @@ module psc_source_reader
   end
 
   assign walk_any = context_walk_request != '0;
+  assign walk_owed = (context_walk_request & context_walk_owed) != '0;
 
   // Take each bit of the choice and of its cell as one OR over the contexts, so that it is built as a tree, not a chain
   logic [CELL_BITS-1:0][PORTS-1:0]      walk_cell_bits;
@@ -217,9 +253,13 @@ module psc_source_reader
     else if (walk_granted) begin
       walk_mask <= walk_mask_next;
     end
-    if (start_valid) begin
+    if (head_read) begin
       head_egress <= start_egress;
       head_tag <= start_tag;
+    end
+    else if (held_granted) begin
+      head_egress <= held_egress;
+      head_tag <= held_tag;
     end
     if (walk_granted) begin
       walk_egress <= walk_choice;
@@ -322,6 +362,8 @@ module psc_source_reader
     if (rst_n & reset_in_n) begin
       assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0][0] == grant_bank[1][0])))
         else $error("two reads in one bank pair");
+      assert (!(held_valid & start_valid & (start_egress == held_egress)))
+        else $error("second start for egress %0d while its head read is held", held_egress);
     end
   end
 
