@@ -723,10 +723,11 @@ top-level testbench.
 The sequencer's restructuring for timing is proved by the lockstep run
 (``make lockstep``). It drives the current RTL and the first accepted RTL
 with the sustained workload and fails at the first cycle in which any egress
-port differs. The first accepted RTL gets the fix of R25 as a patch before
-the run, and then the read grants' rules of R27 as a second patch, because
-both move egress beats on purpose. The mend of R36 and R37 moves no egress
-beat of the sustained workload and needs no patch.
+port differs. The first accepted RTL gets the fix of R25, the read grants'
+rules of R27 and the registered APB reset of R39 as patches before the run,
+because they move what the run compares on purpose (specification, section
+Verification). The mend of R36 and R37 moves no egress beat of the sustained
+workload and needs no patch.
 
 These parts of the plan were also checked and found sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per

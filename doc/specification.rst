@@ -1168,25 +1168,30 @@ separate uncontended run reports ``FIGURE latency_cycles``. Any change to the
 sequencer's structure must pass the lockstep run, which compares every egress
 port in every cycle with the first accepted RTL on the sustained workload.
 
-The reference of the lockstep run is the first accepted RTL with the fix of
-finding R25 of the design review applied as a patch
-(``tests/cases/lockstep/r25_reference.patch``). That fix lets both grants of
-a source end a cell in one cycle, which moves some egress beats one cycle
-earlier on purpose. The patch carries only the read grants' clash rule and
-the link list that takes two freed cells per cycle, with the free count and
-the wiring that these need. Every other change since the first accepted RTL,
-the sequencer's restructuring above all, is still compared cycle by cycle.
-The urgent walk order of the same fix is not in the patch and is compared
-like any other change, because it moves no egress beat of the sustained
-workload. The read order of findings R36 and R37 (owed walks, the held slot
-and the last beat of a cell counted ahead) moves no egress beat of the
-sustained workload either, so it has no patch. A second patch (``tests/cases/lockstep/bank_parity_reference.patch``)
-then gives the reference the read grants' rules of finding R27: two grants
-of a source on banks of different parity, the frame granted in the last
-cycle first in a clash, and the start rule of two cycles. These move egress
-beats on purpose. The bank pairs of the source reader are not in the patch,
-because they move no beat, so they are compared like any other change. The
-run fails if either patch does not apply.
+The reference of the lockstep run is the first accepted RTL with three
+patches, applied in this order and without fuzz. Each carries a later change
+that moves what the run compares on purpose, and nothing more:
+
+* ``tests/cases/lockstep/r25_reference.patch``, the fix of finding R25 of the
+  design review. It lets both grants of a source end a cell in one cycle,
+  which moves some egress beats one cycle earlier. It carries only the read
+  grants' clash rule and the link list that takes two freed cells per cycle,
+  with the free count and the wiring that these need.
+* ``tests/cases/lockstep/bank_parity_reference.patch``, the read grants'
+  rules of finding R27: two grants of a source on banks of different parity,
+  the frame granted in the last cycle first in a clash, and the start rule
+  of two cycles. These move beats of frames that share a source.
+* ``tests/cases/lockstep/apb_reset_reference.patch``, the registered APB
+  reset of finding R39, which completes the first APB access after power-up
+  one apb_clk edge later.
+
+Every other change since the first accepted RTL is compared cycle by cycle:
+the sequencer's restructuring above all, the urgent walk order of the fix of
+R25, the bank pairs of the source reader, the read order of findings R36 and
+R37 (owed walks, the held slot and the last beat of a cell counted ahead)
+and the outcome of an access that a core reset reaches (R38). None of these
+moves an egress beat or an APB response of the sustained workload. The run
+fails if a patch does not apply.
 
 The project's own checks cover what the sign-off command does not: a scan
 shift through every chain of the laid-out netlists, a four-state simulation

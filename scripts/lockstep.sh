@@ -68,10 +68,12 @@ fi
 echo "lockstep: ${#golden[@]} files"
 
 # carry the later changes that move egress beats on purpose into the reference
-# The fix of design review finding R25 moves some beats one cycle earlier, and the read grants' rules of finding R27
-# (bank parity, clash order and start rule) move beats of frames that share a source. The patches are applied in
+# The fix of design review finding R25 moves some beats one cycle earlier, the read grants' rules of finding R27
+# (bank parity, clash order and start rule) move beats of frames that share a source, and the registered APB reset
+# of finding R39 moves the first APB completion after power-up one apb_clk edge later. The patches are applied in
 # this order and without fuzz, because a hunk that lands in the wrong place would weaken the proof.
-reference_patches=(tests/cases/lockstep/r25_reference.patch tests/cases/lockstep/bank_parity_reference.patch)
+reference_patches=(tests/cases/lockstep/r25_reference.patch tests/cases/lockstep/bank_parity_reference.patch
+  tests/cases/lockstep/apb_reset_reference.patch)
 rm -f "$build/logs/patch.log"
 for reference_patch in "${reference_patches[@]}"; do
   echo "lockstep: applying $reference_patch"
