@@ -98,10 +98,10 @@ a register, and it is low only for the following reasons:
 * The next beat would be the first beat of a frame, and the port's descriptor
   queue (four frames) is full. This is how a congested egress holds back its
   sources.
-* The next beat needs a cell, and the port has no free cell left or its
-  last free cells are still on their way back to the free list (see
-  `Storage at an ingress port`_). Apart from the next two reasons, this is the
-  only reason why TREADY can fall within a frame of 64 bytes or more.
+* The next beat needs a cell and no cell of the port is free, or a beat
+  shortly before it waits for a cell that is on its way from the free list
+  (see `Storage at an ingress port`_). Apart from the next two reasons, this
+  is the only reason why TREADY can fall within a frame of 64 bytes or more.
 * A frame of 129 to 144 bytes (nine beats) has its last two beats accepted
   on successive edges, and the next frame's first beat is accepted on the
   edge after them. TREADY is then low for exactly one cycle, the one after
@@ -116,7 +116,8 @@ a register, and it is low only for the following reasons:
   arrive at line rate can meet this case too, and the port then falls one
   cycle behind the line for that cycle.
 * Frames of 65 to 80 bytes (five beats) arrive faster than line rate while
-  two egresses read such frames from the port back to back. The two
+  two egresses read such frames from the port back to back (reading is
+  defined under `Frames on an egress port`_). The two
   egresses' frame starts can then read bank 0 in two cycles of three, and
   the port, which writes two beats of every such frame into bank 0, waits
   for the bank. TREADY then falls within frames, and before first beats once
@@ -140,13 +141,27 @@ Storage at an ingress port
 Each port stores its frames in 256 cells of 64 bytes (16,384 bytes). A frame
 takes a cell at its first beat, and one more at the fourth beat of every cell
 that is not its last, because that cell's link entry must name the next
-cell. A cell is freed once its last beat has been read for the egress, and
-every cell is free again when all frames have left.
+cell. A beat that needs a cell is therefore the first beat of a frame or the
+fourth beat of a cell (beats 3, 7, 11 and so on of the frame). TREADY is set
+before the core sees the beat's TLAST, so a fourth beat that would end the
+frame is treated as needing a cell, although it takes none. The port uses a
+cell again once its last beat has been read for the egress, which is up to
+16 beats before the egress takes that beat, and every cell is free again
+when all frames have left.
 
-While no cell is free, TREADY is low before every beat that could take one,
-which is the first beat of a frame and the fourth beat of a cell (beats 3, 7,
-11 and so on of the frame). TREADY is set before the core sees that beat's
-TLAST, so it also falls before a fourth beat that would end the frame.
+At the ports, a cell counts as free from the edge at which its egress takes
+the cell's last beat (the fourth beat of the cell, or the frame's last beat)
+until the edge that accepts a beat that takes it. The number of free cells
+is therefore 256, less the cells taken by accepted beats, plus the cells
+whose last beat has been taken. Because cells are used again before the
+egress takes them, this number can fall below 0.
+
+TREADY is low before a beat that needs a cell, for want of a cell, only while
+no cell is free by this count. Apart from the case at the end of this
+section, this is the only way in which a shortage of cells shows at the
+ingress. Once the port has used all 256 cells, counting a cell as used until
+its last beat has been read for the egress, TREADY is low before every beat
+that needs a cell.
 
 A source whose egress is paused therefore stores frames until a beat finds
 no free cell, or until its descriptor queue or the egress's sequencer is
@@ -159,6 +174,19 @@ three beats, so the frame's first cell is not complete and its descriptor is
 not offered to the egress until cells come free. Note that an egress reads
 ahead while its TREADY is low (see `Order of frames at an egress port`_), so
 a paused egress can free a few cells of the frame that it has taken.
+
+The port keeps four free cells fetched ahead from the free list, and a cell
+whose last beat is read goes straight back to them while there is room. The
+fetches share the link RAM's read port with the head reads of frame starts
+at the port and with the link reads of frames that egresses are reading
+from it, and these go first. If they fill several successive cycles while
+the port takes cells quickly, the fetched cells can run out while cells are
+free. The beat that needs a cell then waits, and TREADY falls before the
+second beat after it until a free cycle of the read port lets a fetch
+through. Each egress makes at most two frame starts at the port before one
+of its frames there has been read, so such a run needs several egresses
+whose frames of the port start together, and it can then hold TREADY low
+for a few cycles while many cells are free.
 
 Frames on an egress port
 ------------------------
@@ -180,13 +208,28 @@ that has not yet arrived at the ingress and a frame is cut through while it
 arrives. The guarantee for the MAC is the following. Let the second beat of a
 frame (beat 1) be taken at core_clk edge *t*. If the frame arrives at its
 ingress at line rate or faster, the egress TREADY stays high from the edge
-that takes beat 1 until the frame's last beat is taken, and no more than two
-egresses read frames of the same source at once, then beat *k* (for
-*k* from 2 on) is taken no later than edge *t* + floor(16 *k* / 14). A MAC
-that starts to send at the second beat and then sends 14 bytes a cycle
-therefore never runs dry. A frame arrives at line rate or faster when its
-beat *k* is accepted at the ingress no later than edge *s* + ceil(16 *k* / 14),
-where *s* is the edge that accepted its first beat.
+that takes beat 1 until the frame's last beat is taken, and while the egress
+reads the frame no more than two egresses, this one included, read frames of
+its source at once, then beat *k* (for *k* from 2 on) is taken no later than
+edge *t* + floor(16 *k* / 14). A MAC that starts to send at the second beat
+and then sends 14 bytes a cycle therefore never runs dry. A frame arrives at
+line rate or faster when its beat *k* is accepted at the ingress no later
+than edge *s* + ceil(16 *k* / 14), where *s* is the edge that accepted its
+first beat.
+
+An egress reads a frame from the later of two edges until the edge at which
+it takes the frame's last beat. The first is the edge that accepts the
+frame's first beat at its ingress. The second is the edge at which the
+egress takes the 16th beat before the last beat of the frame two places
+ahead of this one at that egress, and it does not apply to the first two
+frames after a core reset. The egress takes a frame from its sequencer, and
+the frame's start reaches its source, once the last beat of the frame two
+places ahead has been read, which can be a whole frame before this
+frame's first beat leaves. Reading runs at most 16 beats ahead of the port,
+so the core reads the frame, or reads the link list for it, only within
+this interval. An egress therefore reads up to two frames at once, which
+may come from two sources. Elsewhere in this document, reading a frame has
+this meaning.
 
 Order of frames at an egress port
 ---------------------------------
@@ -271,14 +314,14 @@ Fairness as seen at the ports
 
 Two egresses reading one source
   Every source has two read lanes. Two egresses can read frames from one
-  source at line rate at the same time, and reads never hold back that
-  source's ingress while its frames arrive at line rate. Frames of 65 to 80
-  bytes that arrive faster can be held back, but never below line rate (see
-  `Frames on an ingress port`_). Stored short frames that one of them reads
-  back to back beside a frame of the other can be read below line rate (see
-  `Throughput and latency`_). A third egress that needs the same source
-  waits for its next frame until one of the two frames under way has been
-  read.
+  source (see `Frames on an egress port`_) at line rate at the same time,
+  and reads never hold back that source's ingress while its frames arrive
+  at line rate. Frames of 65 to 80 bytes that arrive faster can be held
+  back, but never below line rate (see `Frames on an ingress port`_). Stored
+  short frames that one of them reads back to back beside a frame of the
+  other can be read below line rate (see `Throughput and latency`_). A
+  third egress that needs the same source waits for its next frame until
+  one of the two frames under way has been read.
 
 A full sequencer
   Offers to a full sequencer wait at their source. When the descriptor queue
@@ -309,12 +352,12 @@ than line rate.
 Every ingress port accepts and every egress port sends at line rate, for
 frames of 64 to 9,216 bytes, on the sustained workload's rotation, which
 offers every egress exactly line rate, with no more than two egresses reading
-one source at once. The sustained workload run measures this as ``FIGURE
-line_rate_pct``, which must be 100. An egress that is offered more than line
-rate within a shorter interval holds back its sources, although the long-run
-load is below line rate. A 9,216-byte frame keeps an egress for 660 cycles,
-for example, and short frames that another source sends to it meanwhile fill
-its sequencer.
+one source at once (see `Frames on an egress port`_). The sustained workload
+run measures this as ``FIGURE line_rate_pct``, which must be 100. An egress
+that is offered more than line rate within a shorter interval holds back its
+sources, although the long-run load is below line rate. A 9,216-byte frame
+keeps an egress for 660 cycles, for example, and short frames that another
+source sends to it meanwhile fill its sequencer.
 
 While a frame of another egress is under way at the same source, each frame
 start of an egress that reads stored frames of that source back to back can
