@@ -654,7 +654,8 @@ top-level testbench.
        and fetches at the read port (see R37).
      - the reader context's assertion that no grant frees the newest cell
        of a frame, other than its last, before its entry is read;
-       testbench: to be added
+       testbench runs ``test=stored_walks`` and ``test=random_frames``
+       (seeds 39, 60 and 116), which stopped before the mend
      - mended
    * - R37
      - The first beat of a frame's third cell leaves up to four cycles late
@@ -667,14 +668,20 @@ top-level testbench.
      - serious
      - The read port takes, in order, head reads of starts that cannot
        wait, owed walks (a register per context), a held head read, urgent
-       fetches, other walks and other fetches. A start for a context whose
-       frame has a full cell that is not its last past the one being read
-       waits in a held slot of one entry, and the context keeps its frame's final beat out of
-       the report until that head entry arrives. The specification, section
-       Source reader, derives the deadline of every cell and counts the
-       cycles that the two walks before the third cell can lose.
+       fetches, other walks and other fetches. A start waits in a held slot
+       of one entry only while a walk is owed and its context's frame has a
+       full cell that is not its last past the one being read. The context
+       keeps its frame's final beat out of the report until that head entry
+       is taken and adds it in that cycle, so the held read has the deadline
+       of a walk. The specification, section Source reader, derives the
+       deadline of every cell. The bound for the third cell is checked by
+       the testbench, not derived with slack.
      - the reader context's assertion that no frame ends while the next
-       frame's head read is held; testbench: to be added
+       frame's head read is held, and the source reader's assertion that no
+       second start comes for an egress whose head read is held; testbench
+       run ``test=third_cells``, which failed before the mend (15 of seeds
+       1 to 24) and passes on seeds 1 to 24, with 0 cycles to spare at
+       beat 8
      - mended
    * - R38
      - A TICK_INTERVAL write launched just before STATUS[0] rises ends with

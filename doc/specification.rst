@@ -231,14 +231,18 @@ that holds at most two cells of its current frame, counting the one being
 read, go first, and then a round robin decides. The owed flag is a register,
 so the order is settled before the late walk requests arrive.
 
-A start for a context that is reading a frame with at least six beats left
-can wait in the held slot, which has one entry. The frame has six beats left
+A start waits in the held slot, which has one entry, only when a walk is
+owed at the source and its context is reading a frame with at least six
+beats left. Every other start is read at once. The frame has six beats left
 when a full cell that is not the frame's last lies past the cell being read.
 While the start waits, the context keeps the final beat of its current frame
 out of its report, so the switch core cannot grant the next frame's first
-beat before the head entry arrives. The held read normally follows within a
-few cycles, long before that beat is counted. A second start that could wait
-finds the slot taken and is read at once, like every other start.
+beat before the head entry arrives. The beat is added in the cycle in which
+the head entry is taken, as a walk's entry adds its beats, so the held read
+has the deadline of a walk of the frame's last cell. A second start that
+could wait finds the slot taken and is read at once. The owed flags are
+registers, so the choice to hold a start does not wait for the late walk
+requests.
 
 An urgent fetch waits behind owed walks and a held head read. A frame under
 way needs one walk per cell, which is one in four cycles once its ring is
@@ -324,18 +328,28 @@ before its walk is due. Cell 2 is therefore the one to bound.
 Both of its walks are owed, so only head reads of starts that cannot wait
 and, in turn, the owed walks of other contexts take the read port ahead of
 them. Take at most two egresses, A and B, reading the source, with A's frame
-starting at an idle context. A's own next start waits in the held slot,
-because A's frame has a full second cell, unless a start of B holds the
-slot. B holds at most two frames in the read grants. A frame that B takes
-after one of them ends reaches the source at least four cycles after that
-frame's last grant, and the start rule keeps B from taking the first beat of
-a frame in the two cycles after A's first beat, so each of B's two places
-starts at most one frame at the source between *s*\ +2 and *s*\ +7. A walk of B is granted at most once ahead of each walk of A,
+starting at an idle context. B holds at most two frames in the read grants.
+A frame that B takes after one of them ends reaches the source at least four
+cycles after that frame's last grant, and the start rule keeps B from taking
+the first beat of a frame in the two cycles after A's first beat, so each of
+B's two places starts at most one frame at the source between *s*\ +2 and
+*s*\ +7. A walk of B is granted at most once ahead of each walk of A,
 because a context that was granted a walk does not ask in the next cycle,
-and B asks for walks only from two cycles after its own start. Working
-through the ways in which two starts and two walks of B fall into these six
-cycles, A loses at most three of them, which meets the deadline of beat 8
-exactly. This count was made by hand and has not been checked by a model.
+and B asks for walks only from two cycles after its own start.
+
+A's own next start usually reaches the source in these cycles too. If no
+walk is owed then, its head entry is read at once in a cycle that no walk
+of A could use. Otherwise it waits in the held slot. When cell 2 is the
+frame's last and holds only beat 8, that beat is the final one and also
+needs the held read, which has the deadline of *w*\ :sub:`2`, *G*\ +5. A grant of beat 8 can
+also lose a cycle in the switch core to a beat of B in the same bank pair.
+
+No bound with slack is derived for these cases. The testbench's third_cells
+run, in which A takes frames of 129 to 260 bytes while the starts of B's
+frames of 1 to 48 bytes take head reads at the same source, checks every beat
+of A against the guarantee. It passes on seeds 1 to 24 (the bench runs seeds
+2 to 4). Its smallest margin is 0 cycles, at beat 8, where a beat of B in the
+same bank pair takes the one cycle that the read port leaves.
 
 Sequencer
 ~~~~~~~~~

@@ -8,6 +8,7 @@ module psc_reader_context
   input  logic                           reset_in_n,
 
   input  logic                           start,
+  input  logic                           start_held,
   input  logic [CELL_BITS-1:0]           start_head,
   input  logic [FRAME_TAG_BITS-1:0]      start_tag,
 
@@ -172,10 +173,12 @@ module psc_reader_context
   logic       walk_owed_next;
   logic       start_can_wait_next;
   logic       released;
+  logic       head_in;
   logic       hold_final;
 
   assign released = grant & grant_frame_end;
-  assign hold_final = upcoming_late | (start & start_can_wait);
+  assign head_in = capture_head & upcoming.active & (upcoming.tag == capture_tag);
+  assign hold_final = (upcoming_late & !head_in) | start_held;
 
   always_comb begin
     logic                 to_upcoming;
@@ -227,8 +230,8 @@ module psc_reader_context
       tail_next.counted = 1'b1;
     end
 
-    // Add the held final beat once the next frame's head entry is in
-    if (final_withheld & !upcoming_late) begin
+    // Add the held final beat as the next frame's head entry comes in
+    if (final_withheld & head_in) begin
       current_next.readable = current.readable + REPORT_BITS'(1);
       current_next.ended = 1'b1;
       final_withheld_next = 1'b0;
@@ -342,7 +345,7 @@ module psc_reader_context
       upcoming_head_next.id = start_head;
       upcoming_head_tail_next = TAIL_READING;
       upcoming_second_valid_next = 1'b0;
-      upcoming_late_next = start_can_wait;
+      upcoming_late_next = start_held;
     end
 
     // Owe a walk to a frame with at most two counted cells past the one being read

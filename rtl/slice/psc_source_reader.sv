@@ -55,6 +55,7 @@ module psc_source_reader
 
   // Context signals
   logic [PORTS-1:0]                      context_start;
+  logic [PORTS-1:0]                      context_start_held;
   logic [PORTS-1:0]                      context_grant;
   logic [PORTS-1:0]                      context_cell_end;
   logic [PORTS-1:0]                      context_frame_end;
@@ -71,6 +72,7 @@ module psc_source_reader
   logic [PORTS-1:0]                      context_walk_granted;
   logic [PORTS-1:0]                      context_walk_owed;
   logic [PORTS-1:0]                      context_can_wait;
+  logic                                  start_defer;
 
   // Read tags, one cycle behind the link RAM read
   logic [PORT_BITS-1:0]       head_egress;
@@ -99,6 +101,7 @@ module psc_source_reader
     end
 
     assign context_start[egress] = start_valid & (start_egress == PORT_BITS'(egress));
+    assign context_start_held[egress] = start_defer & (start_egress == PORT_BITS'(egress));
     assign context_capture_head[egress] = read_done_head & (head_egress == PORT_BITS'(egress));
     assign context_capture_walk[egress] = read_done_walk & (walk_egress == PORT_BITS'(egress));
 
@@ -107,6 +110,7 @@ module psc_source_reader
       .rst_n           (rst_n),
       .reset_in_n      (reset_in_n),
       .start           (context_start[egress]),
+      .start_held      (context_start_held[egress]),
       .start_head      (start_head),
       .start_tag       (start_tag),
       .grant           (context_grant[egress]),
@@ -139,16 +143,16 @@ module psc_source_reader
   end
 
   // Head read of every frame start, or of a next frame that can wait in the held slot
-  // A start is held only while its context reads a frame with at least six beats left, whose final beat the
-  // context keeps out of its report until this head entry is in. A second start that could wait finds the slot
-  // taken and is read at once.
-  logic                       start_defer;
+  // A start is held only while a walk is owed and its context reads a frame with at least six beats left, whose
+  // final beat the context keeps out of its report until this head entry is in. Otherwise it is read at once,
+  // because a held read that waits behind later walks would make that final beat late. The owed flags are
+  // registers, so this choice stays off the late walk requests.
   logic                       held_valid;
   logic [PORT_BITS-1:0]       held_egress;
   logic [CELL_BITS-1:0]       held_cell;
   logic [FRAME_TAG_BITS-1:0]  held_tag;
 
-  assign start_defer = start_valid & context_can_wait[start_egress] & !held_valid;
+  assign start_defer = start_valid & context_can_wait[start_egress] & !held_valid & (context_walk_owed != '0);
   assign head_read = start_valid & !start_defer;
   assign head_read_cell = start_head;
   assign held_read = held_valid;
