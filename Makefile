@@ -101,7 +101,7 @@ $(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/route.tcl,$(@D)/5_route.log)
 
-$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
+$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl flow/reroute.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
 	$(content_record)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.inputs

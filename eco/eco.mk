@@ -40,7 +40,7 @@ $(ECO_SLICE)/synth.v: $(ECO_SOURCES)/applied designs/psc_slice_eco.json constrai
 	cat $(@D)/synth_counts.txt
 
 # Swap the ties of the rank tables in the routed base and route their nets
-$(ECO_SLICE)/6_final.odb: $(ECO_BASE) flow/eco_functional.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(call late_scripts,psc_slice) constraints/psc_slice.func.sdc
+$(ECO_SLICE)/6_final.odb: $(ECO_BASE) flow/eco_functional.tcl flow/reroute.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(call late_scripts,psc_slice) constraints/psc_slice.func.sdc
 	mkdir -p $(@D)
 	BASE=$(ECO_BASE) LEVEL=psc_slice BUILD=$(@D) $(call LAYOUT,flow/eco_functional.tcl,$(@D)/6_final.log)
 
