@@ -47,19 +47,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=shared_source",
-      "+test=hotspot",
+      "+test=shared_source,hotspot",
       "+test=short_frames +seed=1,2,4",
       "+test=short_frames +seed=6,7,8",
-      "+test=stored_pairs",
-      "+test=paused_egress",
-      "+test=core_reset,apb_reset",
-      "+test=priority",
+      "+test=stored_pairs,stored_walks",
+      "+test=paused_egress,priority",
+      "+test=core_reset,apb_reset,core_reset_write",
       "+test=registers,length",
       "+test=ordering",
-      "+test=core_reset_write",
       "+test=random_frames +seed=39,60,116",
-      "+test=stored_walks",
       "+test=third_cells +seed=2,3,4"
     ],
     "timescale": "1ns/1ps"
