@@ -101,13 +101,13 @@ $(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/route.tcl,$(@D)/5_route.log)
 
-$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl flow/reroute.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
+$(BUILD)/%/5_eco.inputs: $(BUILD)/%/5_route.odb flow/eco.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
 	$(content_record)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/eco.tcl,$(@D)/5_eco.log)
 
-$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_eco.odb flow/final.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
+$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_eco.odb flow/final.tcl flow/reroute.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) FORCE
 	$(content_record)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs

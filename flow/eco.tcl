@@ -79,8 +79,6 @@ puts "eco: detailed route of the changed nets"
 detailed_route -output_drc $build/reports/eco_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -droute_end_iter $route_iterations -droute_time_limit $route_seconds -verbose 1
-source $flow_dir/reroute.tcl
-reroute_reported_nets $build/reports/eco_drc.rpt 3
 
 # Save the stage and report on fresh extraction
 write_db $build/5_eco.odb

@@ -118,7 +118,7 @@ detailed_route -output_drc $build/reports/eco_functional_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -droute_end_iter $route_iterations -droute_time_limit [expr {min($route_seconds, 900)}] -verbose 1
 source $flow_dir/reroute.tcl
-reroute_reported_nets $build/reports/eco_functional_drc.rpt 3
+reroute_reported_nets $build/reports/eco_functional_drc.rpt $build/reports/eco_functional_drc.rpt 3
 
 # Save the ECO revision before extraction, which drops the router's patches
 write_db $build/6_final.odb

@@ -13,6 +13,15 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
+# Route again in this fresh session the nets at the timing ECO's last
+# violations. The same reroute at the end of the ECO's own session left
+# more violations than it found.
+source $flow_dir/$level/route_settings.tcl
+source $flow_dir/reroute.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file delete -force $build/reports/final_drc.rpt
+reroute_reported_nets $build/reports/eco_drc.rpt $build/reports/final_drc.rpt 3
+
 # Fill the rows. Plain fillers only, because decap cells placed after
 # routing can break spacing to the wires.
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
