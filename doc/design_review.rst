@@ -496,7 +496,7 @@ top-level testbench.
      - Global routes of the slice alone in the new outline, versions A to D,
        with the density of each region (run record "Floorplan in columns at
        global route")
-     - not met at 56%: the slice is laid out at 35.6% with a street of
+     - not met at 56%: the slice is laid out at 36.6% with a street of
        87.72 um (R31). At 56%, version D was the best floorplan. Its channels hold their
        banks' own fan-in, and the street holds 7,199 of 8,470 um2 of cells
        in 10,063 um2 (72%), the channels 1,271 um2 in 3,369 um2 (38%).
@@ -550,7 +550,7 @@ top-level testbench.
      - The facing field spans 80 um (16 pins a micron), the slice's street
        is sized to hold it, the register strips are removed, and the switch
        core is as tall as two fields and 106 um wide for the crossbar's
-       longer vertical wires. The slice is 35.6% and the switch core 22%,
+       longer vertical wires. The slice is 36.6% and the switch core 22%,
        and the die grows to 195,256 um2 at 1.5:1.
      - Global routes of eleven slice and four switch-core outlines (run
        record "Facing field and street at global route")
@@ -579,8 +579,12 @@ top-level testbench.
        sign-off run on the build of fd33bae
      - fixed in the flow: 2,314 hold buffers after the tree instead of
        6,211, 642 nets at channel 3's mouth, and 21 router violations left
-       instead of 22,105, all at one corner of port 1's link memory, where
-       the router reports more nets than tracks. That corner is open
+       instead of 22,105. The slice laid out from the RTL of R36 to R39
+       routes clean: its routing stage leaves no violation, and the final
+       stage routes again the nets of the 4 shorts that the timing ECO's
+       route leaves at port 0's link memory (run record "RTL mends R36 to
+       R39 and every level laid out again"). The global route still
+       overflows over port 1's link memory
    * - R33
      - Port 1's descriptor memory B (``g_port[1].u_sequencer.u_ram_b``, a
        register file 6.08 um wide) stands under one VSS strap of the slice's M5 grid, whose straps repeat every
@@ -599,8 +603,9 @@ top-level testbench.
        1's link memory and left the slice's route with 4,517 to 10,182
        violations
    * - R34
-     - The slice's clock slew at the registers reaches 118.5 ps at TT
-       against the specification's 60 ps, at 1,381 of 11,413 clock pins.
+     - The slice's clock slew at the registers reaches 124.0 ps at TT
+       against the specification's 60 ps, at 1,492 of 11,505 clock pins
+       (118.5 ps at 1,381 pins before the mends of R36 and R37).
        The leaf nets of the clock gates' trees span up to 40 um (the tree's
        cluster diameter) with about 21 registers each, and their wires take
        the edge from 26 ps at the leaf buffer to 94 ps at the far registers.
@@ -633,8 +638,10 @@ top-level testbench.
      - open in the judged model: the top lays M6 straps of both rails over
        each slice at 2.7 um (commit 55a5445), which took the judged model
        from 3.83% and 2.00% to 1.18% and 0.97% on the floorplan, and the
-       model with the current spread to 0.08% and 0.07%; no grid tried met
-       0.8% in the judged model on both rails
+       model with the current spread to 0.08% and 0.07%. On the build
+       laid out from the RTL of R36 to R39, with the same grid, the judged
+       model reads 0.39% on VDD and 0.28% on VSS and the check passes; what
+       moved the figure from 1.18% and 0.98% was not analysed
    * - R36
      - An egress stops for good after the first two cells of a stored frame
        of three cells or more. The reader context counts a newest cell whose

@@ -96,3 +96,62 @@ Top and ECO revision
 The top, built on the new slice views, routed clean with setup +2.2 ps and
 hold +3.8 ps in the flow's timing, 23,804 cells. The functional ECO on the
 new base swapped 48 tie cells and routed with no violation.
+
+Sign-off of this build
+----------------------
+
+Each level ran whole with ``--record`` on a clean checkout, one after
+another, with at most two runs at a time. The switch core signs off again
+on the checkout of 023ec73::
+
+  SIGNOFF PASS psc_switch: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+  figures: power_mw=11.676 setup_slack_ns=0.034813 hold_slack_ns=0.013966
+
+An earlier run of the switch core, on 7e1cad9, had failed its design check
+with "bench/runs: 16 runs (at most 12)", which the grouping of the new
+tests in 023ec73 answers.
+
+The slice, on the checkout of 06f2e84::
+
+  SIGNOFF FAIL psc_slice (not signed off): 19 passed; failed: routing, drc,
+    lvs, slack; open: mutants, ir, clocks, electrical
+  FAIL  lvs       fail pending/*: nothing fails under the pending row
+                  psc_slice*:lvs: remove the row
+  OPEN  clocks    fail slew/func/TT: 124.04 ps (at most 60); 1492 of 11505
+                  pins over
+  OPEN  ir        fail drop/VSS: 2.1089 % (at most 1.2) at
+                  g_port[1].u_sequencer.u_ram_b.u_regfile
+  OPEN  electrical  fail slew/func/SS: 27 pins over; worst rebuffer1029/A
+                  0.3645 ns (at most 0.32)
+  OPEN  mutants   fail all: 76.667 % (at least 85), 23 of 30 caught
+  figures: power_mw=120.23 setup_slack_ns=0.000328 hold_slack_ns=0.008895
+
+Its four failures are pending rows of that commit whose items now pass
+(routing, DRC on the 76 windows drawn, LVS and slack); the rows are
+removed. The four open items keep their rows, with this build's figures.
+
+The top ran on the checkout of 4c06756. When this record was written its
+run had passed 24 checks and had not ended DRC, mutants, levels and goals::
+
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed (0.39% on VDD, 0.28% on VSS)
+  OPEN  slack     fail setup/func/SS: -0.013985 ns, scan_in[1] to
+                  u_slice0/scan_in[1]; 4 of 13978 endpoints miss
+                  fail min_period/func/SS: -0.011135 ns, u_slice0/core_clk
+
+The top's drop, which failed in the command's model on the build before
+(1.18% and 0.98%) and had a pending row naming that model, passes on the
+same grid; what moved it was not analysed. Its pending row is removed. The
+top's hold is +11.8 ps at FF in func.
+
+The project's flat timing of the three levels from these runs' netlists and
+extractions (``make flat-timing``) fails at SS in func by 9.8 ps at 5
+endpoints, from the top's egress4_tready input into the clock gates of
+u_slice2's egress FIFO, with hold +33.7 ps; its other modes and corners
+had not ended.
+
+Not run on this build: the sign-off of the ECO slice and the ECO top, and
+``make handoff``. ``make scan-shift``, ``make reset-x`` and the floorplan
+check passed on this build.

@@ -108,6 +108,10 @@ Thinned corners, shift, trial D       psc_slice   route      -84.5     not run  
 Memory shift, trial F                 psc_slice   global     -140.5    not run   +11.4      6,206     4,517    not recorded
 Mesh at 5.4 um, trial                 psc_top     final      -2.5      -0.01     +8.0       1         0        3,036
 Slices' M6 straps, 55a5445            psc_top     final      +21.4     0         +5.0       1         0        3,066
+Small memories 0.1 W west, trial      psc_slice   global     -250.1    not run   not timed  1,649     not run  not recorded
+Read order of R37, 55daee1            psc_slice   final      -30.2     not run   +9.5       3,441     2        not recorded
+RTL mends R36 to R39, 06f2e84         psc_slice   final      -22.8     not run   +9.4       3,256     0        10,165
+RTL mends R36 to R39, 06f2e84         psc_top     final      +2.2      not run   +3.8       1         0        not recorded
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -165,3 +169,7 @@ Each run that decided something has a record of its own:
   on a new machine, the slice trials for R32 to R34 that made its route
   worse, and the top's M6 straps over the slices for R35, with the drop in
   the judged model and with each slice's current spread along its straps.
+- RTL mends R36 to R39 and every level laid out again: the tests that
+  failed before the mends, the slice's clean route and the reroute of the
+  timing ECO's last shorts in the final stage, a trial of the small
+  memories shifted west, and the sign-off of that build.

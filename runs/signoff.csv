@@ -1,18 +1,18 @@
 name,figure,value
 psc_slice,bench_latency_cycles,17
 psc_slice,bench_line_rate_pct,100
-psc_slice,cell_area_um2,9895.71
+psc_slice,cell_area_um2,10165.2
 psc_slice,core_area_um2,35906.5
 psc_slice,die_area_um2,35906.5
 psc_slice,excepted_endpoints,2
 psc_slice,exceptions,5
-psc_slice,hold_slack_ns,0.007487
+psc_slice,hold_slack_ns,0.008895
 psc_slice,period_ns,1.12
-psc_slice,power_mw,119.894
-psc_slice,setup_slack_ns,-0.009636
-psc_slice,synth_cells,54399
-psc_slice,timed_endpoints,51154
-psc_slice,wire_length_um,801627
+psc_slice,power_mw,120.231
+psc_slice,setup_slack_ns,0.000328
+psc_slice,synth_cells,56493
+psc_slice,timed_endpoints,51522
+psc_slice,wire_length_um,823592
 psc_slice_eco,bench_latency_cycles,17
 psc_slice_eco,bench_line_rate_pct,100
 psc_slice_eco,cell_area_um2,9895.71
@@ -36,7 +36,7 @@ psc_switch,excepted_endpoints,2
 psc_switch,exceptions,5
 psc_switch,hold_slack_ns,0.013966
 psc_switch,period_ns,1.12
-psc_switch,power_mw,11.6684
+psc_switch,power_mw,11.6763
 psc_switch,setup_slack_ns,0.034813
 psc_switch,synth_cells,29425
 psc_switch,timed_endpoints,17414
