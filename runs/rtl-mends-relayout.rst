@@ -131,27 +131,27 @@ Its four failures are pending rows of that commit whose items now pass
 (routing, DRC on the 76 windows drawn, LVS and slack); the rows are
 removed. The four open items keep their rows, with this build's figures.
 
-The top ran on the checkout of 4c06756. When this record was written its
-run had passed 24 checks and had not ended DRC, mutants, levels and goals::
+The top ran on the checkout of 4c06756::
 
-  PASS  routing      6 of 6 items passed
-  PASS  lvs          7 of 7 items passed
-  PASS  ir           2 of 2 items passed (0.39% on VDD, 0.28% on VSS)
+  SIGNOFF OPEN psc_top (not signed off): 25 passed; open: mutants, slack,
+    levels, goals
   OPEN  slack     fail setup/func/SS: -0.013985 ns, scan_in[1] to
                   u_slice0/scan_in[1]; 4 of 13978 endpoints miss
                   fail min_period/func/SS: -0.011135 ns, u_slice0/core_clk
+  OPEN  mutants   fail all: 80 % (at least 85), 24 of 30 caught
+  OPEN  levels    fail psc_slice: no run of its own has judged this GDS
+  figures: setup_slack_ns=-0.013985 hold_slack_ns=0.01024
 
 The top's drop, which failed in the command's model on the build before
 (1.18% and 0.98%) and had a pending row naming that model, passes on the
-same grid; what moved it was not analysed. Its pending row is removed. The
-top's hold is +11.8 ps at FF in func.
+same grid; what moved it was not analysed. Its pending row is removed.
 
 The project's flat timing of the three levels from these runs' netlists and
 extractions (``make flat-timing``) fails at SS in func by 9.8 ps at 5
 endpoints, from the top's egress4_tready input into the clock gates of
-u_slice2's egress FIFO, with hold +33.7 ps; its other modes and corners
-had not ended.
+u_slice2's egress FIFO, with hold +33.7 ps. It passes in shift at SS and in both modes at FF
+(hold +8.9 ps in func, +11.8 ps in shift); the runs at TT had not ended.
 
-Not run on this build: the sign-off of the ECO slice and the ECO top, and
-``make handoff``. ``make scan-shift``, ``make reset-x`` and the floorplan
+Not run on this build: the sign-off of the ECO top, and
+``make handoff``. The ECO slice's run was started after these records. ``make scan-shift``, ``make reset-x`` and the floorplan
 check passed on this build.

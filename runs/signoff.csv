@@ -43,16 +43,16 @@ psc_switch,timed_endpoints,17414
 psc_switch,wire_length_um,715757
 psc_top,bench_latency_cycles,17
 psc_top,bench_line_rate_pct,100
-psc_top,cell_area_um2,3065.78
+psc_top,cell_area_um2,3077.93
 psc_top,core_area_um2,195178
 psc_top,die_area_um2,195256
 psc_top,excepted_endpoints,302
 psc_top,exceptions,17
-psc_top,hold_slack_ns,0.008326
+psc_top,hold_slack_ns,0.01024
 psc_top,max_delays_ns,11.12
 psc_top,period_ns,1.12
-psc_top,power_mw,496.528
-psc_top,setup_slack_ns,0.005542
-psc_top,synth_cells,14685
-psc_top,timed_endpoints,30489
-psc_top,wire_length_um,187721
+psc_top,power_mw,17.1514
+psc_top,setup_slack_ns,-0.013985
+psc_top,synth_cells,14708
+psc_top,timed_endpoints,30492
+psc_top,wire_length_um,194501
