@@ -152,6 +152,15 @@ endpoints, from the top's egress4_tready input into the clock gates of
 u_slice2's egress FIFO, with hold +33.7 ps. It passes in shift at SS and in both modes at FF
 (hold +8.9 ps in func, +11.8 ps in shift); the runs at TT had not ended.
 
-Not run on this build: the sign-off of the ECO top, and
-``make handoff``. The ECO slice's run was started after these records. ``make scan-shift``, ``make reset-x`` and the floorplan
+The ECO slice ran on the checkout of 8136f55::
+
+  SIGNOFF OPEN psc_slice_eco (not signed off): 25 passed; open: mutants,
+    ir, clocks, electrical
+  figures: setup_slack_ns=0.000154 hold_slack_ns=0.008895
+
+Its frozen check against the base slice passes, and its open items are the
+base slice's, with mutants at 22 of 30. The ECO top's run, on the checkout
+of 3cac756, had not ended when this was written, and its frozen check
+again refused to compare two equal layouts. Not run on this build:
+``make handoff``. ``make scan-shift``, ``make reset-x`` and the floorplan
 check passed on this build.

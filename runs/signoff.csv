@@ -15,18 +15,18 @@ psc_slice,timed_endpoints,51522
 psc_slice,wire_length_um,823592
 psc_slice_eco,bench_latency_cycles,17
 psc_slice_eco,bench_line_rate_pct,100
-psc_slice_eco,cell_area_um2,9895.71
+psc_slice_eco,cell_area_um2,10165.2
 psc_slice_eco,core_area_um2,35906.5
 psc_slice_eco,die_area_um2,35906.5
 psc_slice_eco,excepted_endpoints,2
 psc_slice_eco,exceptions,5
-psc_slice_eco,hold_slack_ns,0.007487
+psc_slice_eco,hold_slack_ns,0.008895
 psc_slice_eco,period_ns,1.12
-psc_slice_eco,power_mw,119.895
-psc_slice_eco,setup_slack_ns,-0.011241
-psc_slice_eco,synth_cells,54027
-psc_slice_eco,timed_endpoints,51154
-psc_slice_eco,wire_length_um,801714
+psc_slice_eco,power_mw,120.231
+psc_slice_eco,setup_slack_ns,0.000154
+psc_slice_eco,synth_cells,56727
+psc_slice_eco,timed_endpoints,51522
+psc_slice_eco,wire_length_um,823593
 psc_switch,bench_latency_cycles,17
 psc_switch,bench_line_rate_pct,100
 psc_switch,cell_area_um2,5233.07
