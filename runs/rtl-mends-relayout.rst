@@ -159,8 +159,10 @@ The ECO slice ran on the checkout of 8136f55::
   figures: setup_slack_ns=0.000154 hold_slack_ns=0.008895
 
 Its frozen check against the base slice passes, and its open items are the
-base slice's, with mutants at 22 of 30. The ECO top's run, on the checkout
-of 3cac756, had not ended when this was written, and its frozen check
-again refused to compare two equal layouts. Not run on this build:
+base slice's, with mutants at 22 of 30. The ECO top, on the checkout of
+3cac756, reads SIGNOFF FAIL with 23 checks passed: its power and drop
+checks ended in errors because it started before the ECO slice's run had
+written its report, and its frozen check again refused to compare two
+equal layouts. Not run on this build:
 ``make handoff``. ``make scan-shift``, ``make reset-x`` and the floorplan
 check passed on this build.

@@ -56,3 +56,17 @@ psc_top,setup_slack_ns,-0.013985
 psc_top,synth_cells,14708
 psc_top,timed_endpoints,30492
 psc_top,wire_length_um,194501
+psc_top_eco,bench_latency_cycles,17
+psc_top_eco,bench_line_rate_pct,100
+psc_top_eco,cell_area_um2,3077.93
+psc_top_eco,core_area_um2,195178
+psc_top_eco,die_area_um2,195256
+psc_top_eco,excepted_endpoints,302
+psc_top_eco,exceptions,17
+psc_top_eco,hold_slack_ns,0.01024
+psc_top_eco,max_delays_ns,11.12
+psc_top_eco,period_ns,1.12
+psc_top_eco,setup_slack_ns,-0.013985
+psc_top_eco,synth_cells,14708
+psc_top_eco,timed_endpoints,30492
+psc_top_eco,wire_length_um,194501
