@@ -56,7 +56,7 @@
       "+test=registers,length",
       "+test=ordering",
       "+test=random_frames +seed=39,60,116",
-      "+test=third_cells +seed=2,3,4"
+      "+test=third_cells,mixed_third_cells +seed=2,3,4"
     ],
     "timescale": "1ns/1ps"
   },

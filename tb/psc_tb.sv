@@ -2989,6 +2989,90 @@ module psc_tb;
              cycle, checked);
   endtask
 
+  // Third cells in a mixed queue
+  // Source S takes 30 frames at one beat a cycle, each for paused egress A or B at random and each
+  // of 1 to 48 bytes or of 129 to long_longest bytes at random. Frames of 129 to 144 bytes have nine
+  // beats, and their third cell holds only beat 8. A is released, then B 0 to 4 cycles later, both
+  // with TREADY high, and no other egress reads S. Every beat of both egresses is held to the
+  // line-rate guarantee. Four sources are loaded at once, source 2g for egresses 2g + 1 and 2g + 2.
+  task automatic mixed_third_cell_round(int offsets[4], int long_longest);
+    int source;
+    int egress;
+    int length;
+    for (int group = 0; group < 4; group++) begin
+      egress_hold[2 * group + 1] = 1;
+      egress_hold[(2 * group + 2) % PORTS] = 1;
+    end
+    wait_cycles(2);
+
+    // load both egresses of each source
+    for (int group = 0; group < 4; group++) begin
+      source = 2 * group;
+      for (int k = 0; k < 30; k++) begin
+        egress = random_range(0, 1) ? 2 * group + 1 : (2 * group + 2) % PORTS;
+        length = random_range(0, 1) ? random_range(1, 48) : random_range(129, long_longest);
+        send(source, egress, 4, length, k == 0 ? cycle + 1 : 0, 1);
+      end
+    end
+    wait_ingress_idle("mixed third cells, load", 3000);
+    wait_cycles(20);
+
+    // release every A, then each B at its own offset
+    for (int group = 0; group < 4; group++)
+      egress_hold[2 * group + 1] = 0;
+    for (int step = 0; step <= 4; step++) begin
+      for (int group = 0; group < 4; group++)
+        if (offsets[group] == step)
+          egress_hold[(2 * group + 2) % PORTS] = 0;
+      @(posedge core_clk);
+    end
+    wait_delivered("mixed third cells", 4000);
+  endtask
+
+  task automatic run_mixed_third_cells();
+    int rounds;
+    int long_longest;
+    int offsets[4];
+    int faults_before;
+    int covered;
+    int nine_beats;
+    power_up();
+    progress_watch = 1;
+    progress_limit = 5000;
+    rounds = 60;
+    cycle_limit = cycle + 1000 * rounds;
+    model.late_is_fault = 1;
+    $display("[%0d] mixed third cells: %0d rounds of 30 frames, each for A or B at random", cycle, rounds);
+    for (int round = 0; round < rounds; round++) begin
+      faults_before = model.faults;
+      long_longest = round % 4 == 3 ? 260 : 144;
+      for (int group = 0; group < 4; group++)
+        offsets[group] = random_range(0, 4);
+      mixed_third_cell_round(offsets, long_longest);
+      if (model.faults > faults_before)
+        $display("[%0d] mixed third cells: round %0d, long frames up to %0d bytes, B after %0d, %0d, %0d, %0d, %0d faults",
+                 cycle, round, long_longest, offsets[0], offsets[1], offsets[2], offsets[3],
+                 model.faults - faults_before);
+      if (round % 10 == 9)
+        $display("[%0d] mixed third cells: %0d rounds, %0d frames out, %0d faults", cycle, round + 1,
+                 model.delivered_frames, model.faults);
+    end
+    model.check_all_delivered();
+    progress_watch = 0;
+
+    // count the frames that the guarantee covers
+    covered = 0;
+    nine_beats = 0;
+    foreach (model.frames[id])
+      if (model.frames[id].line_rate_in && model.frames[id].delivered && beats_of(model.frames[id].length) >= 3) begin
+        covered++;
+        if (beats_of(model.frames[id].length) == 9)
+          nine_beats++;
+      end
+    $display("[%0d] mixed third cells: %0d frames covered by the guarantee, %0d of nine beats, %0d late, %0d faults",
+             cycle, covered, nine_beats, model.late_frames, model.faults);
+  endtask
+
   // Split a plusarg list at its commas
   function automatic void split_list(string text, ref string items[$]);
     int first;
@@ -3112,6 +3196,7 @@ module psc_tb;
           "random_frames": run_random_frames();
           "stored_walks": run_stored_walks();
           "third_cells": run_third_cells();
+          "mixed_third_cells": run_mixed_third_cells();
           default: model.fault($sformatf("unknown test %s", test_name));
         endcase
         if (t < names.size() - 1 || k < seed_texts.size() - 1)
