@@ -99,6 +99,9 @@ package psc_model;
     int delivered_frames;
     int dropped_frames;
     int late_frames;
+    longint least_margin;
+    int least_margin_beat;
+    string least_margin_at;
     bit late_is_fault;
     bit strict_readers;
     int reads_at_once[PORTS];
@@ -117,6 +120,8 @@ package psc_model;
       delivered_frames = 0;
       dropped_frames = 0;
       late_frames = 0;
+      least_margin = -1;
+      least_margin_beat = -1;
       late_is_fault = 0;
       strict_readers = 0;
       for (int p = 0; p < PORTS; p++) begin
@@ -348,6 +353,12 @@ package psc_model;
         end
         if (beat[port] >= 2 && guarantee_holds[port] && record.line_rate_in) begin
           deadline = record.second_out + (16 * beat[port]) / 14;
+          if (least_margin_beat < 0 || deadline - cycle < least_margin) begin
+            least_margin = deadline - cycle;
+            least_margin_beat = beat[port];
+            least_margin_at = $sformatf("egress %0d, frame %0d of %0d bytes, beat 1 at %0d, beat %0d at %0d", port,
+                                        record.id, record.length, record.second_out, beat[port], cycle);
+          end
           if (cycle > deadline) begin
             late_frames++;
             if (late_is_fault)

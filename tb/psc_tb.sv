@@ -2987,6 +2987,8 @@ module psc_tb;
         checked++;
     $display("[%0d] third cells: %0d frames of A arrived at line rate and are covered by the guarantee",
              cycle, checked);
+    $display("[%0d] third cells: least margin to the guarantee %0d cycles, first seen at %s", cycle,
+             model.least_margin, model.least_margin_at);
   endtask
 
   // Third cells in a mixed queue
@@ -3071,6 +3073,8 @@ module psc_tb;
       end
     $display("[%0d] mixed third cells: %0d frames covered by the guarantee, %0d of nine beats, %0d late, %0d faults",
              cycle, covered, nine_beats, model.late_frames, model.faults);
+    $display("[%0d] mixed third cells: least margin to the guarantee %0d cycles, first seen at %s", cycle,
+             model.least_margin, model.least_margin_at);
   endtask
 
   // Split a plusarg list at its commas

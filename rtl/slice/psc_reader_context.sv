@@ -9,6 +9,8 @@ module psc_reader_context
 
   input  logic                           start,
   input  logic                           start_held,
+  input  logic                           held_sent,
+  input  logic                           held_sent_due,
   input  logic [CELL_BITS-1:0]           start_head,
   input  logic [FRAME_TAG_BITS-1:0]      start_tag,
 
@@ -37,6 +39,10 @@ module psc_reader_context
   output logic                           walk_owed,
   input  logic                           walk_granted,
   output logic                           start_can_wait,
+  output logic                           head_request,
+  output logic                           head_due,
+  output logic [CELL_BITS-1:0]           head_cell,
+  output logic [FRAME_TAG_BITS-1:0]      head_tag,
 
   output logic [REPORT_BITS-1:0]         report_count,
   output logic                           report_end,
@@ -106,7 +112,7 @@ module psc_reader_context
   assign ring_tail = ring_write - 3'd1;
   assign ring_used = ring_write - ring_read;
 
-  // Final beat of the current frame held back from the report while the next frame's head read waits
+  // Final beat of the current frame held back from the report until the next frame's held head read is sent
   logic final_withheld;
   logic upcoming_late;
 
@@ -178,7 +184,7 @@ module psc_reader_context
 
   assign released = grant & grant_frame_end;
   assign head_in = capture_head & upcoming.active & (upcoming.tag == capture_tag);
-  assign hold_final = (upcoming_late & !head_in) | start_held;
+  assign hold_final = (upcoming_late & !held_sent) | start_held;
 
   always_comb begin
     logic                 to_upcoming;
@@ -230,11 +236,16 @@ module psc_reader_context
       tail_next.counted = 1'b1;
     end
 
-    // Add the held final beat as the next frame's head entry comes in
-    if (final_withheld & head_in) begin
+    // Add the held final beat as the next frame's head read is sent
+    // The head entry is on the read port in the cycle after its read is sent, ahead of the earliest grant of the
+    // next frame's first beat, which follows the final beat counted now by four cycles or more.
+    if (final_withheld & held_sent_due) begin
       current_next.readable = current.readable + REPORT_BITS'(1);
       current_next.ended = 1'b1;
       final_withheld_next = 1'b0;
+    end
+    if (held_sent) begin
+      upcoming_late_next = 1'b0;
     end
 
     // Take a link entry, following the frame if it has moved up since the read
@@ -251,7 +262,6 @@ module psc_reader_context
         upcoming_head_tail_next = '{known: 1'b1, pending: 1'b0, sized: 1'b1, counted: 1'b1,
                                     last: capture_entry[7], next: capture_entry[15:8]};
         upcoming_size_seen = !capture_entry[7] & (capture_entry[6:0] != '0);
-        upcoming_late_next = 1'b0;
       end
       else begin
         upcoming_second_next.last = capture_entry[7];
@@ -353,12 +363,12 @@ module psc_reader_context
     walk_owed_next = current_next.active & (used_next != '0) & !tail_next.known & !tail_next.pending
                    & !tail_next.last & !((used_next == 3'd4) & tail_next.counted);
 
-    // Let the next frame's head read wait while the current frame has a full cell past the one being read
-    // That leaves at least six beats to read, and the final beat is not counted yet, so the switch core cannot
-    // reach the next frame's first beat before the head entry arrives.
+    // Let the next frame's head read wait while the current frame has a second cell and its final beat is not counted
+    // The switch core grants the first four beats without a report, so the final beat must lie beyond the head cell.
+    // It then stays out of the report until the read is sent, and the switch core cannot reach the next frame's
+    // first beat before the head entry arrives.
     start_can_wait_next = current_next.active & !current_next.ended & !final_withheld_next & !upcoming_next.active
-                          & ((used_next >= 3'd3)
-                             | ((used_next == 3'd2) & (tail_next.known | tail_next.sized) & !tail_next.last));
+                          & ((ring_write_next != 3'd1) | (ring_read_next != 3'd0));
   end
 
   always_ff @(posedge clk) begin
@@ -397,6 +407,12 @@ module psc_reader_context
     upcoming_head <= upcoming_head_next;
     upcoming_second <= upcoming_second_next;
   end
+
+  // Ask for the held head read, ahead of the walks once the final beat waits for it
+  assign head_request = upcoming_late;
+  assign head_due = final_withheld;
+  assign head_cell = upcoming_head.id;
+  assign head_tag = upcoming.tag;
 
   assign report_count = current.readable;
   assign report_end = current.ended;

@@ -56,6 +56,8 @@ module psc_source_reader
   // Context signals
   logic [PORTS-1:0]                      context_start;
   logic [PORTS-1:0]                      context_start_held;
+  logic [PORTS-1:0]                      context_held_sent;
+  logic [PORTS-1:0]                      context_held_sent_due;
   logic [PORTS-1:0]                      context_grant;
   logic [PORTS-1:0]                      context_cell_end;
   logic [PORTS-1:0]                      context_frame_end;
@@ -72,7 +74,13 @@ module psc_source_reader
   logic [PORTS-1:0]                      context_walk_granted;
   logic [PORTS-1:0]                      context_walk_owed;
   logic [PORTS-1:0]                      context_can_wait;
+  logic [PORTS-1:0]                      context_head_request;
+  logic [PORTS-1:0]                      context_head_due;
+  logic [PORTS-1:0][CELL_BITS-1:0]       context_head_cell;
+  logic [PORTS-1:0][FRAME_TAG_BITS-1:0]  context_head_tag;
   logic                                  start_defer;
+  logic [PORTS-1:0]                      held_onehot;
+  logic                                  held_due;
 
   // Read tags, one cycle behind the link RAM read
   logic [PORT_BITS-1:0]       head_egress;
@@ -102,6 +110,8 @@ module psc_source_reader
 
     assign context_start[egress] = start_valid & (start_egress == PORT_BITS'(egress));
     assign context_start_held[egress] = start_defer & (start_egress == PORT_BITS'(egress));
+    assign context_held_sent[egress] = held_granted & held_onehot[egress];
+    assign context_held_sent_due[egress] = held_due & !head_read & held_onehot[egress];
     assign context_capture_head[egress] = read_done_head & (head_egress == PORT_BITS'(egress));
     assign context_capture_walk[egress] = read_done_walk & (walk_egress == PORT_BITS'(egress));
 
@@ -111,6 +121,8 @@ module psc_source_reader
       .reset_in_n      (reset_in_n),
       .start           (context_start[egress]),
       .start_held      (context_start_held[egress]),
+      .held_sent       (context_held_sent[egress]),
+      .held_sent_due   (context_held_sent_due[egress]),
       .start_head      (start_head),
       .start_tag       (start_tag),
       .grant           (context_grant[egress]),
@@ -136,39 +148,43 @@ module psc_source_reader
       .walk_owed       (context_walk_owed[egress]),
       .walk_granted    (context_walk_granted[egress]),
       .start_can_wait  (context_can_wait[egress]),
+      .head_request    (context_head_request[egress]),
+      .head_due        (context_head_due[egress]),
+      .head_cell       (context_head_cell[egress]),
+      .head_tag        (context_head_tag[egress]),
       .report_count    (report_count[egress]),
       .report_end      (report_end[egress]),
       .report_tag      (report_tag[egress])
     );
   end
 
-  // Head read of every frame start, or of a next frame that can wait in the held slot
-  // A start is held only while a walk is owed and its context reads a frame with at least six beats left, whose
-  // final beat the context keeps out of its report until this head entry is in. Otherwise it is read at once,
-  // because a held read that waits behind later walks would make that final beat late. The owed flags are
-  // registers, so this choice stays off the late walk requests.
-  logic                       held_valid;
+  // Head read of every frame start, or later for a next frame
+  // A start for a context that reads a frame whose final beat is not counted waits while a walk is owed, and the
+  // context keeps that final beat out of its report until the head read is sent. A waiting head read goes ahead of
+  // every walk once a final beat waits for it, and otherwise after the owed walks. The lowest egress goes first.
+  // The owed flags are registers, so these choices stay off the late walk requests.
+  logic [PORTS-1:0]           held_choice;
   logic [PORT_BITS-1:0]       held_egress;
-  logic [CELL_BITS-1:0]       held_cell;
   logic [FRAME_TAG_BITS-1:0]  held_tag;
 
-  assign start_defer = start_valid & context_can_wait[start_egress] & !held_valid & (context_walk_owed != '0);
+  assign start_defer = start_valid & context_can_wait[start_egress] & (context_walk_owed != '0);
   assign head_read = start_valid & !start_defer;
   assign head_read_cell = start_head;
-  assign held_read = held_valid;
-  assign held_read_cell = held_cell;
+  assign held_due = (context_head_request & context_head_due) != '0;
+  assign held_choice = held_due ? context_head_request & context_head_due : context_head_request;
+  assign held_onehot = held_choice & ~(held_choice - PORTS'(1));
+  assign held_read = held_choice != '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end
-    else begin
-      held_valid <= start_defer | (held_valid & !held_granted);
-    end
-    if (start_defer) begin
-      held_egress <= start_egress;
-      held_cell <= start_head;
-      held_tag <= start_tag;
+  always_comb begin
+    held_read_cell = '0;
+    held_tag = '0;
+    held_egress = '0;
+    for (int egress = 0; egress < PORTS; egress++) begin
+      if (held_onehot[egress]) begin
+        held_read_cell = context_head_cell[egress];
+        held_tag = context_head_tag[egress];
+        held_egress = PORT_BITS'(egress);
+      end
     end
   end
 
@@ -198,8 +214,9 @@ module psc_source_reader
     end
   end
 
+  // Let a due held read pass the owed walks, which the read port then takes as other walks
   assign walk_any = context_walk_request != '0;
-  assign walk_owed = (context_walk_request & context_walk_owed) != '0;
+  assign walk_owed = ((context_walk_request & context_walk_owed) != '0) & !held_due;
 
   // Take each bit of the choice and of its cell as one OR over the contexts, so that it is built as a tree, not a chain
   logic [CELL_BITS-1:0][PORTS-1:0]      walk_cell_bits;
@@ -366,8 +383,8 @@ module psc_source_reader
     if (rst_n & reset_in_n) begin
       assert (!(grant_valid[0] & grant_valid[1] & (grant_bank[0][0] == grant_bank[1][0])))
         else $error("two reads in one bank pair");
-      assert (!(held_valid & start_valid & (start_egress == held_egress)))
-        else $error("second start for egress %0d while its head read is held", held_egress);
+      assert (!(start_valid & context_head_request[start_egress]))
+        else $error("second start for egress %0d while its head read waits", start_egress);
     end
   end
 
