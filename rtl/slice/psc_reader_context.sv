@@ -178,6 +178,8 @@ module psc_reader_context
   logic       upcoming_late_next;
   logic       walk_owed_next;
   logic       start_can_wait_next;
+  logic       closing_next;
+  logic       closing;
   logic       released;
   logic       head_in;
   logic       hold_final;
@@ -369,6 +371,9 @@ module psc_reader_context
     // first beat before the head entry arrives.
     start_can_wait_next = current_next.active & !current_next.ended & !final_withheld_next & !upcoming_next.active
                           & ((ring_write_next != 3'd1) | (ring_read_next != 3'd0));
+
+    // Mark a frame whose newest cell may be its last, with at most one cell before it past the one being read
+    closing_next = (used_next <= 3'd2) & !((tail_next.known | tail_next.sized) & !tail_next.last);
   end
 
   always_ff @(posedge clk) begin
@@ -385,6 +390,7 @@ module psc_reader_context
       upcoming_late <= 1'b0;
       walk_owed <= 1'b0;
       start_can_wait <= 1'b0;
+      closing <= 1'b0;
     end
     else begin
       current <= current_next;
@@ -399,6 +405,7 @@ module psc_reader_context
       upcoming_late <= upcoming_late_next;
       walk_owed <= walk_owed_next;
       start_can_wait <= start_can_wait_next;
+      closing <= closing_next;
     end
     ring <= ring_next;
     tail_cell <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
@@ -408,9 +415,9 @@ module psc_reader_context
     upcoming_second <= upcoming_second_next;
   end
 
-  // Ask for the held head read, ahead of the walks once the final beat waits for it
+  // Ask for the held head read, ahead of the walks once the final beat waits for it or may soon
   assign head_request = upcoming_late;
-  assign head_due = final_withheld;
+  assign head_due = final_withheld | (closing & !walk_owed);
   assign head_cell = upcoming_head.id;
   assign head_tag = upcoming.tag;
 

@@ -188,12 +188,15 @@ module psc_source_reader
     end
   end
 
-  // Walk reads, one per cycle, owed walks first, then urgent walks, then in round robin
+  // Walk reads, one per cycle, owed walks first, then walks refused in the last cycle, then urgent walks, then in
+  // round robin
   // A walk is owed while its context's current frame holds at most two counted cells past the one being read,
-  // and urgent while it holds at most one cell past it. The requests come late from the walk checks, so their order is worked out from registered
-  // state and each request meets it in one AND-OR. The mask marks the contexts from the one after the last
-  // grant on, and starts as all ones.
+  // and urgent while it holds at most one cell past it. An owed walk refused in the last cycle goes ahead of
+  // one asked for afresh. The requests come late from the walk checks, so their order is worked out from
+  // registered state and each request meets it in one AND-OR. The mask marks the contexts from the one after the
+  // last grant on, and starts as all ones.
   logic [PORTS-1:0]            walk_mask;
+  logic [PORTS-1:0]            walk_waited;
   logic [PORTS-1:0][PORTS-1:0] walk_ahead;
   logic [PORTS-1:0]            walk_onehot;
   logic [PORT_BITS-1:0]        walk_choice;
@@ -204,10 +207,10 @@ module psc_source_reader
   always_comb begin
     for (int egress = 0; egress < PORTS; egress++) begin
       for (int other = 0; other < PORTS; other++) begin
-        logic [2:0] rank_egress;
-        logic [2:0] rank_other;
-        rank_egress = {context_walk_owed[egress], context_walk_urgent[egress], walk_mask[egress]};
-        rank_other = {context_walk_owed[other], context_walk_urgent[other], walk_mask[other]};
+        logic [3:0] rank_egress;
+        logic [3:0] rank_other;
+        rank_egress = {context_walk_owed[egress], walk_waited[egress], context_walk_urgent[egress], walk_mask[egress]};
+        rank_other = {context_walk_owed[other], walk_waited[other], context_walk_urgent[other], walk_mask[other]};
         walk_ahead[egress][other] = (other != egress)
                                   & ((rank_other > rank_egress) | ((rank_other == rank_egress) & (other < egress)));
       end
@@ -270,9 +273,13 @@ module psc_source_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_mask <= '1;
+      walk_waited <= '0;
     end
-    else if (walk_granted) begin
-      walk_mask <= walk_mask_next;
+    else begin
+      walk_waited <= context_walk_request & context_walk_owed & ~context_walk_granted;
+      if (walk_granted) begin
+        walk_mask <= walk_mask_next;
+      end
     end
     if (head_read) begin
       head_egress <= start_egress;
