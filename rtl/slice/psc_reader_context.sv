@@ -180,6 +180,8 @@ module psc_reader_context
   logic       start_can_wait_next;
   logic       closing_next;
   logic       closing;
+  logic [1:0] cells_in;
+  logic [1:0] cells_in_next;
   logic       released;
   logic       head_in;
   logic       hold_final;
@@ -211,6 +213,7 @@ module psc_reader_context
     upcoming_second_valid_next = upcoming_second_valid;
     final_withheld_next = final_withheld;
     upcoming_late_next = upcoming_late;
+    cells_in_next = cells_in;
 
     // Mark the walk that was sent
     if (walk_granted) begin
@@ -323,6 +326,7 @@ module psc_reader_context
         tail_next = upcoming_second_valid_next ? upcoming_second_tail_next : upcoming_head_tail_next;
         ring_read_next = '0;
         ring_write_next = upcoming_second_valid_next ? 3'd2 : 3'd1;
+        cells_in_next = upcoming_second_valid_next ? 2'd2 : 2'd1;
         upcoming_next.active = 1'b0;
         final_withheld_next = 1'b0;
         upcoming_late_next = 1'b0;
@@ -333,6 +337,7 @@ module psc_reader_context
         tail_next = TAIL_READING;
         ring_read_next = '0;
         ring_write_next = 3'd1;
+        cells_in_next = 2'd1;
         final_withheld_next = 1'b0;
       end
     end
@@ -349,6 +354,7 @@ module psc_reader_context
         tail_next.last = capture_entry[0];
       end
       ring_write_next = ring_write + 3'd1;
+      cells_in_next = (cells_in == 2'd3) ? 2'd3 : cells_in + 2'd1;
     end
 
     // Hold a start behind the current frame
@@ -365,12 +371,13 @@ module psc_reader_context
     walk_owed_next = current_next.active & (used_next != '0) & !tail_next.known & !tail_next.pending
                    & !tail_next.last & !((used_next == 3'd4) & tail_next.counted);
 
-    // Let the next frame's head read wait while the current frame has a second cell and its final beat is not counted
-    // The switch core grants the first four beats without a report, so the final beat must lie beyond the head cell.
-    // It then stays out of the report until the read is sent, and the switch core cannot reach the next frame's
-    // first beat before the head entry arrives.
+    // Let the next frame's head read wait while the current frame has a third cell and its final beat is not counted
+    // The final beat then stays out of the report until the read is sent, so the switch core cannot reach the next
+    // frame's first beat before the head entry arrives. A third cell puts the final beat at beat 8 or later, whose
+    // deadline leaves room for the wait, and beyond the first four beats, which are granted without a report.
     start_can_wait_next = current_next.active & !current_next.ended & !final_withheld_next & !upcoming_next.active
-                          & ((ring_write_next != 3'd1) | (ring_read_next != 3'd0));
+                          & ((cells_in_next == 2'd3)
+                             | ((cells_in_next == 2'd2) & (tail_next.known | tail_next.sized) & !tail_next.last));
 
     // Mark a frame whose newest cell may be its last, with at most one cell before it past the one being read
     closing_next = (used_next <= 3'd2) & !((tail_next.known | tail_next.sized) & !tail_next.last);
@@ -391,6 +398,7 @@ module psc_reader_context
       walk_owed <= 1'b0;
       start_can_wait <= 1'b0;
       closing <= 1'b0;
+      cells_in <= '0;
     end
     else begin
       current <= current_next;
@@ -406,6 +414,7 @@ module psc_reader_context
       walk_owed <= walk_owed_next;
       start_can_wait <= start_can_wait_next;
       closing <= closing_next;
+      cells_in <= cells_in_next;
     end
     ring <= ring_next;
     tail_cell <= ring_next[rst_n ? 2'(ring_write_next - 3'd1) : 2'd3].id;
