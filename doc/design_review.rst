@@ -657,8 +657,8 @@ top-level testbench.
      - The reader context counts such a cell less its last beat and adds
        that beat when the walk has read the cell's entry, so the cell is
        never freed before the entry that names the next cell is read. The
-       walks of a frame being read are owed and go ahead of held head reads
-       and fetches at the read port (see R37).
+       walks of a frame being read are owed and go ahead of waiting head
+       reads that are not due and of fetches at the read port (see R37).
      - the reader context's assertion that no grant frees the newest cell
        of a frame, other than its last, before its entry is read;
        testbench runs ``test=stored_walks`` and ``test=random_frames``
@@ -671,24 +671,32 @@ top-level testbench.
        each take a head read. The walks that find the third and later cells
        wait behind head reads, fetches, other contexts' walks and the
        context's own next-frame walk, and the timing argument of the
-       specification, section Source reader, covers only beat 4.
+       specification, section Source reader, covers only beat 4. A first
+       mend, a held slot of one entry for the next frame's head read, left
+       beat 8 of a frame of 129 to 144 bytes, whose third cell holds only
+       that beat, two cycles late when the other egress took frames of 1 to
+       48 bytes between longer ones. The final beat waited for the held
+       read, which ranked below every owed walk and below starts that found
+       the slot taken.
      - serious
      - The read port takes, in order, head reads of starts that cannot
-       wait, owed walks (a register per context), a held head read, urgent
-       fetches, other walks and other fetches. A start waits in a held slot
-       of one entry only while a walk is owed and its context's frame has a
-       full cell that is not its last past the one being read. The context
-       keeps its frame's final beat out of the report until that head entry
-       is taken and adds it in that cycle, so the held read has the deadline
-       of a walk. The specification, section Source reader, derives the
-       deadline of every cell. The bound for the third cell is checked by
-       the testbench, not derived with slack.
+       wait, due head reads, owed walks (a register per context), other
+       waiting head reads, urgent fetches, other walks and other fetches.
+       A start waits in its own context only while a walk is owed and the
+       context's frame has a third cell, and the context keeps that frame's
+       final beat out of its report until the head read is sent. The read
+       is due while that beat waits or the frame's newest cell may be its
+       last, and an owed walk refused in the cycle before goes first. The
+       specification, section Source reader, derives beat 8 by *G* + 9
+       against its deadline of *G* + 9, with no cycle to spare in the worst
+       case.
      - the reader context's assertion that no frame ends while the next
-       frame's head read is held, and the source reader's assertion that no
-       second start comes for an egress whose head read is held; testbench
-       run ``test=third_cells``, which failed before the mend (15 of seeds
-       1 to 24) and passes on seeds 1 to 24, with 0 cycles to spare at
-       beat 8
+       frame's head read waits, and the source reader's assertion that no
+       second start comes for an egress whose head read waits; testbench
+       runs ``test=third_cells`` (failed before the first mend on 15 of
+       seeds 1 to 24) and ``test=mixed_third_cells`` (failed before this
+       mend on every seed tried), which pass on seeds 1 to 24 with a least
+       margin of 0 cycles at beat 8
      - mended
    * - R38
      - A TICK_INTERVAL write launched just before STATUS[0] rises ends with
@@ -740,8 +748,8 @@ with the sustained workload and fails at the first cycle in which any egress
 port differs. The first accepted RTL gets the fix of R25, the read grants'
 rules of R27 and the registered APB reset of R39 as patches before the run,
 because they move what the run compares on purpose (specification, section
-Verification). The mend of R36 and R37 moves no egress beat of the sustained
-workload and needs no patch.
+Verification). The mends of R36 and R37 move no egress beat of the sustained
+workload and need no patch.
 
 These parts of the plan were also checked and found sound: the
 line-rate arithmetic, the 40-bit descriptor, the 12,113 um2 of macros per

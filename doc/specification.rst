@@ -215,42 +215,57 @@ The read port takes one read per cycle, in this order:
 =====  ===============================  ===========================================
 Order  Read                             Taken when
 =====  ===============================  ===========================================
-1      head read of a frame start       the start cannot wait in the held slot
-2      owed walk                        the context's current frame needs the walk
-3      held head read                   a start waits in the held slot
-4      urgent fetch                     the writer holds fewer than two free cells
-5      other walk                       the next frame's second cell
-6      other fetch                      the writer has room for a free cell
+1      head read of a frame start       the start cannot wait
+2      due head read                    a start waits, and its frame's final beat
+                                        waits for it or may come soon
+3      owed walk                        the context's current frame needs the walk
+4      other waiting head read          a start waits in its context
+5      urgent fetch                     the writer holds fewer than two free cells
+6      other walk                       the next frame's second cell
+7      other fetch                      the writer has room for a free cell
 =====  ===============================  ===========================================
 
 A walk of the current frame is owed while the frame holds at most two
 counted cells past the one being read. The ring holds at most three cells
 past that one, and the newest is the one walked, so every walk of the
-current frame is owed. Among walks of one order, those of a context
-that holds at most two cells of its current frame, counting the one being
-read, go first, and then a round robin decides. The owed flag is a register,
-so the order is settled before the late walk requests arrive.
+current frame is owed. Among owed walks, one that was refused in the cycle
+before goes first. Then those of a context that holds at most two cells of
+its current frame, counting the one being read, go first, and then a round
+robin decides. The owed flag is a register, so the order is settled before
+the late walk requests arrive.
 
-A start waits in the held slot, which has one entry, only when a walk is
-owed at the source and its context is reading a frame with at least six
-beats left. Every other start is read at once. The frame has six beats left
-when a full cell that is not the frame's last lies past the cell being read.
-While the start waits, the context keeps the final beat of its current frame
-out of its report, so the switch core cannot grant the next frame's first
-beat before the head entry arrives. The beat is added in the cycle in which
-the head entry is taken, as a walk's entry adds its beats, so the held read
-has the deadline of a walk of the frame's last cell. A second start that
-could wait finds the slot taken and is read at once. The owed flags are
-registers, so the choice to hold a start does not wait for the late walk
-requests.
+A start waits in its context while a walk is owed at the source and the
+context reads a frame whose final beat is not counted and that has a third
+cell, or a second cell known not to be its last. Every other start is read
+at once. While the start waits, the context keeps the final beat of its
+current frame out of its report, so the switch core cannot grant the next
+frame's first beat before the head entry arrives. That final beat is beat 8
+or later, so it lies beyond the first four beats, which the switch core
+grants without a report, and its deadline leaves room for the wait. The
+beat is added in the cycle in which the head read is sent. The entry is on the read port one
+cycle later, and a beat that the report adds can be granted three cycles
+after it is counted at the earliest, so the next frame's first beat is
+granted at least four cycles after the read. A final cell counted in the
+cycle of the read is counted whole. Each context holds at most one waiting
+start, and among due reads, or among other waiting reads, the lowest egress
+goes first.
 
-An urgent fetch waits behind owed walks and a held head read. A frame under
+A waiting head read is due while its context keeps a final beat out of its
+report, and also while the context owes no walk and the newest cell of its
+frame may be the frame's last, with at most one cell before it past the one
+being read. In a frame whose third cell is its last, the read is then sent
+in the cycle after the walk of that cell, while the walk's entry comes
+back, and the final beat is counted in that cycle as if no start waited. The
+owed flags and these conditions are registers, so the order does not wait
+for the late walk requests.
+
+An urgent fetch waits behind head reads and owed walks. A frame under
 way needs one walk per cell, which is one in four cycles once its ring is
 ahead, and at most two frames of a source are under way. A context that is
 not being read asks for at most three walks after its start, and then its
 ring is full. A fetch turns urgent when the writer holds fewer than two free
 cells, and a cell lasts the writer at least four beats. The fetch takes the
-first cycle that no head read, owed walk or held head read claims. The
+first cycle that no head read or owed walk claims. The
 sustained workload keeps 100% of line rate with this order.
 
 The switch core grants beats 0 to 3 of a frame without a report and beat 4
@@ -277,8 +292,8 @@ lets beat 4 leave up to 4 cycles after beat 1, so it has one cycle to spare.
 The head read of a start for an idle context is the first claim on the read
 port and never waits, and no other read is on this path, so no traffic at
 the source can delay beat 4. A start for a context that is still reading a
-frame is held as its next frame. Its head entry is read at once or from the
-held slot, and its second cell is counted in the cycle after the frame moves
+frame is held as its next frame. Its head entry is read at once or later
+from the context, and its second cell is counted in the cycle after the frame moves
 up, or after the head entry arrives if that is later, which keeps the timing
 of the table.
 
@@ -325,31 +340,57 @@ deadlines move by 4.57 cycles a cell and the walks by 2. The ring of four
 cells does not limit this, because a cell enters it about eight cycles
 before its walk is due. Cell 2 is therefore the one to bound.
 
-Both of its walks are owed, so only head reads of starts that cannot wait
-and, in turn, the owed walks of other contexts take the read port ahead of
+Both of its walks are owed, so only head reads of starts that cannot wait,
+due head reads and owed walks of other contexts take the read port ahead of
 them. Take at most two egresses, A and B, reading the source, with A's frame
 starting at an idle context. B holds at most two frames in the read grants.
 A frame that B takes after one of them ends reaches the source at least four
 cycles after that frame's last grant, and the start rule keeps B from taking
 the first beat of a frame in the two cycles after A's first beat, so each of
 B's two places starts at most one frame at the source between *s*\ +2 and
-*s*\ +7. A walk of B is granted at most once ahead of each walk of A,
-because a context that was granted a walk does not ask in the next cycle,
-and B asks for walks only from two cycles after its own start.
+*s*\ +7. Each start of B is read once, at once or from B's context, so B
+makes at most two head reads in these cycles. Both come only when B starts
+from idle, and B then asks for walks only from two cycles after its own
+start. While B walks a frame of its own, at most one of its head reads falls
+in these cycles, because a third frame of B reaches the source only four
+cycles after B's current frame ends.
+
+A walk of B is granted ahead of a walk of A in a cycle in which both ask
+only when A asks afresh, because a refused owed walk goes first in the next
+cycle. A asks afresh for *w*\ :sub:`1` at *s*\ +2 and for *w*\ :sub:`2`
+two cycles after *w*\ :sub:`1`, and a context that was granted a walk does
+not ask in the next cycle. Take *G* at *s*\ +2, the earliest. With B
+starting from idle, its two head reads at *G* and *G*\ +1 put *w*\ :sub:`1`
+at *G*\ +2, where A's refused walk goes ahead of B's first walk, and B's
+walk then takes *G*\ +3, when A does not ask, so *w*\ :sub:`2` is at *G*\
++4. With B walking a frame of its own, one walk of B at *G*, its one head
+read at *G*\ +1 and its next walk at *G*\ +3 give the same *w*\ :sub:`1`
+at *G*\ +2 and *w*\ :sub:`2` at *G*\ +4. In every other order fewer of B's
+reads fall ahead of A's walks, so *w*\ :sub:`2` is granted by *G*\ +4, one
+cycle ahead of the table.
 
 A's own next start usually reaches the source in these cycles too. If no
-walk is owed then, its head entry is read at once in a cycle that no walk
-of A could use. Otherwise it waits in the held slot. When cell 2 is the
-frame's last and holds only beat 8, that beat is the final one and also
-needs the held read, which has the deadline of *w*\ :sub:`2`, *G*\ +5. A grant of beat 8 can
-also lose a cycle in the switch core to a beat of B in the same bank pair.
+walk is owed then, its head entry is read at once in a cycle that no owed
+walk claims. Otherwise it waits in A's context. When cell 2 is the frame's
+last, the waiting read is due from the cycle after *w*\ :sub:`2`, goes ahead
+of every walk and is sent in that cycle unless a head read of B takes it, and
+the final beat is counted in the cycle of the read. A head read of B in that
+cycle is one that did not delay the walks, so the final beat of the frame,
+beat 8 when cell 2 holds only that beat, is counted by *G*\ +5 in every
+case, and can be granted from *G*\ +8. A grant of beat 8 can lose one cycle
+in the switch core to a beat of B in the same bank pair, so beat 8 is
+granted by *G*\ +9 and meets its deadline with no cycle to spare in the
+worst case. The later cells have 5 cycles to spare or more, and a waiting
+read that is due waits only for head reads of B, so they keep room for both.
 
-No bound with slack is derived for these cases. The testbench's third_cells
-run, in which A takes frames of 129 to 260 bytes while the starts of B's
-frames of 1 to 48 bytes take head reads at the same source, checks every beat
-of A against the guarantee. It passes on seeds 1 to 24 (the bench runs seeds
-2 to 4). Its smallest margin is 0 cycles, at beat 8, where a beat of B in the
-same bank pair takes the one cycle that the read port leaves.
+The testbench's third_cells run, in which A takes frames of 129 to 260 bytes
+while the starts of B's frames of 1 to 48 bytes take head reads at the same
+source, and its mixed_third_cells run, in which each of 30 frames goes to A
+or B at random and is of 1 to 48 or 129 to 260 bytes, check every beat of
+both egresses against the guarantee and report the least margin. Both pass
+on seeds 1 to 24 (the bench runs seeds 2 to 4), with a least margin of 0
+cycles at beat 8, where two head reads of B delay the walks and a beat of B
+in the same bank pair takes the spare cycle.
 
 Sequencer
 ~~~~~~~~~
@@ -1202,8 +1243,8 @@ that moves what the run compares on purpose, and nothing more:
 Every other change since the first accepted RTL is compared cycle by cycle:
 the sequencer's restructuring above all, the urgent walk order of the fix of
 R25, the bank pairs of the source reader, the read order of findings R36 and
-R37 (owed walks, the held slot and the last beat of a cell counted ahead)
-and the outcome of an access that a core reset reaches (R38). None of these
+R37 (owed walks, waiting head reads and the last beat of a cell counted
+ahead) and the outcome of an access that a core reset reaches (R38). None of these
 moves an egress beat or an APB response of the sustained workload. The run
 fails if a patch does not apply.
 
@@ -1238,9 +1279,9 @@ run). For finding R27, from the review of the slice's floorplan in columns,
 the bank pairs are banks 0 and 2 and banks 1 and 3, and the read grants give
 a source's two reads in a cycle to banks of different parity, with the clash
 order and the start rule that keep the testbench's runs passing. Findings
-R36 and R37 were mended in the source reader with the read order, the held
-slot and the last beat of a cell counted ahead, as described under `Source
-reader`_, and findings R38 and R39 in the APB slave (see `Top`_). Finding R24
+R36 and R37 were mended in the source reader with the read order, waiting
+head reads and the last beat of a cell counted ahead, as described under
+`Source reader`_, and findings R38 and R39 in the APB slave (see `Top`_). Finding R24
 was settled in the interface specification, without an RTL change. The
 floorplan in columns needed no other RTL change. It answers finding R26 with
 stream pins at the die-edge end of the street instead of a register at each
