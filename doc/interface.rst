@@ -183,10 +183,11 @@ from it, and these go first. If they fill several successive cycles while
 the port takes cells quickly, the fetched cells can run out while cells are
 free. The beat that needs a cell then waits, and TREADY falls before the
 second beat after it until a free cycle of the read port lets a fetch
-through. Each egress makes at most two frame starts at the port before one
-of its frames there has been read, so such a run needs several egresses
-whose frames of the port start together, and it can then hold TREADY low
-for a few cycles while many cells are free.
+through. A cell that is freed meanwhile also ends the wait. Until then each
+egress makes at most five reads that hold off the fetch, the head reads of
+two frames and three or four link reads. Such a run needs at least two
+egresses that read frames of the port (see `Frames on an egress port`_), and
+TREADY is then low for at most 41 cycles while cells are free.
 
 Frames on an egress port
 ------------------------
