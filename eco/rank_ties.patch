@@ -1,6 +1,8 @@
+diff --git a/rtl/slice/psc_rank_table.sv b/rtl/slice/psc_rank_table.sv
+index e6ad67a..431a114 100644
 --- a/rtl/slice/psc_rank_table.sv
 +++ b/rtl/slice/psc_rank_table.sv
-@@ -16,22 +16,22 @@
+@@ -16,22 +16,22 @@ module psc_rank_table (
  
    // Tie rank bit 0 of each class
    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_tie_class0_bit0 (.L(table_bit0[0]));
@@ -31,7 +33,7 @@
    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_R u_tie_class7_bit1 (.H(table_bit1[7]));
  
    // Tie rank bit 2 of each class
-@@ -39,10 +39,10 @@
+@@ -39,10 +39,10 @@ module psc_rank_table (
    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_tie_class1_bit2 (.L(table_bit2[1]));
    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_tie_class2_bit2 (.L(table_bit2[2]));
    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_R u_tie_class3_bit2 (.L(table_bit2[3]));
@@ -46,9 +48,11 @@
  
    // Invert the class bits
    (* dont_touch = "true" *) INVx1_ASAP7_75t_R u_class_low0 (.A(class_id[0]), .Y(class_low[0]));
+diff --git a/tb/psc_model.sv b/tb/psc_model.sv
+index 597531e..8b5566a 100644
 --- a/tb/psc_model.sv
 +++ b/tb/psc_model.sv
-@@ -28,9 +28,9 @@
+@@ -28,9 +28,9 @@ package psc_model;
      return ADDRESS_COUNTERS + 12'(32 * port + 4 * counter);
    endfunction
  
@@ -60,9 +64,9 @@
    endfunction
  
    function automatic bit address_mapped(logic [11:0] address);
-@@ -97,6 +97,10 @@
-     int reads_at_once[PORTS];
-     int worst_reads_at_once[PORTS];
+@@ -112,6 +112,10 @@ package psc_model;
+     int low_cycles[PORTS];
+     int longest_low[PORTS];
  
 +    // pairs of the last order check that decided between ranks, and by tick between classes
 +    int pairs_across_ranks;
@@ -71,7 +75,7 @@
      function new();
        faults = 0;
        reported = 0;
-@@ -344,7 +348,7 @@
+@@ -423,7 +427,7 @@ package psc_model;
      // position `first` on must not be behind a later one in the sequencer order. Frames whose first
      // beats were accepted at least tick_cycles apart have distinct ticks, and closer ones may share a
      // tick. Ticks are compared only while the frame that left first was younger than 1,022 ticks when
@@ -80,7 +84,7 @@
      function void check_sequencer_order(int port, int first, int tick_cycles, int first_id, int last_id);
        frame_record early;
        frame_record late;
-@@ -352,6 +356,8 @@
+@@ -431,6 +435,8 @@ package psc_model;
        int by_tick;
        checked = 0;
        by_tick = 0;
@@ -89,7 +93,7 @@
        for (int i = first; i < delivered[port].size(); i++) begin
          early = delivered[port][i];
          if (early.id < first_id || early.id > last_id)
-@@ -361,19 +367,24 @@
+@@ -440,19 +446,24 @@ package psc_model;
            if (late.id < first_id || late.id > last_id)
              continue;
            checked++;
@@ -115,9 +119,11 @@
        if (checked == 0)
          fault($sformatf("egress %0d: no frames to check the order on", port));
      endfunction
+diff --git a/tb/psc_tb.sv b/tb/psc_tb.sv
+index 2818830..8f3cd46 100644
 --- a/tb/psc_tb.sv
 +++ b/tb/psc_tb.sv
-@@ -1003,14 +1003,72 @@
+@@ -1031,14 +1031,72 @@ module psc_tb;
      model.check_all_delivered();
      run_late_class7();
      run_late_pairs();
@@ -192,9 +198,11 @@
    task automatic load_late_pair(int egress, int sources[4], int class_id);
      longint start;
      start = cycle + 1;
+diff --git a/tb/unit/sequencer_tb.sv b/tb/unit/sequencer_tb.sv
+index a601358..f3e566d 100644
 --- a/tb/unit/sequencer_tb.sv
 +++ b/tb/unit/sequencer_tb.sv
-@@ -55,7 +55,7 @@
+@@ -55,7 +55,7 @@ module sequencer_tb;
    model_key_t model_queue [$];
  
    function automatic int rank_of_class(int class_id);
