@@ -253,6 +253,29 @@ class Level:
                     pending.append((connections["Y"], inverters + (1 if INVERTING.match(base) else 0)))
         return found
 
+    # List the loads of a net that are neither scan inputs nor buffers and inverters on the way to them
+    def other_loads(self, net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for number, pin in self.module.loads.get(current, []):
+                cell, name, connections = self.module.instances[number]
+                base = CELL_SUFFIX.sub("", cell)
+                if SCAN_FLOP.match(base) and pin == "SI":
+                    continue
+                if cell in self.partitions and pin.startswith("scan_in["):
+                    continue
+                if (PASS_THROUGH.match(base) or cell == "assign") and pin == "A":
+                    pending.append(connections["Y"])
+                    continue
+                found.append(f"{name}/{pin}")
+        return found
+
     # Walk one chain from scan_in[chain] to its scan_out
     def trace(self, chain):
         net = f"scan_in[{chain}]"
@@ -324,6 +347,28 @@ def analyse(path, directions, partitions):
         result["latency"] = latency(result["stages"])
         chains.append(result)
 
+    # Check that the scan inputs reach nothing but scan inputs, and that every scan enable comes from scan_en
+    # The functional constraints cut every path from scan_in, because scan_en is held at 0 there.
+    problems = []
+    for chain in range(count):
+        others = level.other_loads(f"scan_in[{chain}]")
+        if others:
+            problems.append(f"scan_in[{chain}] reaches pins that are not scan inputs ({len(others)}), such as {others[0]}")
+    for number, (cell, name, connections) in enumerate(level.module.instances):
+        if SCAN_FLOP.match(CELL_SUFFIX.sub("", cell)):
+            pin = "SE"
+        elif cell in partitions:
+            pin = "scan_en"
+        else:
+            continue
+        try:
+            source, parity = level.clock_source(connections.get(pin, "-"))
+        except SystemExit as error:
+            problems.append(f"{name}/{pin} does not come from scan_en: {error}")
+            continue
+        if source != "scan_en" or parity:
+            problems.append(f"{name}/{pin} comes from {'inverted ' if parity else ''}{source}, not scan_en")
+
     # Check that every scan flop of the level and its partitions is on exactly one chain
     own = {level.module.instances[number][1] for number in level.scan_flops()}
     expected = len(own)
@@ -332,7 +377,6 @@ def analyse(path, directions, partitions):
             expected += partitions[cell]["flops"]
     on_chains = [stage["flop"] for chain in chains for stage in chain["stages"]]
     missing = own - {flop for flop in on_chains if "/" not in flop}
-    problems = []
     if len(on_chains) != len(set(on_chains)):
         problems.append("a flop is on two chains")
     if missing:
