@@ -2902,22 +2902,23 @@ module psc_tb;
   // then sends 15 frames to A in runs of a_run frames, each run followed by b_between frames to B.
   // A is released, then B after a swept offset, both with TREADY high, and no other egress reads S.
   // Frames of A then start while the frame starts of B take head reads at S, and every beat of every
-  // frame of A must meet the line-rate guarantee. Four sources are loaded at once, source 2g for
-  // egresses 2g + 1 and 2g + 2.
+  // frame of A must meet the line-rate guarantee. Four sources are loaded at once, source 2g + parity
+  // for egresses 2g + parity + 1 and 2g + parity + 2, so that odd rounds load the second port of
+  // every slice.
   task automatic third_cell_round(int offsets[4], int a_shortest, int a_longest, int b_shortest, int b_longest,
-                                  int lead_count, int a_run, int b_between, bit exact);
+                                  int lead_count, int a_run, int b_between, bit exact, int parity);
     int source;
     int egress_a;
     int egress_b;
     for (int group = 0; group < 4; group++) begin
-      egress_hold[2 * group + 1] = 1;
-      egress_hold[(2 * group + 2) % PORTS] = 1;
+      egress_hold[(2 * group + parity + 1) % PORTS] = 1;
+      egress_hold[(2 * group + parity + 2) % PORTS] = 1;
     end
     wait_cycles(2);
     for (int group = 0; group < 4; group++) begin
-      source = 2 * group;
-      egress_a = 2 * group + 1;
-      egress_b = (2 * group + 2) % PORTS;
+      source = 2 * group + parity;
+      egress_a = (source + 1) % PORTS;
+      egress_b = (source + 2) % PORTS;
       for (int k = 0; k < lead_count; k++)
         send(source, egress_b, 4, random_range(b_shortest, b_longest), k == 0 ? cycle + 1 : 0, 1);
       for (int k = 0; k < 15; k++) begin
@@ -2939,11 +2940,11 @@ module psc_tb;
 
     // release every A, then each B at its own offset
     for (int group = 0; group < 4; group++)
-      egress_hold[2 * group + 1] = 0;
+      egress_hold[(2 * group + parity + 1) % PORTS] = 0;
     for (int step = 0; step <= 24; step++) begin
       for (int group = 0; group < 4; group++)
         if (offsets[group] == step)
-          egress_hold[(2 * group + 2) % PORTS] = 0;
+          egress_hold[(2 * group + parity + 2) % PORTS] = 0;
       @(posedge core_clk);
     end
     wait_delivered("third cells", 4000);
@@ -2971,7 +2972,7 @@ module psc_tb;
           for (int group = 0; group < 4; group++)
             offsets[group] = (first + group) % 21;
           third_cell_round(offsets, a_bands[a][0], a_bands[a][1], b_bands[b][0], b_bands[b][1], lead_counts[round % 4],
-                           1 + round / 4 % 2, round % 4 == 0 ? 1 : 1 + round % 6, round == 0);
+                           1 + round / 4 % 2, round % 4 == 0 ? 1 : 1 + round % 6, round == 0, round % 2);
           round++;
         end
         $display("[%0d] third cells: A frames of %0d to %0d bytes, B frames of %0d to %0d bytes, %0d faults", cycle,
@@ -2983,7 +2984,8 @@ module psc_tb;
     // count the frames of A that the guarantee covers
     checked = 0;
     foreach (model.frames[id])
-      if (model.frames[id].egress % 2 == 1 && model.frames[id].line_rate_in && model.frames[id].delivered)
+      if (model.frames[id].egress == (model.frames[id].source + 1) % PORTS && model.frames[id].line_rate_in
+          && model.frames[id].delivered)
         checked++;
     $display("[%0d] third cells: %0d frames of A arrived at line rate and are covered by the guarantee",
              cycle, checked);
@@ -2996,22 +2998,23 @@ module psc_tb;
   // of 1 to 48 bytes or of 129 to long_longest bytes at random. Frames of 129 to 144 bytes have nine
   // beats, and their third cell holds only beat 8. A is released, then B 0 to 4 cycles later, both
   // with TREADY high, and no other egress reads S. Every beat of both egresses is held to the
-  // line-rate guarantee. Four sources are loaded at once, source 2g for egresses 2g + 1 and 2g + 2.
-  task automatic mixed_third_cell_round(int offsets[4], int long_longest);
+  // line-rate guarantee. Four sources are loaded at once, source 2g + parity for egresses
+  // 2g + parity + 1 and 2g + parity + 2.
+  task automatic mixed_third_cell_round(int offsets[4], int long_longest, int parity);
     int source;
     int egress;
     int length;
     for (int group = 0; group < 4; group++) begin
-      egress_hold[2 * group + 1] = 1;
-      egress_hold[(2 * group + 2) % PORTS] = 1;
+      egress_hold[(2 * group + parity + 1) % PORTS] = 1;
+      egress_hold[(2 * group + parity + 2) % PORTS] = 1;
     end
     wait_cycles(2);
 
     // load both egresses of each source
     for (int group = 0; group < 4; group++) begin
-      source = 2 * group;
+      source = 2 * group + parity;
       for (int k = 0; k < 30; k++) begin
-        egress = random_range(0, 1) ? 2 * group + 1 : (2 * group + 2) % PORTS;
+        egress = (source + (random_range(0, 1) ? 1 : 2)) % PORTS;
         length = random_range(0, 1) ? random_range(1, 48) : random_range(129, long_longest);
         send(source, egress, 4, length, k == 0 ? cycle + 1 : 0, 1);
       end
@@ -3021,11 +3024,11 @@ module psc_tb;
 
     // release every A, then each B at its own offset
     for (int group = 0; group < 4; group++)
-      egress_hold[2 * group + 1] = 0;
+      egress_hold[(2 * group + parity + 1) % PORTS] = 0;
     for (int step = 0; step <= 4; step++) begin
       for (int group = 0; group < 4; group++)
         if (offsets[group] == step)
-          egress_hold[(2 * group + 2) % PORTS] = 0;
+          egress_hold[(2 * group + parity + 2) % PORTS] = 0;
       @(posedge core_clk);
     end
     wait_delivered("mixed third cells", 4000);
@@ -3050,7 +3053,7 @@ module psc_tb;
       long_longest = round % 4 == 3 ? 260 : 144;
       for (int group = 0; group < 4; group++)
         offsets[group] = random_range(0, 4);
-      mixed_third_cell_round(offsets, long_longest);
+      mixed_third_cell_round(offsets, long_longest, round % 2);
       if (model.faults > faults_before)
         $display("[%0d] mixed third cells: round %0d, long frames up to %0d bytes, B after %0d, %0d, %0d, %0d, %0d faults",
                  cycle, round, long_longest, offsets[0], offsets[1], offsets[2], offsets[3],
