@@ -62,7 +62,7 @@ define content_record
 	if cmp -s $$record $@; then rm -f $$record; else mv -f $$record $@; echo "inputs of $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/arrangement.tcl flow/facing_pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_COMMON := flow/common.tcl flow/memory_balance.tcl flow/arrangement.tcl flow/facing_pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
 # Scripts and settings of a level up to placement, of its clock tree, and
 # of routing and after

@@ -6,6 +6,7 @@ set stage_corners {ss ff}
 source $flow_dir/common.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/cts_settings.tcl
+source $flow_dir/memory_balance.tcl
 
 # Read the placement and its constraints
 read_db $build/3_place.odb
@@ -45,25 +46,6 @@ set_propagated_clock [all_clocks]
 # is a net of the tree that drives register clock pins and reaches the
 # memory's own clock net through buffers and inverters alone. A leaf behind
 # a clock gate would clock the memory only when the gate opens.
-proc ungated_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -246,6 +228,10 @@ repair_design
 estimate_parasitics -placement
 puts "cts: setup repair"
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists memory_balance_max]} {
+  balance_memory_clocks
+  repair_timing -setup -setup_margin $setup_margin
+}
 puts "cts: hold repair"
 # The kit's delay cells are barred with its other weak sizes. Where a level
 # names them, hold repair alone may use them: one gives the delay of two or

@@ -71,6 +71,12 @@ if {[info exists hold_delay_cells]} {
   set_dont_use [get_lib_cells $hold_delay_cells]
 }
 repair_timing -setup -setup_margin 0
+
+# Delay the memory clocks that routing and repair left early
+if {[info exists memory_delay_buffer]} {
+  source $flow_dir/memory_balance.tcl
+  delay_memory_clocks
+}
 detailed_placement
 check_placement
 global_connect

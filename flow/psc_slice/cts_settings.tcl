@@ -28,3 +28,11 @@ set memory_hold_need 70.0
 set memory_clock_lead_max 120.0
 set memory_clock_buffer_delay 20.0
 set memory_clock_window 30.0
+# Each memory clock is then moved to balance the setup slack into and out of
+# the memory, by at most 150 ps at SS in a move and keeping 25 ps of hold at
+# FF into it, in rounds of moves of 5 ps or more
+set memory_balance_max 150.0
+set memory_balance_hold_keep 25.0
+set memory_balance_step 5.0
+set memory_balance_rounds 4
+set memory_balance_write_setup 60.0

@@ -105,6 +105,32 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
+# Keep cells out of a band over each link RAM's top edge
+# The RAM stands on the die edge and blocks the horizontal layers, so every
+# route between its pins and the logic on its far side turns round its top
+# corner. Without the band the global route asked for up to 142% of the
+# tracks there and detailed routing left its violations in that corner.
+if {[info exists link_memory_band]} {
+  lassign $link_memory_band band_height band_margin band_pin_side
+  foreach memory $links {
+    set inst [$block findInst $memory]
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {[$box xMin] - round($band_margin * $dbu)}] [$box yMax] \
+      [expr {[$box xMax] + round($band_margin * $dbu)}] [expr {[$box yMax] + round($band_height * $dbu)}]]
+    $blockage setSoft
+
+    # Keep a strip beside the pin edge free too, for the routes into the pins
+    if {[$inst getOrient] eq "MY"} {
+      set strip [list [$box xMax] [expr {[$box xMax] + round($band_pin_side * $dbu)}]]
+    } else {
+      set strip [list [expr {[$box xMin] - round($band_pin_side * $dbu)}] [$box xMin]]
+    }
+    set blockage [odb::dbBlockage_create $block [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]]
+    $blockage setSoft
+  }
+}
+
 # Collect the logic local to the given macros, by connectivity. The
 # candidates are the macros' fan-in to one depth and their fan-out to
 # another, with the fan-in of that fan-out. A candidate stays while all

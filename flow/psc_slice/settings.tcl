@@ -9,6 +9,9 @@ set bank_pairs {{0 2} {1 3}}
 set small_memory_margin 0.3
 set macro_gap 1.08
 set small_memory_gap 5.0
+# Band free of cells over each link RAM, its height and side margin, and
+# the strip beside its pins, in um
+set link_memory_band {3.24 4.0 2.0}
 set fan_in_depth 8
 set fan_out_depth 0
 set row_halo_x 1.0
