@@ -698,6 +698,15 @@ M5 straps, and the grid gets no vias to them (run record "Slice memories in
 stacks at the slice's ends"). Each macro is moved to the nearest origin that
 puts its pins on tracks (flow/tracks.tcl).
 
+Each link RAM stands on the die edge and blocks M2 and M4, so the routes
+between its pins and the logic beyond its far side turn round its top
+corners. Soft placement blockages keep cells out of a band 3.24 um tall over
+each link RAM, 4 um wider than the RAM on both sides, and out of a strip
+2 um wide beside its pin edge. Without them the global route asked for up
+to 142% of the tracks at the top corner of port 1's link RAM, and the
+detailed route left its violations there (run record "Memory clock balance
+and link RAM bands").
+
 Every signal pin stands on the west or east edge, on M2 or M4. The pin slots
 of an edge are the M2 tracks between the rails and every M4 track, and the
 pins of a field are spread evenly over its slots. The slice's height is a
@@ -874,9 +883,26 @@ Clock trees and routing
 
 Every level builds its clock tree, routes and closes timing with the same
 stages. Before the tree is built, the memories' clock pins are taken off
-the clock net, and after it each one is hung on the nearest leaf net that
-drives register clock pins. Otherwise the memories get a tree of their own,
-clocked ahead of the registers, and hold repair pads every path into them.
+the clock net. Otherwise the memories get a tree of their own, clocked ahead
+of the registers, and hold repair pads every path into them. After the tree
+each memory clock pin gets a BUFx4 of its own beside it, fed from a net of
+the register tree that clocks the memory about 40 ps at FF before the
+nearest leaf's registers, or up to 120 ps before for a payload bank whose
+earliest input data need it for hold.
+
+That lead suits no memory exactly. A read address comes late from the walk
+choice of the source reader, while the read data leave early, and a fixed
+lead left port 0's link RAM clocked 240 ps before the registers that drive
+its address. After setup repair, each memory clock pin is therefore moved
+to even out the worst setup slack into the memory and out of it at SS,
+within the hold slack of its inputs at FF less 25 ps and by at most 150 ps.
+A write clock, which times inputs alone, moves until setup into it has
+60 ps. The move feeds the pin's buffer from the nearest tree net whose
+arrival gives the new time (flow/memory_balance.tcl). Routing moves the
+slacks again, so the timing ECO adds BUFx2 delay buffers in front of a
+memory clock pin, up to three, while its inputs have less than 60 ps of
+setup, a buffer still evens out at least 12 ps, and its inputs keep 30 ps
+of hold at FF.
 The tree is built from LVT buffers, with a BUFx16f at the root and BUFx4,
 BUFx8 and BUFx12 below it. Sinks are clustered 24 at a time within 40 um,
 the skew is bounded at 40 ps, and clock wires are estimated on M5.
@@ -897,7 +923,8 @@ still ends. The routing layers of each level are those of the table in
 A timing ECO stage follows routing. It reads the routing stage's
 extraction, because extracting again would drop the router's patches. It
 buffers every port that repair left without a buffer, repairs hold with a
-5 ps margin and then setup, and routes the changed nets again. When the
+5 ps margin and then setup, delays the memory clocks as above, and routes
+the changed nets again. When the
 routes have shorts there is no extraction, and the routed design passes on
 without the ECO.
 
@@ -1249,7 +1276,10 @@ moves an egress beat or an APB response of the sustained workload. The run
 fails if a patch does not apply.
 
 The project's own checks cover what the sign-off command does not: a scan
-shift through every chain of the laid-out netlists, a four-state simulation
+shift through every chain of the laid-out netlists, whose trace also fails
+if scan_in reaches any pin but a scan input or if a scan enable has a
+source other than scan_en (the top's functional constraints cut the paths
+from scan_in on that ground), a four-state simulation
 in which no control output is unknown after reset, flat timing of the whole
 core from every level's netlist and parasitics, and the floorplan, SLVT and
 latency targets. Runs of short_frames with seeds other than the default
