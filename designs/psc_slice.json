@@ -41,7 +41,7 @@
       "+test=stored_pairs,stored_walks",
       "+test=paused_egress,priority",
       "+test=core_reset,apb_reset,core_reset_write",
-      "+test=registers,length",
+      "+test=registers,length,final_cells",
       "+test=ordering",
       "+test=random_frames +seed=39,60,116",
       "+test=third_cells +seed=2,3,4"

@@ -2993,6 +2993,56 @@ module psc_tb;
              model.least_margin, model.least_margin_at);
   endtask
 
+  // Final cells beside a waiting start
+  // Egresses A and B are paused while source S takes, at one beat a cycle, a frame of 1,500 bytes for
+  // B, then a frame of nine cells for A, whose last cell holds 49 to 64 bytes, and a short frame for
+  // A. Both frames of A enter the sequencer before they have ended, so their descriptors carry no
+  // length and the core must find each end from the link entries. B is released before its frame has
+  // fully arrived, so that its walks are owed at S when the start of the short frame reaches S, and
+  // A is released 48 to 53 cycles after B. The walk of the long frame's last cell then comes back
+  // while that start waits. Four sources are loaded at once, source 2g + parity for egresses
+  // 2g + parity + turn (A) and 2g + parity + turn + 3 (B), and A turns with the rounds, so that
+  // every source sends to every egress.
+  task automatic final_cell_round(int turn, int parity, int delay);
+    int source;
+    for (int group = 0; group < 4; group++) begin
+      egress_hold[(2 * group + parity + turn) % PORTS] = 1;
+      egress_hold[(2 * group + parity + turn + 3) % PORTS] = 1;
+    end
+    wait_cycles(2);
+    for (int group = 0; group < 4; group++) begin
+      source = 2 * group + parity;
+      send(source, (source + turn + 3) % PORTS, 2, 1500, cycle + 1, 1);
+      send(source, (source + turn) % PORTS, 2, random_range(561, 576), -1, 1);
+      send(source, (source + turn) % PORTS, 2, random_range(64, 200), -1, 1);
+    end
+
+    // release B near the end of its frame, then A after the delay
+    wait_cycles(beats_of(1500) - 20);
+    for (int group = 0; group < 4; group++)
+      egress_hold[(2 * group + parity + turn + 3) % PORTS] = 0;
+    wait_cycles(delay);
+    for (int group = 0; group < 4; group++)
+      egress_hold[(2 * group + parity + turn) % PORTS] = 0;
+    wait_delivered("final cells", 4000);
+  endtask
+
+  task automatic run_final_cells();
+    power_up();
+    progress_watch = 1;
+    progress_limit = 5000;
+    cycle_limit = cycle + 100000;
+    $display("[%0d] final cells: frames of nine cells without a length, read beside a waiting start", cycle);
+    for (int delay = 48; delay <= 53; delay++) begin
+      for (int turn = 0; turn < 2 * PORTS; turn++)
+        final_cell_round(turn % PORTS, turn / PORTS, delay);
+      $display("[%0d] final cells: A released %0d cycles after B, %0d frames out, %0d faults", cycle, delay,
+               model.delivered_frames, model.faults);
+    end
+    model.check_all_delivered();
+    progress_watch = 0;
+  endtask
+
   // Third cells in a mixed queue
   // Source S takes 30 frames at one beat a cycle, each for paused egress A or B at random and each
   // of 1 to 48 bytes or of 129 to long_longest bytes at random. Frames of 129 to 144 bytes have nine
@@ -3204,6 +3254,7 @@ module psc_tb;
           "stored_walks": run_stored_walks();
           "third_cells": run_third_cells();
           "mixed_third_cells": run_mixed_third_cells();
+          "final_cells": run_final_cells();
           default: model.fault($sformatf("unknown test %s", test_name));
         endcase
         if (t < names.size() - 1 || k < seed_texts.size() - 1)
