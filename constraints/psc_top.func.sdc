@@ -58,7 +58,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[11]}]
 set_false_path -to [get_ports scan_out*]
 # Nothing samples scan_in outside shift either, because scan_en is held at 0. The scan chain trace of
 # make scan-shift fails if scan_in reaches any pin but a scan input, or if a scan enable has another source.
-set_false_path -from [get_ports scan_in*]
+# Only setup is cut: hold stays timed, so that repair keeps the shift paths from scan_in to the first flop
+# of each chain, and the input stays timed against its clock.
+set_false_path -setup -from [get_ports scan_in*]
 
 # Resets
 # Both resets are asserted asynchronously at the pins, so each gets a bound of one period of its clock

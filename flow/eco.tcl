@@ -61,6 +61,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "eco: $port_buffers ports buffered again"
 
+# Repair slew on the test nets
+# The functional constraints hold scan_en and test_mode at 0, and repair sees
+# no slew on a constant net, while sign-off holds every net to its limits.
+if {[info exists eco_constant_ports]} {
+  unset_case_analysis [get_ports $eco_constant_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $eco_constant_ports]
+}
+
 # Repair hold, then setup, on the extracted wires. Only the new and resized
 # cells move, and their nets are routed again.
 if {[info exists hold_delay_cells]} {

@@ -10,3 +10,7 @@ set route_seconds 480
 
 # Timing ECO on the extracted routes
 set eco_hold_margin 5
+
+# Ports that the functional constraints hold at 0, freed for the timing
+# ECO's slew repair
+set eco_constant_ports {scan_en test_mode}
