@@ -1,32 +1,32 @@
 name,figure,value
 psc_slice,bench_latency_cycles,17
 psc_slice,bench_line_rate_pct,100
-psc_slice,cell_area_um2,10165.2
+psc_slice,cell_area_um2,10242.9
 psc_slice,core_area_um2,35906.5
 psc_slice,die_area_um2,35906.5
 psc_slice,excepted_endpoints,2
 psc_slice,exceptions,5
-psc_slice,hold_slack_ns,0.008895
+psc_slice,hold_slack_ns,0.006702
 psc_slice,period_ns,1.12
-psc_slice,power_mw,120.231
-psc_slice,setup_slack_ns,0.000328
-psc_slice,synth_cells,56493
-psc_slice,timed_endpoints,51522
-psc_slice,wire_length_um,823592
+psc_slice,power_mw,120.279
+psc_slice,setup_slack_ns,0.007196
+psc_slice,synth_cells,57085
+psc_slice,timed_endpoints,51666
+psc_slice,wire_length_um,819559
 psc_slice_eco,bench_latency_cycles,17
 psc_slice_eco,bench_line_rate_pct,100
-psc_slice_eco,cell_area_um2,10165.2
+psc_slice_eco,cell_area_um2,10242.9
 psc_slice_eco,core_area_um2,35906.5
 psc_slice_eco,die_area_um2,35906.5
 psc_slice_eco,excepted_endpoints,2
 psc_slice_eco,exceptions,5
-psc_slice_eco,hold_slack_ns,0.008895
+psc_slice_eco,hold_slack_ns,0.006702
 psc_slice_eco,period_ns,1.12
-psc_slice_eco,power_mw,120.231
-psc_slice_eco,setup_slack_ns,0.000154
-psc_slice_eco,synth_cells,56727
-psc_slice_eco,timed_endpoints,51522
-psc_slice_eco,wire_length_um,823593
+psc_slice_eco,power_mw,120.279
+psc_slice_eco,setup_slack_ns,0.007196
+psc_slice_eco,synth_cells,56309
+psc_slice_eco,timed_endpoints,51666
+psc_slice_eco,wire_length_um,819559
 psc_switch,bench_latency_cycles,17
 psc_switch,bench_line_rate_pct,100
 psc_switch,cell_area_um2,5233.07
