@@ -83,19 +83,19 @@ $(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMM
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/floorplan.tcl,$(@D)/2_floorplan.log)
 
-$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $$(call early_scripts,$$*) FORCE
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $$(call early_scripts,$$*) constraints/%.func.sdc FORCE
 	$(content_record)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/place.tcl,$(@D)/3_place.log)
 
-$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(call tree_scripts,$$*) FORCE
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/cts.tcl $(FLOW_COMMON) $$(call tree_scripts,$$*) constraints/%.func.sdc FORCE
 	$(content_record)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 	$(call layout_environment,$*) $(call LAYOUT,flow/cts.tcl,$(@D)/4_cts.log)
 
-$(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) tools/layout_hooks.tcl FORCE
+$(BUILD)/%/5_route.inputs: $(BUILD)/%/4_cts.odb flow/route.tcl $(FLOW_COMMON) $$(call late_scripts,$$*) constraints/%.func.sdc tools/layout_hooks.tcl FORCE
 	$(content_record)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.inputs
