@@ -97,6 +97,14 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously at its pin and released through a two-stage synchronizer in its own domain"
 
+# Scan inputs in functional operation
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in", "u_switch.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan inputs, which scan_en held at 0 deselects, so the functional constraints cut its setup paths; the scan chain trace of make scan-shift fails if scan_in reaches any other pin"
+
 # APB and core handshake, clock-gate force, core state
 [[crossing]]
 scheme = "synchroniser"
