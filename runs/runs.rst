@@ -112,6 +112,16 @@ Small memories 0.1 W west, trial      psc_slice   global     -250.1    not run  
 Read order of R37, 55daee1            psc_slice   final      -30.2     not run   +9.5       3,441     2        not recorded
 RTL mends R36 to R39, 06f2e84         psc_slice   final      -22.8     not run   +9.4       3,256     0        10,165
 RTL mends R36 to R39, 06f2e84         psc_top     final      +2.2      not run   +3.8       1         0        not recorded
+Waiting head reads, 717dc97           psc_slice   final      -27.8     not run   +9.0       6,233     44       not recorded
+Waiting head reads, 717dc97           psc_top     final      +8.4      not run   +9.4       1         0        not recorded
+Memory clocks balanced, trial 1       psc_slice   global     -137.8    not run   -14.0      16,441    not run  not recorded
+Balance after setup repair, trial 2   psc_slice   global     -52.0     not run   +1.7       7,927     not run  not recorded
+Link RAM band, trial 3                psc_slice   route      -8.7      not run   +4.7       3,333     1        not recorded
+Band, pin strip, balance, trial 5     psc_slice   route      -21.8     not run   +9.2       737       0        not recorded
+Balance at global route, trial 4      psc_slice   route      -230.5    not run   +9.8       3,333     1,008    not recorded
+Memory clock balance, 80a8670         psc_slice   final      -18.7     -0.30     +7.9       737       0        10,243
+Memory clock balance, 80a8670         psc_top     final      +1.8      0         +3.5       0         0        3,198
+Scan inputs cut for setup, c9e6609    psc_top     final      +3.1      0         +1.5       0         0        3,199
 ====================================  ==========  =========  ========  ========  =========  ========  =======  ============
 
 Each run that decided something has a record of its own:
@@ -173,3 +183,12 @@ Each run that decided something has a record of its own:
   failed before the mends, the slice's clean route and the reroute of the
   timing ECO's last shorts in the final stage, a trial of the small
   memories shifted west, and the sign-off of that build.
+- Waiting head reads for R37 and a new layout: the test that found beat 8
+  late after the first mend of R37, the steps of the read order that the
+  source's probe showed failing, the cut of the scan inputs with its trace,
+  the slice's route that kept 44 violations, the view's minimum period and
+  the extraction behind it.
+- Memory clock balance and link RAM bands: the memories clocked far from
+  the balance of their setup slacks, the crowded corner of port 1's link
+  RAM, the trials of balance and bands, and the sign-off of the build of
+  commit 80a8670.
