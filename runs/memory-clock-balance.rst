@@ -151,6 +151,23 @@ gives, and also read a static drop of 1.19% on VDD and 0.98% on VSS
 against 0.8%, which the run on commit 4c06756 gave as 0.39% and 0.28%.
 That rise was not analysed.
 
+The top and the ECO top of the new layout ran whole with ``--record`` on a
+clean checkout of commit 22b1025. When this record was written, 24 checks
+of the top had passed, crossings, electrical, slack, clocks, power,
+routing and LVS among them, its static drop was open at the same 1.19%
+and 0.98%, and DRC, mutants, levels and goals were still running.
+
+The flat timing of all three levels from the sign-off runs' netlists and
+extractions (``make flat-timing``) read, at SS in func::
+
+  flat_timing:  985 s: ss func extracted: setup -12.1 ps, hold 31.3 ps,
+    across partitions -12.1 / 62.2 ps, 0 unannotated, 985 s, 6.7 GB: FAIL
+
+Its worst path runs from egress5_tready through two BUFx2 of the top's
+hold repair (63 ps) into u_slice2's egress FIFO, where the slice's port
+budget leaves the top 60 ps for its buffers and wires. The runs at FF and
+in shift had not ended.
+
 What was not done
 -----------------
 
