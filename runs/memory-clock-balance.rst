@@ -152,10 +152,16 @@ against 0.8%, which the run on commit 4c06756 gave as 0.39% and 0.28%.
 That rise was not analysed.
 
 The top and the ECO top of the new layout ran whole with ``--record`` on a
-clean checkout of commit 22b1025. When this record was written, 24 checks
-of the top had passed, crossings, electrical, slack, clocks, power,
-routing and LVS among them, its static drop was open at the same 1.19%
-and 0.98%, and DRC, mutants, levels and goals were still running.
+clean checkout of commit 22b1025::
+
+  SIGNOFF OPEN psc_top (not signed off): 25 passed; open: mutants, ir,
+    levels, goals
+  figures: power_mw=498.36 setup_slack_ns=0.004794 hold_slack_ns=0.005393
+  SIGNOFF OPEN psc_top_eco (not signed off): 25 passed; open: mutants,
+    frozen, ir, levels, goals
+
+Crossings, electrical, slack, routing, DRC and LVS pass. The static drop
+stays at 1.19% and 0.98%, and mutants read 24 and 23 of 30.
 
 The flat timing of all three levels from the sign-off runs' netlists and
 extractions (``make flat-timing``) read, at SS in func::

@@ -43,30 +43,31 @@ psc_switch,timed_endpoints,17414
 psc_switch,wire_length_um,715757
 psc_top,bench_latency_cycles,17
 psc_top,bench_line_rate_pct,100
-psc_top,cell_area_um2,3077.93
+psc_top,cell_area_um2,3198.71
 psc_top,core_area_um2,195178
 psc_top,die_area_um2,195256
-psc_top,excepted_endpoints,302
-psc_top,exceptions,17
-psc_top,hold_slack_ns,0.01024
+psc_top,excepted_endpoints,314
+psc_top,exceptions,18
+psc_top,hold_slack_ns,0.005393
 psc_top,max_delays_ns,11.12
 psc_top,period_ns,1.12
-psc_top,power_mw,17.1514
-psc_top,setup_slack_ns,-0.013985
+psc_top,power_mw,498.36
+psc_top,setup_slack_ns,0.004794
 psc_top,synth_cells,14708
-psc_top,timed_endpoints,30492
-psc_top,wire_length_um,194501
+psc_top,timed_endpoints,30480
+psc_top,wire_length_um,198596
 psc_top_eco,bench_latency_cycles,17
 psc_top_eco,bench_line_rate_pct,100
-psc_top_eco,cell_area_um2,3077.93
+psc_top_eco,cell_area_um2,3198.71
 psc_top_eco,core_area_um2,195178
 psc_top_eco,die_area_um2,195256
-psc_top_eco,excepted_endpoints,302
-psc_top_eco,exceptions,17
-psc_top_eco,hold_slack_ns,0.01024
+psc_top_eco,excepted_endpoints,314
+psc_top_eco,exceptions,18
+psc_top_eco,hold_slack_ns,0.005393
 psc_top_eco,max_delays_ns,11.12
 psc_top_eco,period_ns,1.12
-psc_top_eco,setup_slack_ns,-0.013985
+psc_top_eco,power_mw,498.357
+psc_top_eco,setup_slack_ns,0.004794
 psc_top_eco,synth_cells,14708
-psc_top_eco,timed_endpoints,30492
-psc_top_eco,wire_length_um,194501
+psc_top_eco,timed_endpoints,30480
+psc_top_eco,wire_length_um,198596
