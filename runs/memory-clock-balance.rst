@@ -171,8 +171,8 @@ extractions (``make flat-timing``) read, at SS in func::
 
 Its worst path runs from egress5_tready through two BUFx2 of the top's
 hold repair (63 ps) into u_slice2's egress FIFO, where the slice's port
-budget leaves the top 60 ps for its buffers and wires. The runs at FF and
-in shift had not ended.
+budget leaves the top 60 ps for its buffers and wires. It passes in shift at SS (hold +41.7 ps) and in both modes at FF (hold
++6.7 ps in func, +13.1 ps in shift).
 
 What was not done
 -----------------
